@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, protocols and registers of the decoder mesh
+.. ===========================================================================
+
+==========================
+Decoder mesh interface
+==========================
+
+1 Top-level ports
+=================
+
+The ports of ``ufd_mesh`` are listed below. A budget is the external delay at
+the port, counted from the mean clock arrival at the registers.
+
+=========================  ===  =====  ==========  ===========  ==================================
+port                       dir  width  clock       budget       function
+=========================  ===  =====  ==========  ===========  ==================================
+``clk``                    in   1                               core clock, 800 MHz
+``rst_n``                  in   1      (async)                  core reset, active low
+``ring_clk``               in   1                               ring clock, 100 MHz
+``ring_rst_n``             in   1      (async)                  ring reset, active low
+``s_axis_syn_tdata``       in   64     ``clk``     625 ps       syndrome beat
+``s_axis_syn_tvalid``      in   1      ``clk``     625 ps       beat valid
+``s_axis_syn_tlast``       in   1      ``clk``     625 ps       last beat of a round
+``s_axis_syn_tuser``       in   1      ``clk``     625 ps       first beat of a window
+``s_axis_syn_tready``      out  1      ``clk``     625 ps       beat accepted, from a flop
+``m_axis_cor_tdata``       out  64     ``clk``     450 ps       correction beat, from a flop
+``m_axis_cor_tvalid``      out  1      ``clk``     450 ps       beat valid, from a flop
+``m_axis_cor_tlast``       out  1      ``clk``     450 ps       last beat of a frame, from a flop
+``m_axis_cor_tuser``       out  1      ``clk``     450 ps       header beat, from a flop
+``m_axis_cor_tready``      in   1      ``clk``     450 ps       sink ready
+``ring_in_data``           in   8      ``ring_clk`` 4.5 ns      ring byte from the previous node
+``ring_in_valid``          in   1      ``ring_clk`` 4.5 ns      ring byte valid
+``ring_out_data``          out  8      ``ring_clk`` 4.5 ns      ring byte to the next node
+``ring_out_valid``         out  1      ``ring_clk`` 4.5 ns      ring byte valid
+``scan_en``                in   1                  40%          scan shift enable
+``scan_mode``              in   1                  40%          test mode, bypasses the reset synchronizers
+``scan_in``                in   17                 40%          chains 0 to 15 core, 16 ring
+``scan_out``               out  17                 40%          chain outputs
+=========================  ===  =====  ==========  ===========  ==================================
+
+Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
+at which ``tvalid`` and ``tready`` are both high. ``m_axis_cor_tvalid`` never
+falls before its beat has transferred, except in a reset.
+
+2 Syndrome stream
+=================
+
+The mesh takes a round as ``ROWS`` beats, in the format of the specification,
+section 7.1. ``s_axis_syn_tready`` is low:
+
+- while either reset is asserted and in the cycle after both are released;
+- after a core reset, until the ring domain's configuration has arrived;
+- while a complete round waits for the elements, which take a round only when
+  their syndrome history is not full and no expansion is running.
+
+The history fills after 24 rounds and empties at the expansion of that window,
+which starts once the previous window's decode and drain are done. At the
+nominal rate of one round every 800 cycles no round is held off.
+
+3 Correction stream
+===================
+
+The mesh sends one frame a window, in the format of the specification,
+section 7.2. The frame of window w is complete before the frame of window w+1
+starts. The mesh holds one frame in an output buffer, so a stalled sink stops
+the next drain, then the next decode, then the syndrome stream.
+
+4 Configuration ring
+====================
+
+4.1 Packets
+-----------
+
+The ring carries 4-byte packets, one byte a ``ring_clk`` cycle with
+``ring_in_valid`` high on all four. The bytes are listed below.
+
+====  =============================================================
+byte  content
+====  =============================================================
+0     ``{op[1:0], hop[5:0]}``
+1     register address
+2     data bits [7:0]
+3     data bits [15:8]
+====  =============================================================
+
+The operations are 0 (write), 1 (read), 2 (response) and 3 (reserved). The
+node passes every byte to ``ring_out`` one cycle later. A write or read whose
+hop count is nonzero leaves with the hop count less one. A write or read whose
+hop count is zero is for this node: a write takes effect when its byte 3
+arrives, and both leave as a response (op 2, hop 0) whose data is the
+register's value after the access. Responses and reserved packets pass
+unchanged. A packet whose ``ring_in_valid`` falls before its byte 3 takes no
+effect, and the bytes already passed stand as they were sent.
+
+4.2 Register map
+----------------
+
+The registers are 16 bits. The map is below. Reads of unlisted addresses
+return 0 and writes to them, or to read-only registers, change nothing.
+
+=======  ===============  ====  ==========  ======================================================
+address  name             type  reset       content
+=======  ===============  ====  ==========  ======================================================
+0x00     ``ID``           RO    0x5546      identifies the decoder mesh
+0x01     ``PARAMS``       RO    0x1906      [3:0] ``ROWS``, [7:4] 0, [12:8] ``D_MAX``
+0x02     ``DISTANCE``     RW    ``D_MAX``   [4:0] code distance; a write of an even value, or of
+                                            one below 3 or above ``D_MAX``, is ignored
+0x03     ``BUDGET``       RW    18,400      sweep budget in cycles; a larger write stores 18,400
+0x10     ``WINDOWS``      RO    0           windows decoded since the core reset, modulo 2^16
+0x11     ``FLAGGED``      RO    0           flagged windows, saturating at 0xFFFF
+0x12     ``FRAMING``      RO    0           framing errors, saturating at 0xFFFF
+0x13     ``LAST_SWEEPS``  RO    0           sweeps completed by the last decoded window
+=======  ===============  ====  ==========  ======================================================
+
+The status registers (0x10 to 0x13) are counted in the core, cleared by the
+core reset, and copied to the ring domain by the status handshake, so a read
+returns a value at most a few ring cycles old. A ring reset clears the copies
+until the next handshake.
+
+5 Tile ports
+============
+
+The ports of ``ufd_tile`` are listed below. Every output is driven from a
+flop, except the link words, which leave the record registers through one
+multiplexer.
+
+========================  ===  ===========  ======================================================
+port                      dir  width        function
+========================  ===  ===========  ======================================================
+``clk``                   in   1            core clock
+``rst_n``                 in   1            core reset, active low, synchronous, from a flop of the top
+``scan_en``               in   1            scan shift enable
+``scan_in``               in   16           scan chain inputs
+``scan_out``              out  16           scan chain outputs
+``tile_col``              in   1            0 west, 1 east (placed mirrored)
+``tile_row``              in   2            tile row, 0 holds mesh rows 0 to ``ROWS-1``
+``cfg_distance``          in   5            distance of the window being decoded
+``cmd_op``                in   4            command (section 5.1)
+``cmd_layer``             in   5            layer of ``EXPAND``, ``LOAD`` and ``MOVE``
+``syn_valid``             in   1            one round for the tile
+``syn_bits``              in   ``8*ROWS``   bit ``8*lr+k``: local row lr, local column k
+``cor_valid``             out  1            a drained element row
+``cor_data``              out  24           [7:0] S, [15:8] D, [23:16] B of local columns 0 to 7
+``sts_change``            out  1            OR of the element change flags
+``north_out``             out  ``8*18``     link words of local row 0, word k from column k
+``north_in``              in   ``8*18``     link words of the row above
+``south_out``             out  ``8*18``     link words of local row ``ROWS-1``
+``south_in``              in   ``8*18``     link words of the row below
+``inner_out``             out  ``ROWS*18``  link words of local column 7, word lr from row lr
+``inner_in``              in   ``ROWS*18``  link words of the other column's inner column
+``corner_north_in``       in   18           inner word of the diagonal tile's last row, above
+``corner_south_in``       in   18           inner word of the diagonal tile's first row, below
+``mem_addr``              out  8            SRAM address, both SRAMs
+``mem_ce_even``           out  1            even-layer SRAM enable
+``mem_ce_odd``            out  1            odd-layer SRAM enable
+``mem_we``                out  1            write enable, both SRAMs
+``mem_wdata``             out  64           write data, both SRAMs
+``mem_rdata_even``        in   64           even-layer SRAM read data
+``mem_rdata_odd``         in   64           odd-layer SRAM read data
+========================  ===  ===========  ======================================================
+
+5.1 Tile commands
+-----------------
+
+A command on ``cmd_op`` in cycle n is taken by the tile's input register and
+executed by the elements in cycle n+1. Its change flag is on ``sts_change`` in
+cycle n+3. A command that lasts several cycles must be followed by ``NOP``
+for the rest of its length. The commands are listed below.
+
+====  ==========  ================  =========================================================
+code  name        length            action
+====  ==========  ================  =========================================================
+0     ``NOP``     1                 none
+1     ``CLEAR``   1                 clears the tentative and committed corrections
+2     ``EXPAND``  ``EXPAND_CYCLES`` writes layer ``cmd_layer``'s initial records (spec 5.1)
+3     ``LOAD``    ``MOVE_CYCLES``   loads layer ``cmd_layer`` into O, then swaps W and O
+4     ``MOVE``    ``MOVE_CYCLES``   stores O, loads ``cmd_layer`` into O, swaps W and O
+5     ``SWAP``    1                 swaps W and O
+6     ``GROW``    1                 spec 5.2
+7     ``ROOT``    1                 spec 5.3
+8     ``PARITY``  1                 spec 5.4
+9     ``SAMPLE``  1                 spec 5.5
+10    ``COMMIT``  1                 spec 5.5
+11    ``DRAIN``   ``ROWS+2``        sends the committed S, D and B rows on ``cor_data``, local
+                                    row 0 first, in cycles n+2 to n+1+``ROWS``; copies C to carry
+====  ==========  ================  =========================================================
+
+Layer t lies in the SRAM of its parity at word ``(t div 2)*3*ROWS + 3*lr + w``
+for local row lr, where word w holds bits [64w+63:64w] of the row's 192 bits
+and local column k holds bits [24k+23:24k].
+
+A round on ``syn_valid`` is shifted into every element's history at the next
+edge. The top delivers no round while an ``EXPAND`` runs.
+
+5.2 Tile placement and links
+----------------------------
+
+Tile (row tr, column tc) holds mesh rows ``ROWS*tr`` to ``ROWS*tr+ROWS-1``. In
+the west tile (tc = 0) local column k is mesh column k. The east tile is placed
+mirrored, so its local column k is mesh column 15-k, and its diagonal side is
+the opposite of the mesh's. The top connects the links as below, and ties the
+inputs at the edges of the mesh to 0.
+
+==================================  ==============================================
+input of tile (tr, tc)              driven by
+==================================  ==============================================
+``north_in``                        ``south_out`` of tile (tr-1, tc)
+``south_in``                        ``north_out`` of tile (tr+1, tc)
+``inner_in``                        ``inner_out`` of tile (tr, 1-tc)
+``corner_north_in``                 word ``ROWS-1`` of ``inner_out`` of tile (tr-1, 1-tc)
+``corner_south_in``                 word 0 of ``inner_out`` of tile (tr+1, 1-tc)
+==================================  ==============================================

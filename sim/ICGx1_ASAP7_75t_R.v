@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.v
+// Simulation model of the kit's clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -50,7 +50,8 @@ falls before its beat has transferred, except in a reset.
 The mesh takes a round as ``ROWS`` beats, in the format of the specification,
 section 7.1. ``s_axis_syn_tready`` is low:
 
-- while either reset is asserted and in the cycle after both are released;
+- while the core reset is asserted, in either of its two stages, and in the
+  cycle after it is released;
 - after a core reset, until the ring domain's configuration has arrived;
 - while a complete round waits for the elements, which take a round only when
   their syndrome history is not full and no expansion is running.
@@ -89,8 +90,10 @@ The operations are 0 (write), 1 (read), 2 (response) and 3 (reserved). The
 node passes every byte to ``ring_out`` one cycle later. A write or read whose
 hop count is nonzero leaves with the hop count less one. A write or read whose
 hop count is zero is for this node: a write takes effect when its byte 3
-arrives, and both leave as a response (op 2, hop 0) whose data is the
-register's value after the access. Responses and reserved packets pass
+arrives, and both leave as a response (op 2, hop 0). A read's response
+carries the register's value. A write's response carries the data as written,
+because its bytes leave before the write takes effect, so a clamped or ignored
+write shows only in a later read. Responses and reserved packets pass
 unchanged. A packet whose ``ring_in_valid`` falls before its byte 3 takes no
 effect, and the bytes already passed stand as they were sent.
 
@@ -105,8 +108,8 @@ address  name             type  reset       content
 =======  ===============  ====  ==========  ======================================================
 0x00     ``ID``           RO    0x5546      identifies the decoder mesh
 0x01     ``PARAMS``       RO    0x1906      [3:0] ``ROWS``, [7:4] 0, [12:8] ``D_MAX``
-0x02     ``DISTANCE``     RW    ``D_MAX``   [4:0] code distance; a write of an even value, or of
-                                            one below 3 or above ``D_MAX``, is ignored
+0x02     ``DISTANCE``     RW    ``D_MAX``   [4:0] code distance, [15:5] read as 0; a write whose
+                                            bits [4:0] are even, below 3 or above ``D_MAX`` is ignored
 0x03     ``BUDGET``       RW    18,400      sweep budget in cycles; a larger write stores 18,400
 0x10     ``WINDOWS``      RO    0           windows decoded since the core reset, modulo 2^16
 0x11     ``FLAGGED``      RO    0           flagged windows, saturating at 0xFFFF

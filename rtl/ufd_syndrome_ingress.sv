@@ -1,0 +1,142 @@
+// ============================================================================
+// ufd_syndrome_ingress.sv
+// Syndrome stream slave and round delivery to the tiles
+// ============================================================================
+
+module ufd_syndrome_ingress
+  import ufd_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              stream_rst_n,
+  input  logic                              scan_en,
+
+  // Syndrome stream
+  input  logic [63:0]                       s_axis_syn_tdata,
+  input  logic                              s_axis_syn_tvalid,
+  input  logic                              s_axis_syn_tlast,
+  input  logic                              s_axis_syn_tuser,
+  output logic                              s_axis_syn_tready,
+
+  // Sequencer
+  input  logic                              cfg_valid,
+  input  logic                              deliver_enable,
+  output logic                              round_valid,
+  output logic                              round_first,
+  output logic                              framing_error,
+
+  // Tiles, indexed [tile row][tile column]
+  output logic [3:0][1:0][TILE_COLS*ROWS-1:0] syn_bits
+);
+
+  localparam int ROUND_BITS = MESH_ROWS * MESH_COLS;
+
+  // ==========================================================================
+  // Beat acceptance and framing
+  // ==========================================================================
+
+  logic       ready_q;
+  logic       accept;
+  logic [2:0] beat_q;
+  logic       last_beat;
+  logic       full_q;
+  logic       full_next;
+  logic       first_q;
+  logic       deliver;
+
+  assign accept    = s_axis_syn_tvalid & ready_q;
+  assign last_beat = beat_q == 3'(ROWS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_q        <= 3'd0;
+      first_q       <= 1'b0;
+      framing_error <= 1'b0;
+    end else begin
+      framing_error <= accept && ((s_axis_syn_tlast != last_beat)
+                                  || (s_axis_syn_tuser && beat_q != 3'd0));
+      if (accept) begin
+        beat_q <= last_beat ? 3'd0 : beat_q + 3'd1;
+        if (beat_q == 3'd0)
+          first_q <= s_axis_syn_tuser;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Round buffer
+  // ==========================================================================
+
+  // One gated slice a beat, beat k holding mesh rows 4k to 4k+3
+  logic [ROUND_BITS-1:0] round_q;
+
+  for (genvar k = 0; k < ROWS; k++) begin : g_slice
+    logic        clk_slice;
+    logic [63:0] slice_q;
+
+    ufd_clock_gate u_gate_slice (
+      .clk         (clk),
+      .enable      ((accept && beat_q == 3'(k)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slice)
+    );
+
+    always_ff @(posedge clk_slice) begin
+      if (!rst_n)
+        slice_q <= 64'd0;
+      else
+        slice_q <= s_axis_syn_tdata;
+    end
+
+    assign round_q[64*k +: 64] = slice_q;
+  end
+
+  // ==========================================================================
+  // Delivery and ready
+  // ==========================================================================
+
+  assign deliver   = full_q & deliver_enable;
+  assign full_next = (full_q & ~deliver) | (accept & last_beat);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_q      <= 1'b0;
+      round_valid <= 1'b0;
+      round_first <= 1'b0;
+    end else begin
+      full_q      <= full_next;
+      round_valid <= deliver;
+      if (deliver)
+        round_first <= first_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stream_rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= cfg_valid & ~full_next;
+  end
+
+  assign s_axis_syn_tready = ready_q;
+
+  // ==========================================================================
+  // Tile bits
+  // ==========================================================================
+
+  // Mesh row r, column c sits at bit 16r+c. East tiles are mirrored, so
+  // their local column k is mesh column 15-k.
+  always_comb begin
+    for (int tile_row = 0; tile_row < 4; tile_row++) begin
+      for (int local_row = 0; local_row < ROWS; local_row++) begin
+        for (int k = 0; k < TILE_COLS; k++) begin
+          syn_bits[tile_row][0][TILE_COLS*local_row + k] =
+            round_q[MESH_COLS*(ROWS*tile_row + local_row) + k];
+          syn_bits[tile_row][1][TILE_COLS*local_row + k] =
+            round_q[MESH_COLS*(ROWS*tile_row + local_row) + MESH_COLS - 1 - k];
+        end
+      end
+    end
+  end
+
+endmodule

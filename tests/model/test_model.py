@@ -1,0 +1,243 @@
+# ============================================================================
+# test_model.py
+# Checks of the reference model and its case files
+# ============================================================================
+
+import importlib.util
+import sys
+from collections import Counter
+from functools import lru_cache
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASE_DIR = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "model"))
+
+import ufd_model as model  # noqa: E402
+
+_spec = importlib.util.spec_from_file_location("gen_cases", CASE_DIR / "gen_cases.py")
+gen_cases = importlib.util.module_from_spec(_spec)
+_spec.loader.exec_module(gen_cases)
+
+RUNS = list(gen_cases.CASES)
+LOGICAL_RUNS = ("single", "measure", "chain")
+
+# ----------------------------------------------------------------------------
+# Frame decoding, written from the beat layout alone
+# ----------------------------------------------------------------------------
+
+
+def sigma(row):
+    return -1 if row % 2 == 0 else 1
+
+
+def active(d, row, col):
+    return 0 <= row <= d - 2 and 0 <= col <= (d - 1) // 2
+
+
+def plane_from_beats(beats, mesh_rows):
+    plane = {}
+    for row in range(mesh_rows):
+        word = beats[row // 4] >> (16 * (row % 4))
+        for col in range(16):
+            plane[(row, col)] = (word >> col) & 1
+    return plane
+
+
+def frame_edges(frame, d):
+    straight, diagonal, boundary = {}, {}, {}
+    for beat, word in enumerate(frame[1:-1]):
+        for half, row in ((0, 2 * beat), (32, 2 * beat + 1)):
+            for col in range(16):
+                straight[(row, col)] = (word >> (half + col)) & 1
+                diagonal[(row, col)] = (word >> (half + 16 + col)) & 1
+    last = frame[-1]
+    for col in range(16):
+        boundary[(0, col)] = (last >> col) & 1
+        boundary[(d - 2, col)] = (last >> (16 + col)) & 1
+    return straight, diagonal, boundary
+
+
+def inconsistent_sites(frame, d, syndrome_last, syndrome_prev, carry_in, carry_out, mesh_rows):
+    """Active sites whose lateral corrections do not match the syndrome change."""
+    straight, diagonal, boundary = frame_edges(frame, d)
+    bad = []
+    for row in range(d - 1):
+        for col in range((d + 1) // 2):
+            parity = straight[(row, col)] ^ diagonal[(row, col)] ^ boundary.get((row, col), 0)
+            if row > 0:
+                parity ^= straight[(row - 1, col)]
+                upper = (row - 1, col + sigma(row))
+                if active(d, *upper):
+                    parity ^= diagonal[upper]
+            site = (row, col)
+            expected = syndrome_last[site] ^ syndrome_prev[site] ^ carry_in[site] ^ carry_out[site]
+            if parity != expected:
+                bad.append(site)
+    return bad
+
+
+@lru_cache(maxsize=None)
+def case_file(name):
+    return model.read_case(CASE_DIR / f"{name}.hex")
+
+
+def consistency_failures(records, rows):
+    mesh_rows = 4 * rows
+    zero = plane_from_beats([0] * rows, mesh_rows)
+    syndrome_prev, carry_in = zero, zero
+    failures = []
+    for index, record in enumerate(records):
+        if record["cut"] or record["fresh"]:
+            syndrome_prev, carry_in = zero, zero
+        if record["cut"]:
+            continue
+        syndrome_last = plane_from_beats(record["syndrome_beats"][-rows:], mesh_rows)
+        carry_out = plane_from_beats(record["carry_beats"], mesh_rows)
+        if record["stats"] & 1:
+            bad = inconsistent_sites(record["frame"], record["distance"], syndrome_last, syndrome_prev,
+                                     carry_in, carry_out, mesh_rows)
+            if bad:
+                failures.append((index, bad[:4]))
+        syndrome_prev, carry_in = syndrome_last, carry_out
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+
+def test_qubit_counts_at_largest_distance():
+    d = 25
+    sites = model.qubit_sites(d)
+    edges = model.edge_qubits(d)
+    kinds = Counter(kind for kind, _, _ in edges)
+    assert kinds["S"] == 299
+    assert kinds["D"] == 276
+    assert sum(1 for measured in sites.values() if len(measured) == 1) == 50
+    assert sum(1 for measured in sites.values() if len(measured) == 2) == 299 + 276
+
+
+def test_edge_qubits_join_their_sites():
+    for d in (3, 5, 13, 25):
+        sites = model.qubit_sites(d)
+        for (kind, row, col), qubit in model.edge_qubits(d).items():
+            if kind == "B":
+                assert sites[qubit] == [(row, col)]
+                continue
+            code = model.SS if kind == "S" else model.DGS
+            assert sorted(sites[qubit]) == sorted([(row, col), model.neighbor(row, col, code)])
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+
+@pytest.mark.parametrize("name", RUNS)
+def test_converged_windows_are_consistent(name):
+    rows, records = case_file(name)
+    assert consistency_failures(records, rows) == []
+
+
+def test_flipped_frame_bit_fails_consistency():
+    rows, records = case_file("single")
+    assert consistency_failures(records, rows) == []
+    broken = [dict(record) for record in records]
+    frame = list(broken[0]["frame"])
+    frame[3] ^= 1 << 35
+    broken[0]["frame"] = frame
+    assert consistency_failures(broken, rows) != []
+
+
+@pytest.mark.parametrize("name", RUNS)
+def test_case_files_match_model(name):
+    rows, records = case_file(name)
+    decoded = gen_cases.build(name)
+    words = gen_cases.case_words(decoded)
+    assert words[0] & 0xFFFF == len(records)
+    text = (CASE_DIR / f"{name}.hex").read_text().splitlines()
+    assert text[0].startswith("//") and "gen_cases.py" in text[0]
+    assert [int(line, 16) for line in text if not line.startswith("//")] == words
+
+
+def test_workload_has_a_window_where_every_element_grew():
+    _, records = case_file("workload")
+    assert any(record["stats"] >> 16 & 1 for record in records)
+
+
+def test_budget_run_starts_with_a_flagged_window():
+    _, records = case_file("budget")
+    first = records[0]
+    assert first["budget"] == 3000
+    assert first["stats"] & 0b11 == 0b10
+    assert first["frame"][0] >> 13 & 1
+
+
+# ----------------------------------------------------------------------------
+# Residual errors
+# ----------------------------------------------------------------------------
+
+
+def residual_failures(decoded):
+    """Windows after which the residual has a syndrome or joins north to south."""
+    d = decoded[0].plan.distance
+    sites = model.qubit_sites(d)
+    edges = model.edge_qubits(d)
+    north = [qubit for qubit, measured in sites.items() if len(measured) == 1 and qubit[1] == 0]
+    residual = np.zeros((d, d), dtype=np.uint8)
+    failures = []
+    for index, item in enumerate(decoded):
+        result = item.result
+        assert item.plan.distance == d and result.converged
+        for _, x, y in item.plan.data:
+            residual[y, x] ^= 1
+        for (kind, row, col), (x, y) in edges.items():
+            residual[y, x] ^= result.corrections[kind][row, col]
+
+        syndrome = np.zeros(result.carry_out.shape, dtype=np.uint8)
+        for y, x in zip(*np.nonzero(residual)):
+            for row, col in sites[(x, y)]:
+                syndrome[row, col] ^= 1
+        pending = result.carry_out.copy()
+        for layer, row, col in item.plan.measure:
+            if layer == gen_cases.LAYERS - 1:
+                pending[row, col] ^= 1
+        if (syndrome != pending).any():
+            failures.append((index, "syndrome"))
+        elif not pending.any() and sum(residual[y, x] for x, y in north) % 2:
+            failures.append((index, "logical"))
+    assert not decoded[-1].result.carry_out.any()
+    return failures
+
+
+@pytest.mark.parametrize("name", LOGICAL_RUNS)
+def test_no_logical_error(name):
+    assert residual_failures(gen_cases.build(name)) == []
+
+
+def test_residual_check_sees_a_logical_error():
+    d = 25
+    column = [(6, 10, y) for y in range(d)]
+    decoded = gen_cases.decode([gen_cases.Plan(fresh=True, data=column)])
+    assert residual_failures(decoded) == [(0, "logical")]
+
+
+def test_boundary_enters_cluster_at_layer_14():
+    state = gen_cases.decode(gen_cases.case_measure(), keep_state=True)[1].result.state
+    defects = np.argwhere(state["defect"] == 1)
+    assert sorted(set(defects[:, 0])) == list(range(8, 15))
+    attached = np.argwhere(state["parent"] == model.BND)
+    assert [tuple(vertex) for vertex in attached] == [(14, 0, 6)]
+    assert all(state["root"][tuple(vertex)] == 0 for vertex in defects)
+
+
+def test_corner_cluster_takes_the_far_boundary():
+    state = gen_cases.decode(gen_cases.case_chain(), keep_state=True)[1].result.state
+    attached = np.argwhere(state["parent"] == model.BND)
+    assert [tuple(vertex) for vertex in attached] == [(10, 23, 12)]
+    assert state["root"][10, 0, 0] == 0

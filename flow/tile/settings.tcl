@@ -1,0 +1,127 @@
+# ============================================================================
+# settings.tcl
+# Stage values of the tile's physical flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and libraries
+# ----------------------------------------------------------------------------
+
+set DESIGN_NAME                        ufd_tile
+set PLATFORM_DIR                       $::env(PLATFORM_DIR)
+set TECH_LEF                           $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set VT_LIST                            {LVT RVT SLVT}
+set VT_TAGS                            {L R SL}
+set CORNER                             SS
+
+set SC_LEF {}
+foreach tag $VT_TAGS {
+  lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+set LIB_FILES {}
+foreach vt $VT_LIST {
+  lappend LIB_FILES \
+    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_${CORNER}_nldm_211120.lib.gz \
+    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${CORNER}_nldm_220122.lib.gz \
+    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_${CORNER}_nldm_211120.lib.gz \
+    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${CORNER}_nldm_211120.lib.gz \
+    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${CORNER}_nldm_220123.lib
+}
+
+# Cells that no stage may add: the kit's narrow cells, clock gates and
+# flops without a scan twin.
+set DONT_USE_CELLS {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  ICG*
+  DFFHQx4*
+  DFFLQx4*
+  DFFASRHQN*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Aspect ratio is height over width, so 0.75 gives the 4:3 tile.
+set CORE_UTILIZATION                   58
+set CORE_ASPECT_RATIO                  0.75
+set CORE_MARGIN                        1.08
+set PLACE_SITE                         asap7sc7p5t
+set ROW_HEIGHT                         0.270
+set SITE_WIDTH                         0.054
+set TAP_CELL_NAME                      TAPCELL_ASAP7_75t_R
+set TIELO_CELL_AND_PORT                TIELOx1_ASAP7_75t_R/L
+set TIEHI_CELL_AND_PORT                TIEHIx1_ASAP7_75t_R/H
+set TIE_SEPARATION                     2
+set TAP_DISTANCE                       25
+set MIN_ROUTING_LAYER                  M2
+set MAX_ROUTING_LAYER                  M6
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The M5 and M6 pitches set the tile's own drop. Halving either still
+# leaves every link pin a free track, because pins are placed between
+# the straps that these values give.
+set PDN_RAIL_WIDTH                     0.018
+set PDN_M5_WIDTH                       0.120
+set PDN_M5_SPACING                     0.072
+set PDN_M5_PITCH                       5.400
+set PDN_M5_OFFSET                      0.300
+set PDN_M6_WIDTH                       0.288
+set PDN_M6_SPACING                     0.096
+set PDN_M6_PITCH                       5.400
+set PDN_M6_OFFSET                      0.513
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set TILE_COLUMNS                       8
+set TILE_ROWS                          6
+set LINK_W                             18
+set LINK_PIN_LAYER                     M5
+set INNER_OUT_LAYER                    M4
+set INNER_IN_LAYER                     M6
+set OUTER_PIN_LAYER                    M4
+set CLOCK_PIN_LAYER                    M4
+set PIN_DEPTH                          0.240
+set STRAP_CLEARANCE                    0.072
+set CLOCK_CLEARANCE                    0.500
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set SCAN_CHAINS                        16
+set SCAN_ENABLE_PORT                   scan_en
+set SCAN_IN_PORT                       scan_in
+set SCAN_OUT_PORT                      scan_out
+set LOCKUP_CELL                        DLLx1_ASAP7_75t_R
+set SCAN_FLOP_MAP {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set PLACE_DENSITY                      0.68
+set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 0
+
+# ----------------------------------------------------------------------------
+# Detailed placement and repair
+# ----------------------------------------------------------------------------
+
+set SETUP_SLACK_MARGIN                 0
+set TNS_END_PERCENT                    100
+# Goal of the stage, in ps like the libraries: 5% of the 1.25 ns period.
+set PLACED_WNS_LIMIT                   -62

@@ -1,0 +1,140 @@
+# ============================================================================
+# settings.tcl
+# Flow settings of the mesh top, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------------
+
+set DESIGN_NAME                         ufd_mesh
+set NUM_CORES                           4
+set PLATFORM_DIR                        $::env(PLATFORM_DIR)
+set RESULTS_DIR                         $::env(RESULTS_DIR)
+
+set TECH_LEF                            $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF [list \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set SRAM_LEF                            $PLATFORM_DIR/lef/fakeram_256x64.lef
+set SRAM_LIB                            $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib
+set MAKE_TRACKS                         $PLATFORM_DIR/openRoad/make_tracks.tcl
+set SET_RC_TCL                          $PLATFORM_DIR/setRC.tcl
+
+set WC_LIB_FILES {}
+foreach vt {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend WC_LIB_FILES {*}[glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+  }
+  lappend WC_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+
+set TILE_MASTER                         ufd_tile
+set SRAM_MASTER                         fakeram_256x64
+set TILE_NAME_PATTERN                   {u_tile_r([0-9]+)_c([0-9]+)}
+set SRAM_NAME_PATTERN                   {u_sram_r([0-9]+)_c([0-9]+)_(even|odd)}
+set TILE_ROWS                           4
+set TILE_COLUMNS                        2
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts the standard cells of both levels and the SRAMs.
+set CORE_UTILIZATION                    52
+set CORE_MARGIN                         2.16
+set PLACE_SITE                          asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Macro placement
+# ----------------------------------------------------------------------------
+
+set TILE_ROW_CHANNEL                    10.0
+set TILE_COLUMN_CHANNEL                 12.0
+set CHANNEL_LIMIT                       12.0
+set FLANK_GAP                           4.0
+set SRAM_GAP                            1.0
+set SRAM_ROW_REACH                      15.0
+set NORTH_STRIP                         2.16
+set WEST_TILE_ORIENT                    R0
+set EAST_TILE_ORIENT                    MY
+set WEST_SRAM_ORIENT                    MY
+set EAST_SRAM_ORIENT                    R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set IO_PLACER_H                         M4
+set IO_PLACER_V                         M5
+set CLOCK_PORT                          clk
+set CLOCK_PIN_CLEARANCE                 2.0
+set PIN_MIN_DISTANCE                    4
+set PIN_GROUPS {
+  s_axis_syn_*
+  m_axis_cor_*
+  ring_*
+  scan_*
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set TAP_CELL_NAME                       TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE                        25
+set MACRO_ROWS_HALO_X                   1.08
+set MACRO_ROWS_HALO_Y                   0.54
+
+set BUMP_PITCH                          50.0
+set BUMP_LANDING                        16.0
+
+# Straps come in VSS and VDD pairs. The columns are the layer, the width,
+# the pitch of a pair and the centre of the first strap. M8 and M9 take
+# their offsets from the bump array.
+set CORE_STRAPS {
+  M5    0.120    5.40    1.50
+  M6    0.288    5.40    1.50
+  M7    0.544    5.40    1.50
+  M8    1.600   10.00    bump
+  M9    1.600   10.00    bump
+}
+set SRAM_STRAPS {
+  M5    0.120    2.16    0.26
+  M6    0.288    2.16    1.02
+}
+
+# Cut pitches that the sign-off deck accepts above M6
+set M6_M7_CUT_PITCH                     0.078
+set M8_M9_CUT_PITCH                     0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set MIN_ROUTING_LAYER                   M2
+set MAX_ROUTING_LAYER                   M7
+set PLACE_DENSITY                       0.60
+set GPL_TIMING_DRIVEN                   1
+set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT  1
+set CELL_PAD_IN_SITES_DETAIL_PLACEMENT  0
+
+# Repairs at placement take no SLVT cells, which the SLVT share keeps for
+# the paths that need them.
+set DONT_USE_CELLS                      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Grid drop estimate
+# ----------------------------------------------------------------------------
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis, so they take the extraction rules' values.
+set M8_RESISTANCE                       8.4e-3
+set M9_RESISTANCE                       8.9e-3
+set SUPPLY_VOLTAGE                      0.70
+set SRAM_POWER_MW                       3.0
+
+# A tile counts 1.6 W/mm2 over its outline, a planning figure, until its
+# own power run gives the real one.
+set TILE_POWER_DENSITY                  1.6

@@ -1,0 +1,176 @@
+# =============================================================================
+# Makefile
+# Build, check and sign-off targets of the decoder mesh
+# =============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST       := LVT RVT SLVT
+VT_TAGS       := L R SL
+
+LIBERTY_SS    := $(foreach vt,$(VT_LIST), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LEF_CELLS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+SRAM_LIB      := $(LIB_DIR)/fakeram_256x64.lib
+SRAM_LEF      := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+json_files     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+MESH_RTL      := $(call json_files,design.json)
+TILE_RTL      := $(call json_files,designs/ufd_tile.json)
+
+TILE_SDC      := constraints/ufd_tile_func.sdc constraints/ufd_tile_common.sdc
+MESH_SDC      := constraints/ufd_mesh_func.sdc constraints/ufd_mesh_common.sdc
+
+# -----------------------------------------------------------------------------
+# Build folders
+# -----------------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+TILE_SYNTH    := $(SYNTH_DIR)/ufd_tile
+MESH_SYNTH    := $(SYNTH_DIR)/ufd_mesh
+TILE_EQUIV    := $(TILE_SYNTH)/equiv
+BENCH_OUT     := build/signoff_bench
+EARLY_OUT     := build/signoff_early
+
+# -----------------------------------------------------------------------------
+# Physical flow
+# -----------------------------------------------------------------------------
+
+-include flow/tile.mk
+-include flow/mesh.mk
+
+# The flow's fragments name their own targets and results. These are the
+# names that the checks below fall back on.
+TILE_CI_TARGET      ?= place-tile-ci
+TILE_PLACED_DEF     ?= build/ufd_tile/global_place.def
+TILE_PLACED_NETLIST ?= build/ufd_tile/global_place.v
+FLOORPLAN_CHECK     ?= python3 scripts/check_floorplan.py
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# one of them changes, so a stage reruns on an edit and not on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Test cases and reference model
+# -----------------------------------------------------------------------------
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+model-test:
+	python3 -m pytest tests/model
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth-tile: $(TILE_SYNTH)/synth.v
+synth-mesh: $(MESH_SYNTH)/synth.v
+
+$(TILE_SYNTH)/inputs.sha: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SS) FORCE
+	$(content_stamp)
+
+$(TILE_SYNTH)/synth.v: $(TILE_SYNTH)/inputs.sha
+	@echo "synthesis of ufd_tile in $(@D)"
+	@SYNTH_THREADS=$(SYNTH_THREADS) \
+	LIBERTY_FILES="$(LIBERTY_SS)" \
+	MACRO_LIBERTY_FILES="" \
+	LEF_FILES="$(LEF_CELLS)" \
+	RTL_FILES="$(TILE_RTL)" \
+	SDC_FILE=constraints/ufd_tile_func.sdc \
+	BLACKBOXES="" \
+	$(SYNTH_RUN) ufd_tile $(@D) 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/threshold.txt
+
+# The mesh takes the tile as a black box.
+$(MESH_SYNTH)/inputs.sha: $(MESH_RTL) $(MESH_SDC) $(SYNTH_SCRIPT) $(LIBERTY_SS) $(SRAM_LIB) FORCE
+	$(content_stamp)
+
+$(MESH_SYNTH)/synth.v: $(MESH_SYNTH)/inputs.sha
+	@echo "synthesis of ufd_mesh in $(@D)"
+	@SYNTH_THREADS=$(SYNTH_THREADS) \
+	LIBERTY_FILES="$(LIBERTY_SS)" \
+	MACRO_LIBERTY_FILES="$(SRAM_LIB)" \
+	LEF_FILES="$(LEF_CELLS) $(SRAM_LEF)" \
+	RTL_FILES="$(MESH_RTL)" \
+	SDC_FILE=constraints/ufd_mesh_func.sdc \
+	BLACKBOXES="ufd_tile" \
+	$(SYNTH_RUN) ufd_mesh $(@D) 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/threshold.txt
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The placed netlist carries scan, so scan_en is held at 0 and the scan
+# outputs are compared on neither side.
+eq-tile: $(TILE_PLACED_NETLIST) $(TILE_SYNTH)/synth.v
+	$(call equivalence,ufd_tile,$(TILE_EQUIV),$(TILE_RTL),$(TILE_PLACED_NETLIST),$(TILE_SYNTH)/stages,$(LIBERTY_SS),clk,scan_out)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+SIGNOFF := signoff
+
+bench:
+	$(SIGNOFF) run signoff/ufd_mesh.toml --only lock,design,bench --out $(BENCH_OUT)
+
+early-tile: $(TILE_PLACED_DEF)
+	$(SIGNOFF) run signoff/ufd_tile.toml --early $(TILE_PLACED_DEF) --out $(EARLY_OUT)/ufd_tile
+
+early-mesh: $(MESH_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/ufd_mesh.toml --early $(MESH_SYNTH)/synth.v --out $(EARLY_OUT)/ufd_mesh
+
+# The tile is signed off first, because the top's check of levels reads
+# the tile's own run.
+signoff:
+	$(SIGNOFF) run signoff/ufd_tile.toml
+	$(SIGNOFF) run signoff/ufd_mesh.toml
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci:
+	$(MAKE) bench
+	$(MAKE) $(TILE_CI_TARGET)
+	$(MAKE) eq-tile
+	$(MAKE) early-tile
+	$(MAKE) early-mesh
+	$(FLOORPLAN_CHECK)
+
+.PHONY: FORCE cases model-test synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff ci

@@ -1,0 +1,30 @@
+# =============================================================================
+# ufd_mesh_func.sdc
+# Functional mode constraints of the decoder mesh
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Core clock
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Ring clock
+# -----------------------------------------------------------------------------
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks ring_clk]
+set_clock_uncertainty -hold  10 [get_clocks ring_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Functional mode holds scan shift and test mode off, so the scan
+# multiplexers pass functional data and the resets pass their synchronizers.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+source [file join [file dirname [info script]] ufd_mesh_common.sdc]

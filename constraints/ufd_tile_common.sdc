@@ -1,0 +1,101 @@
+# =============================================================================
+# ufd_tile_common.sdc
+# Derates, drivers and port budgets of the decoder tile
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Clock references
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set clk_ref    [at_mean_arrival clk]
+set clk_period [get_property [get_clocks clk] period]
+
+# -----------------------------------------------------------------------------
+# Mesh links
+# -----------------------------------------------------------------------------
+
+# The root hop runs flop to flop across the channel in one cycle. A word
+# leaves its root register through one multiplexer and a buffer and is
+# valid 250 ps after the clock, and it reaches the neighbor's pin 250 ps
+# after the clock, which leaves 1.0 ns to the receiving register.
+set link_outputs [get_ports {north_out* south_out* inner_out*}]
+set link_inputs  [get_ports {north_in* south_in* inner_in* corner_north_in* corner_south_in*}]
+
+set_output_delay {*}$clk_ref -max 1000 $link_outputs
+set_output_delay {*}$clk_ref -min 0    $link_outputs
+set_input_delay  {*}$clk_ref -max 250  $link_inputs
+set_input_delay  {*}$clk_ref -min 0    $link_inputs
+
+# -----------------------------------------------------------------------------
+# Commands, syndromes and corrections
+# -----------------------------------------------------------------------------
+
+# Both ends of these ports are registers. An input takes 500 ps for the
+# top's register and the wire from the south strip to the farthest tile
+# row, and leaves 750 ps for the tile's buffer tree and register. An
+# output takes 500 ps for the tile's register and pin buffer, and leaves
+# 750 ps for the wire and the top's register.
+set control_inputs  [get_ports {rst_n cfg_distance* cmd_op* cmd_layer* syn_valid syn_bits*}]
+set control_outputs [get_ports {cor_valid cor_data* sts_change}]
+
+set_input_delay  {*}$clk_ref -max 500 $control_inputs
+set_input_delay  {*}$clk_ref -min 0   $control_inputs
+set_output_delay {*}$clk_ref -max 750 $control_outputs
+set_output_delay {*}$clk_ref -min 0   $control_outputs
+
+# -----------------------------------------------------------------------------
+# Straps
+# -----------------------------------------------------------------------------
+
+# The top ties the straps of each tile beside its pins, so they take only
+# 50 ps and leave the cycle to the side selection behind them.
+set strap_inputs [get_ports {tile_col tile_row*}]
+
+set_input_delay {*}$clk_ref -max 50 $strap_inputs
+set_input_delay {*}$clk_ref -min 0 $strap_inputs
+
+# -----------------------------------------------------------------------------
+# SRAM port
+# -----------------------------------------------------------------------------
+
+# Read data is registered at the pins. The SRAM's read, 240 ps with its
+# derate, and the flank wire fit in 500 ps. Requests leave registers and
+# need the SRAM's 55 ps of setup after the flank wire and the top's hold
+# buffers, which 750 ps covers.
+set memory_inputs  [get_ports {mem_rdata_even* mem_rdata_odd*}]
+set memory_outputs [get_ports {mem_addr* mem_ce_even mem_ce_odd mem_we mem_wdata*}]
+
+set_input_delay  {*}$clk_ref -max 500 $memory_inputs
+set_input_delay  {*}$clk_ref -min 0   $memory_inputs
+set_output_delay {*}$clk_ref -max 750 $memory_outputs
+set_output_delay {*}$clk_ref -min 0   $memory_outputs
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set scan_budget  [expr {0.4 * $clk_period}]
+
+set_input_delay  {*}$clk_ref -max $scan_budget $scan_inputs
+set_input_delay  {*}$clk_ref -min 0            $scan_inputs
+set_output_delay {*}$clk_ref -max $scan_budget $scan_outputs
+set_output_delay {*}$clk_ref -min 0            $scan_outputs

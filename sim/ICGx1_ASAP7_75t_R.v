@@ -10,9 +10,9 @@ module ICGx1_ASAP7_75t_R (
   input  CLK
 );
 
-  reg enable_latched;
+  logic enable_latched;
 
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (!CLK)
       enable_latched = ENA | SE;
   end

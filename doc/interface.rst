@@ -107,10 +107,10 @@ return 0 and writes to them, or to read-only registers, change nothing.
 address  name             type  reset       content
 =======  ===============  ====  ==========  ======================================================
 0x00     ``ID``           RO    0x5546      identifies the decoder mesh
-0x01     ``PARAMS``       RO    0x1906      [3:0] ``ROWS``, [7:4] 0, [12:8] ``D_MAX``
+0x01     ``PARAMS``       RO    0x1505      [3:0] ``ROWS``, [7:4] 0, [12:8] ``D_MAX``
 0x02     ``DISTANCE``     RW    ``D_MAX``   [4:0] code distance, [15:5] read as 0; a write whose
                                             bits [4:0] are even, below 3 or above ``D_MAX`` is ignored
-0x03     ``BUDGET``       RW    18,400      sweep budget in cycles; a larger write stores 18,400
+0x03     ``BUDGET``       RW    18,500      sweep budget in cycles; a larger write stores 18,500
 0x10     ``WINDOWS``      RO    0           windows decoded since the core reset, modulo 2^16
 0x11     ``FLAGGED``      RO    0           flagged windows, saturating at 0xFFFF
 0x12     ``FRAMING``      RO    0           framing errors, saturating at 0xFFFF

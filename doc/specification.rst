@@ -19,9 +19,10 @@ chip's 8-bit configuration ring.
 
 Each tile is an array of 8 columns by ``ROWS`` rows of processing elements
 (``ufd_pe``), one element per site. The tiles form 2 columns by 4 rows, so the
-mesh has 16 columns and ``4*ROWS`` rows. ``ROWS`` is 6, which sets the largest
-supported distance at ``4*ROWS+1`` = 25. Smaller odd distances down to 3 are
-selected through the ring.
+mesh has 16 columns and ``4*ROWS`` rows. ``ROWS`` is 5, the number of rows
+that brought the tile nearest its planned 26,000 cells in trial synthesis, so
+the largest supported distance is ``4*ROWS+1`` = 21. Smaller odd distances
+down to 3 are selected through the ring.
 
 The mesh accepts one round every 800 cycles and returns the corrections of a
 window at most 19,200 cycles after the window's last syndrome beat.
@@ -33,20 +34,20 @@ The parameters below are defined once, in the package ``ufd_pkg``. Every other
 width follows from them.
 
 =====================  ==================  =====================================
-name                   value at ROWS = 6   meaning
+name                   value at ROWS = 5   meaning
 =====================  ==================  =====================================
-``ROWS``               6                   element rows in a tile
-``MESH_ROWS``          24                  ``4*ROWS``
+``ROWS``               5                   element rows in a tile
+``MESH_ROWS``          20                  ``4*ROWS``
 ``MESH_COLS``          16                  mesh columns
 ``LAYERS``             24                  rounds in a window
-``D_MAX``              25                  ``4*ROWS+1``
+``D_MAX``              21                  ``4*ROWS+1``
 ``REC_W``              24                  vertex record bits
 ``LINK_W``             18                  link word bits
 ``ROOT_W``             14                  root identifier bits
 ``QUIET_LAG``          5                   cycles from a command to the one its flag decides
-``EXPAND_CYCLES``      20                  ``3*ROWS+2``, one layer of expansion
-``MOVE_CYCLES``        42                  ``6*ROWS+6``, one layer transfer
-``BUDGET_MAX``         18,400              largest sweep budget in cycles
+``EXPAND_CYCLES``      17                  ``3*ROWS+2``, one layer of expansion
+``MOVE_CYCLES``        36                  ``6*ROWS+6``, one layer transfer
+``BUDGET_MAX``         18,500              largest sweep budget in cycles
 =====================  ==================  =====================================
 
 2 Decoding graph
@@ -84,12 +85,13 @@ diagonal south      (r+1, c+sigma)       (2c + sigma, r+1)
 ==================  ===================  ===========================
 
 The qubit of a north edge is the qubit of the same edge seen as a south edge
-from the neighbor. At d = 25 there are 299 straight and 276 diagonal edges.
+from the neighbor. At d = 21 there are 209 straight and 190 diagonal edges,
+and 42 qubits lie in one check of the decoded type only.
 
 Rows 0 and d-2 also have one boundary edge each: qubit (2c, 0) for row 0 (the
 north boundary) and qubit (2c, d-1) for row d-2 (the south boundary). The
-other 24 boundary qubits differ from these by a stabilizer of the other type,
-so the decoder never corrects them.
+other ``d-1`` boundary qubits differ from these by a stabilizer of the other
+type, so the decoder never corrects them.
 
 In time, vertex (r, c, t) of layer t is joined to (r, c, t-1) and (r, c, t+1)
 by time edges, which stand for measurement errors. The window's bottom is
@@ -357,20 +359,20 @@ correction packer once its frame buffer is free.
 6.3 Latency
 -----------
 
-The worst case at the largest budget is derived below for ROWS = 6. A step is
+The worst case at the largest budget is derived below for ROWS = 5. A step is
 abandoned only at its start, so a decode can overrun its budget by at most one
-step, which at d = 25 is ``MOVE_CYCLES + 1 + cap_root + cap_parity + 1`` = 42 +
-1 + 53 + 101 + 1 = 198 cycles, plus one sweep end of 4.
+step, which at d = 21 is ``MOVE_CYCLES + 1 + cap_root + cap_parity + 1`` = 36 +
+1 + 45 + 85 + 1 = 168 cycles, plus one sweep end of 4.
 
 =======================================================  =========
 phase                                                    cycles
 =======================================================  =========
 round delivery to the tiles                              8
-``CLEAR`` and expansion, 1 + 24 x 20                     481
-two ``LOAD`` commands, 2 x 42                            84
-sweeps, at most ``BUDGET_MAX``                           18,400
-overrun of one step and one sweep end                    202
-drain and frame of 14 beats                              25
+``CLEAR`` and expansion, 1 + 24 x 17                     409
+two ``LOAD`` commands, 2 x 36                            72
+sweeps, at most ``BUDGET_MAX``                           18,500
+overrun of one step and one sweep end                    172
+drain, frame of 12 beats and margin                      39
 total                                                    19,200
 =======================================================  =========
 

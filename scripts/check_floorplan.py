@@ -292,7 +292,7 @@ def check_outline(design, core, cell_area, report):
 def check_pins(design, core, settings, layers, report):
     die = design["die"]
     columns = int(settings.get("TILE_COLUMNS", 8))
-    rows = int(settings.get("TILE_ROWS", 6))
+    rows = int(settings["TILE_ROWS"])
     word = int(settings.get("LINK_W", 18))
     column_width = (core[2] - core[0]) / columns
     row_height = (core[3] - core[1]) / rows

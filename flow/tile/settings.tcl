@@ -81,7 +81,7 @@ set PDN_M6_OFFSET                      0.513
 # ----------------------------------------------------------------------------
 
 set TILE_COLUMNS                       8
-set TILE_ROWS                          6
+set TILE_ROWS                          5
 set LINK_W                             18
 set LINK_PIN_LAYER                     M5
 set INNER_OUT_LAYER                    M4

@@ -60,6 +60,12 @@ $(TILE_DIR)/place.odb: $(TILE_DIR)/scan_stitch.odb $(TILE_FLOW)/detail_place.tcl
 $(TILE_DIR)/reports/place_summary.rpt: $(TILE_DIR)/place.odb $(TILE_FLOW)/report.tcl
 	$(call tile_stage,report)
 
+# Abstract of the placed tile, which the top floorplans against.
+$(TILE_DIR)/ufd_tile.lef: $(TILE_DIR)/place.odb $(TILE_FLOW)/abstract.tcl
+	$(call tile_stage,abstract)
+
+abstract-tile: $(TILE_DIR)/ufd_tile.lef
+
 # A DEF and a netlist of any saved stage, for sign-off's early check, the
 # floorplan check, the picture and the equivalence check.
 $(TILE_DIR)/%.def $(TILE_DIR)/%.v: $(TILE_DIR)/%.odb $(TILE_FLOW)/write_def.tcl

@@ -1,0 +1,61 @@
+.. ===========================================================================
+.. integration.rst
+.. Notes for placing the mesh on the decoder chip
+.. ===========================================================================
+
+=================
+Integration notes
+=================
+
+1 Function at the chip level
+============================
+
+The decoder chip carries four meshes, one for each stabilizer type of two
+logical patches. Each mesh is a hard macro with its own syndrome stream, its
+own correction stream and one node of the configuration ring. The meshes
+share nothing but the clocks, the resets and the supply.
+
+A mesh supports odd distances from 3 to 21. The distance and the sweep
+budget are set through the ring (interface, section 4.2) and take effect from
+the next window.
+
+2 Clocks and resets
+===================
+
+``clk`` is the 800 MHz core clock and ``ring_clk`` the 100 MHz ring and scan
+clock. The two are asynchronous and the mesh synchronizes every signal that
+crosses between them. ``rst_n`` and ``ring_rst_n`` may be asserted and
+released at any time, each alone, while both clocks run. Both are sampled by
+two flops, so a reset pulse must last at least three cycles of its clock.
+
+The syndrome source and the Pauli-frame unit see the stream handshakes fall
+on a clock edge at the start of a reset. The first frame after a core reset
+carries bit 14 of its header, and its window number starts again at 0.
+
+3 Ring addressing
+=================
+
+Packets address a node by hop count, so the mesh needs no address strap. A
+write or read with hop count n reaches the n-th node downstream of the ring
+master. The response of the mesh travels on to the master with hop count 0.
+
+4 Timing at the ports
+=====================
+
+The port budgets of the mesh are those of the interface, section 1, counted
+from the mean clock arrival at the mesh's port registers. The syndrome
+inputs have 625 ps outside the mesh because the readout concentrator is
+across the die, and the correction outputs 450 ps because the Pauli-frame
+unit is adjacent. Every stream output and ``tready`` comes from a flop.
+
+Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
+budgeted at 600 ps at the slow corner so that it matches the syndrome source
+and the Pauli-frame unit.
+
+5 Supply
+========
+
+The mesh is fed from alternating VDD and VSS bumps at a 50 um pitch over its
+whole outline, landing on its M9 straps. M8 and M9 carry only power. The
+static drop of the mesh and its tiles together is held to 3% at 1.25 times
+the peak-load power, of which 2.4% is the top's share and 0.6% the tiles'.

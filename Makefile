@@ -166,6 +166,7 @@ signoff:
 # -----------------------------------------------------------------------------
 
 ci:
+	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) $(TILE_CI_TARGET)
 	$(MAKE) eq-tile

@@ -52,7 +52,8 @@ section 7.1. ``s_axis_syn_tready`` is low:
 
 - while the core reset is asserted, in either of its two stages, and in the
   cycle after it is released;
-- after a core reset, until the ring domain's configuration has arrived;
+- after a core reset, until the second configuration set since the reset has
+  arrived from the ring domain, which takes about ten ring cycles;
 - while a complete round waits for the elements, which take a round only when
   their syndrome history is not full and no expansion is running.
 
@@ -96,6 +97,11 @@ because its bytes leave before the write takes effect, so a clamped or ignored
 write shows only in a later read. Responses and reserved packets pass
 unchanged. A packet whose ``ring_in_valid`` falls before its byte 3 takes no
 effect, and the bytes already passed stand as they were sent.
+
+The node is in reset while ``ring_rst_n`` is low and for the two ring cycles
+after it rises, which its reset synchronizer takes. Bytes that arrive in that
+time are dropped, and so are the rest of a packet that started in it. The
+first packet that starts in the third ring cycle after the release is taken.
 
 4.2 Register map
 ----------------

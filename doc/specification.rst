@@ -427,7 +427,9 @@ domain sends the whole set to the core over a four-phase request and
 acknowledge handshake, again and again, so a change reaches the core within a
 few ring cycles. The core takes a snapshot of the received set when the first
 round of a window is delivered and decodes that window with it, so a write
-during a window applies from the next window.
+during a window applies from the next window. After a core reset the core
+uses the second set that arrives, because the first may have been loaded in
+the ring domain while the core was still in reset, before a later write.
 
 8.2 Resets
 ----------

@@ -122,35 +122,13 @@ module ufd_ring_node
   end
 
   // Values after a write
-  logic [4:0]  distance_preview;
   logic [4:0]  distance_written;
   logic [15:0] budget_request;
   logic [15:0] budget_written;
-  logic [7:0]  write_low_preview;
-  logic [7:0]  write_high;
 
-  assign distance_preview = distance_allowed(ring_in_data[4:0]) ? ring_in_data[4:0] : distance_q;
   assign distance_written = distance_allowed(low_byte_q[4:0]) ? low_byte_q[4:0] : distance_q;
   assign budget_request   = {ring_in_data, low_byte_q};
   assign budget_written   = (budget_request > BUDGET_LIMIT) ? BUDGET_LIMIT : budget_request;
-
-  // The response's byte 2 leaves before byte 3 arrives, so a budget write
-  // answers with its own low byte even where byte 3 makes it clamp.
-  always_comb begin
-    case (address_q)
-      REG_DISTANCE: write_low_preview = {3'd0, distance_preview};
-      REG_BUDGET:   write_low_preview = ring_in_data;
-      default:      write_low_preview = register_value[7:0];
-    endcase
-  end
-
-  always_comb begin
-    case (address_q)
-      REG_DISTANCE: write_high = 8'd0;
-      REG_BUDGET:   write_high = budget_written[15:8];
-      default:      write_high = read_high_q;
-    endcase
-  end
 
   // Writes take effect on byte 3
   logic write_commit;
@@ -186,13 +164,15 @@ module ufd_ring_node
             out_byte = {ring_in_data[7:6], ring_in_data[5:0] - 6'd1};
         end
       end
+      // A write's response echoes its data, because byte 2 leaves before
+      // byte 3 arrives and the write takes effect.
       2'd2: begin
-        if (local_q)
-          out_byte = write_q ? write_low_preview : register_value[7:0];
+        if (local_q && !write_q)
+          out_byte = register_value[7:0];
       end
       2'd3: begin
-        if (local_q)
-          out_byte = write_q ? write_high : read_high_q;
+        if (local_q && !write_q)
+          out_byte = read_high_q;
       end
       default: ;
     endcase
@@ -249,16 +229,22 @@ module ufd_ring_node
   end
 
   // Core half
+  logic cfg_seen_q;
+
+  // The first set after a core reset may have been loaded while the core was
+  // still in reset, before a later write, so only the second one counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_ack_q    <= 1'b0;
+      cfg_seen_q   <= 1'b0;
       cfg_valid    <= 1'b0;
       cfg_distance <= 5'd0;
       cfg_budget   <= 16'd0;
     end else begin
       cfg_ack_q <= cfg_req_synced;
       if (cfg_req_synced && !cfg_ack_q) begin
-        cfg_valid    <= 1'b1;
+        cfg_seen_q   <= 1'b1;
+        cfg_valid    <= cfg_seen_q;
         cfg_distance <= cfg_hold_q[20:16];
         cfg_budget   <= cfg_hold_q[15:0];
       end

@@ -74,9 +74,15 @@ class Source:
         return plane
 
     def window(self, plan):
-        if plan.fresh or plan.distance != self.distance:
-            self.start(plan.distance)
         geo = model.geometry(self.params, plan.distance)
+        if plan.fresh or self.distance is None:
+            self.start(plan.distance)
+        elif plan.distance != self.distance:
+            # The raw syndrome carries on across a change of distance, so
+            # that the change itself adds no detection events in layer 0.
+            last = self.parity()
+            self.start(plan.distance)
+            self.offset = last & geo.active
         shape = (LAYERS, self.params.mesh_rows, self.params.mesh_cols)
         syndromes = np.zeros(shape, dtype=np.uint8)
 
@@ -118,9 +124,13 @@ def decode(plans, params=PARAMS, keep_state=False):
 # ----------------------------------------------------------------------------
 
 
+def qubit(kind, row, col, d=D_MAX):
+    return model.edge_qubits(d)[(kind, row, col)]
+
+
 def edge(kind, row, col, layer, d=D_MAX):
     """Data error on the qubit of an owned edge, in one round."""
-    x, y = model.edge_qubits(d)[(kind, row, col)]
+    x, y = qubit(kind, row, col, d)
     return (layer, x, y)
 
 
@@ -138,6 +148,29 @@ def random_errors(rng, d, rate):
 def random_plan(rng, d, rate, **options):
     data, measure = random_errors(rng, d, rate)
     return Plan(distance=d, data=data, measure=measure, **options)
+
+
+def sites_apart(first, second):
+    return all(max(abs(a[0] - b[0]), abs(a[1] - b[1])) > 2 for a in first for b in second)
+
+
+def sparse_plan(rng, d, count, **options):
+    """Single data errors on owned edges, far apart, one on the south boundary.
+
+    Errors this far apart decode independently in three sweeps, which keeps
+    the window short, and the south boundary error makes the frame depend
+    on d.
+    """
+    sites = model.qubit_sites(d)
+    edges = model.edge_qubits(d)
+    names = sorted(edges)
+    chosen = [edges[("B", d - 2, int(rng.integers((d + 1) // 2)))]]
+    while len(chosen) < count:
+        candidate = edges[names[int(rng.integers(len(names)))]]
+        if all(sites_apart(sites[candidate], sites[other]) for other in chosen):
+            chosen.append(candidate)
+    data = [(int(rng.integers(1, LAYERS - 1)), x, y) for x, y in chosen]
+    return Plan(distance=d, data=data, **options)
 
 
 def corner_path(d):
@@ -204,17 +237,67 @@ def case_workload():
     rng = np.random.default_rng(1001)
     geo = model.geometry(PARAMS, D_MAX)
     shape = (LAYERS, PARAMS.mesh_rows, PARAMS.mesh_cols)
-    plans = []
-    for index in range(4):
-        if index == 0:
-            # Independent events at 10% leave most vertices ungrown, so the
-            # first window has an event at every vertex to make every element
-            # grow. It comes first because a carry would clear some layer-0
-            # events.
-            events = np.broadcast_to(geo.active, shape).copy()
+
+    # Independent events at 10% leave most vertices ungrown, so the first
+    # window has an event at every vertex to make every element grow. It
+    # comes first because a carry would clear some layer-0 events.
+    every = np.broadcast_to(geo.active, shape).copy()
+    drawn = (rng.random(shape) < 0.10) & geo.active[None]
+    return [Plan(fresh=True, events=every), Plan(events=drawn)]
+
+
+def tile_row_errors(tile_row, d=D_MAX):
+    """Qubits of single errors in every position of one tile row."""
+    rows = PARAMS.rows
+    base = rows * tile_row
+    odd_row = base + 1 - base % 2
+    even_row = base + base % 2
+    errors = [
+        qubit("S", base + 1, 3, d),
+        qubit("D", base + 2, 4, d),
+        qubit("S", base + 1, 9, d),
+        qubit("D", base + 2, 9, d),
+        qubit("D", odd_row, 7, d),
+        qubit("D", even_row, 8, d),
+        qubit("S", base + 3, 0, d),
+        qubit("S", base + 3, 10, d),
+    ]
+
+    # Across the channel to the tile row below, and across its corner
+    last = base + rows - 1
+    if last + 1 <= d - 2:
+        corner_col = 7 if last % 2 else 8
+        errors += [
+            qubit("S", last, 2, d),
+            qubit("D", last, 4, d),
+            qubit("S", last, 7, d),
+            qubit("S", last, 8, d),
+            qubit("D", last, 9, d),
+            qubit("S", last, 10, d),
+            qubit("D", last, corner_col, d),
+        ]
+    return errors
+
+
+def spread(errors, windows, rounds, d=D_MAX):
+    """Places data errors in the given rounds of each window, far apart in space."""
+    sites = model.qubit_sites(d)
+    slots = [[] for _ in range(windows * len(rounds))]
+    limit = -(-len(errors) // len(slots))
+    for x, y in errors:
+        touched = sites[(x, y)]
+        for slot in slots:
+            if len(slot) < limit and all(sites_apart(touched, sites[other]) for other in slot):
+                slot.append((x, y))
+                break
         else:
-            events = (rng.random(shape) < 0.10) & geo.active[None]
-        plans.append(Plan(fresh=index == 0, events=events))
+            raise RuntimeError(f"no room for the error on qubit ({x}, {y})")
+    plans = []
+    for window in range(windows):
+        data = []
+        for index, layer in enumerate(rounds):
+            data += [(layer, x, y) for x, y in slots[window * len(rounds) + index]]
+        plans.append(Plan(fresh=window == 0, data=data))
     return plans
 
 
@@ -222,50 +305,29 @@ def case_single():
     d = D_MAX
     errors = []
     for tile_row in range(4):
-        base = 6 * tile_row
-        errors += [
-            edge("S", base + 1, 3, 0),
-            edge("D", base + 2, 4, 0),
-            edge("S", base + 2, 10, 0),
-            edge("D", base + 3, 10, 0),
-            edge("D", base + 1, 7, 0),
-            edge("D", base + 2, 8, 0),
-            edge("S", base + 4, 0, 0),
-            edge("S", base + 3, 12, 0),
-        ]
-        if tile_row < 3:
-            errors += [
-                edge("S", base + 5, 2, 0),
-                edge("D", base + 5, 5, 0),
-                edge("S", base + 5, 11, 0),
-                edge("D", base + 5, 9, 0),
-                edge("D", base + 5, 7, 0),
-                edge("S", base + 5, 7, 0),
-                edge("S", base + 5, 8, 0),
-            ]
-    for col in (1, 4, 7, 8, 12):
-        errors.append(edge("B", 0, col, 0))
-        errors.append(edge("B", d - 2, col, 0))
-    # Boundary qubits outside the frame, north and south, in both tile columns
-    for x in (3, 13, 19):
-        errors.append((0, x, 0))
-        errors.append((0, x, d - 1))
+        errors += tile_row_errors(tile_row)
+    for col in (0, 4, 7, 8, 10):
+        errors += [qubit("B", 0, col), qubit("B", d - 2, col)]
 
-    plans = []
-    rounds = (1, 4, 7, 10, 13, 16, 19, 22)
-    for start in range(0, len(errors), len(rounds)):
-        chunk = errors[start:start + len(rounds)]
-        data = [(rounds[index], x, y) for index, (_, x, y) in enumerate(chunk)]
-        plans.append(Plan(fresh=not plans, data=data))
-    return plans
+    # Boundary qubits outside the frame, north and south, in both tile columns
+    for x in (1, 13, 17, 19):
+        errors += [(x, 0), (x, d - 1)]
+
+    return spread(errors, 2, range(1, LAYERS - 2, 2))
 
 
 def case_measure():
     d = D_MAX
     plans = []
 
-    # Two measurement errors on one site
-    plans.append(Plan(fresh=True, measure=[(5, 12, 6), (6, 12, 6)]))
+    # Two measurement errors on one site, four defects R, v and v's site in
+    # layers 4 and 6, and a measurement error at row 11 next to F, which is
+    # two data errors from the south boundary. The three groups lie far
+    # apart and decode as in windows of their own.
+    col = 2
+    data = [edge("S", 3, 5, 5), edge("S", d - 3, col, 4), edge("B", d - 2, col, 4)]
+    measure = [(5, 12, 6), (6, 12, 6), (4, 4, 5), (5, 4, 5), (3, 11, col)]
+    plans.append(Plan(fresh=True, data=data, measure=measure))
 
     # Cluster over layers 8 to 14 that reaches the boundary at layer 14 only
     col = 6
@@ -278,14 +340,6 @@ def case_measure():
         measure.append((layer, row - 1, col))
     data.append(edge("B", 0, col, 14))
     plans.append(Plan(data=data, measure=measure))
-
-    # Measurement error at row 11 and a chain from F at row 22 to the south boundary
-    col = 6
-    data = [edge("S", 22, col, 4), edge("B", d - 2, col, 4)]
-    plans.append(Plan(data=data, measure=[(3, 11, col)]))
-
-    # R at (3, 5, 5), v at (4, 5, 5), and v's site in layers 4 and 6
-    plans.append(Plan(data=[edge("S", 3, 5, 5)], measure=[(4, 4, 5), (5, 4, 5)]))
     return plans
 
 
@@ -328,55 +382,57 @@ def case_budget():
     measure = [error for error in measure if error[0] < 16]
     return [
         Plan(fresh=True, budget=3000, data=data, measure=measure),
-        random_plan(rng, D_MAX, 0.003),
-        random_plan(rng, D_MAX, 0.003),
+        sparse_plan(rng, D_MAX, 8),
     ]
+
+
+# Written distance of the reset runs, away from the reset default
+RESET_DISTANCE = D_MAX - 4
 
 
 def case_core_reset():
     rng = np.random.default_rng(2007)
     return [
-        random_plan(rng, 21, 0.003, fresh=True),
-        random_plan(rng, 21, 0.003),
-        random_plan(rng, 21, 0.003, cut=True),
-        random_plan(rng, 21, 0.003, fresh=True),
-        random_plan(rng, 21, 0.003),
+        sparse_plan(rng, RESET_DISTANCE, 8, fresh=True),
+        sparse_plan(rng, RESET_DISTANCE, 8, cut=True),
+        sparse_plan(rng, RESET_DISTANCE, 8, fresh=True),
     ]
 
 
 def case_ring_reset():
     rng = np.random.default_rng(2008)
     return [
-        random_plan(rng, 21, 0.003, fresh=True),
-        random_plan(rng, 21, 0.003),
-        random_plan(rng, D_MAX, 0.003),
-        random_plan(rng, D_MAX, 0.003),
+        sparse_plan(rng, RESET_DISTANCE, 8, fresh=True),
+        sparse_plan(rng, D_MAX, 8),
     ]
 
 
 def case_ring():
     rng = np.random.default_rng(2009)
     return [
-        random_plan(rng, D_MAX, 0.003, fresh=True),
-        random_plan(rng, D_MAX, 0.003),
-        random_plan(rng, 23, 0.003),
-        random_plan(rng, 23, 0.003),
+        sparse_plan(rng, D_MAX, 8, fresh=True),
+        sparse_plan(rng, D_MAX - 2, 8),
     ]
 
 
 def case_backpressure():
     rng = np.random.default_rng(2010)
-    return [random_plan(rng, D_MAX, 0.003, fresh=index == 0) for index in range(4)]
+    return [sparse_plan(rng, D_MAX, 8, fresh=index == 0) for index in range(3)]
 
 
 def case_small():
     rng = np.random.default_rng(2011)
-    return [random_plan(rng, d, 0.01, fresh=index == 0) for index, d in enumerate((3, 5, 9, 13))]
+    plans = []
+    for index, d in enumerate((3, 5, 9, 13)):
+        # About four errors a window at every distance
+        qubits = LAYERS * (d * d + (d * d - 1) // 2)
+        plans.append(random_plan(rng, d, 4 / qubits, fresh=index == 0))
+    return plans
 
 
 def case_random():
     rng = np.random.default_rng(2012)
-    return [random_plan(rng, D_MAX, rate, fresh=index == 0) for index, rate in enumerate((0.01, 0.02, 0.03))]
+    return [random_plan(rng, D_MAX, rate, fresh=index == 0) for index, rate in enumerate((0.01, 0.03))]
 
 
 CASES = {

@@ -112,18 +112,19 @@ def consistency_failures(records, rows):
 
 
 def test_qubit_counts_at_largest_distance():
-    d = 25
+    d = gen_cases.D_MAX
+    assert d == 21
     sites = model.qubit_sites(d)
     edges = model.edge_qubits(d)
     kinds = Counter(kind for kind, _, _ in edges)
-    assert kinds["S"] == 299
-    assert kinds["D"] == 276
-    assert sum(1 for measured in sites.values() if len(measured) == 1) == 50
-    assert sum(1 for measured in sites.values() if len(measured) == 2) == 299 + 276
+    assert kinds["S"] == 209
+    assert kinds["D"] == 190
+    assert sum(1 for measured in sites.values() if len(measured) == 1) == 42
+    assert sum(1 for measured in sites.values() if len(measured) == 2) == 209 + 190
 
 
 def test_edge_qubits_join_their_sites():
-    for d in (3, 5, 13, 25):
+    for d in (3, 5, 13, gen_cases.D_MAX):
         sites = model.qubit_sites(d)
         for (kind, row, col), qubit in model.edge_qubits(d).items():
             if kind == "B":
@@ -221,7 +222,7 @@ def test_no_logical_error(name):
 
 
 def test_residual_check_sees_a_logical_error():
-    d = 25
+    d = gen_cases.D_MAX
     column = [(6, 10, y) for y in range(d)]
     decoded = gen_cases.decode([gen_cases.Plan(fresh=True, data=column)])
     assert residual_failures(decoded) == [(0, "logical")]
@@ -238,6 +239,7 @@ def test_boundary_enters_cluster_at_layer_14():
 
 def test_corner_cluster_takes_the_far_boundary():
     state = gen_cases.decode(gen_cases.case_chain(), keep_state=True)[1].result.state
+    d = gen_cases.D_MAX
     attached = np.argwhere(state["parent"] == model.BND)
-    assert [tuple(vertex) for vertex in attached] == [(10, 23, 12)]
+    assert [tuple(vertex) for vertex in attached] == [(10, d - 2, (d - 1) // 2)]
     assert state["root"][10, 0, 0] == 0

@@ -23,4 +23,5 @@ r004   d6d2889   mesh    RTL bench, ROWS 6                                      
 r005   6adea61   tile    placement         +26.0      0                                  3,634.4     r005_tile_place.rst
 r006   6adea61   mesh    placement                                                       882.4       r006_mesh_place.rst
 r007   774aa15   model   sweep counts                                                                r007_model_growth.rst
+r008   8e7885b   mesh    RTL bench                                                                   r008_bench.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -14,7 +14,8 @@ The plan of the mesh was reviewed twice before design work, against the
 requirements alone, by working concrete cases through it. Every fault that a
 review could show with a failing case is listed below with its severity, the
 fix in the specification, and the test or run that covers it. A cover marked
-"open" has not run yet.
+"open" has not run yet. Every bench run named in the tables passed in run
+r008, and the placed timing of the tile at SS is from run r005.
 
 2 First review
 ==============

@@ -473,3 +473,119 @@ whose test enable is ``scan_en``. A tile has 16 chains. The mesh has 16 core
 chains, each through the top and then the eight tiles, and one chain in the
 ring domain. The reset synchronizers and the two handshake flops are bypassed
 or held under ``scan_mode`` and are not in the chains.
+
+10 Floorplan
+============
+
+10.1 Tile
+---------
+
+The tile is a 4:3 rectangle whose core holds the synthesized cell area at
+58%. At five rows the synthesized tile is 3,192.9 um2, so the core is
+5,504.5 um2 and the die 88.2 x 66.2 um. The tile routes on M2 to M6. Its pins
+are placed as below, so that abutted tiles face each other across the
+channels.
+
+==================================  =========  ==========================================
+pins                                layer      place
+==================================  =========  ==========================================
+``north_out``, ``north_in``         M5         north edge, word k over element column k,
+                                               between the M5 straps
+``south_out``, ``south_in``         M5         south edge, each word at the x of the
+                                               matching north word
+``inner_out``                       M4         inner edge, word lr beside element row lr
+``inner_in``                        M6         inner edge, at the height of ``inner_out``
+``corner_north_in``,                M6         inner edge, outer quarter of the first
+``corner_south_in``                            and last element rows
+``clk``                             M4         inner edge, mid-height
+SRAM, command, syndrome,            M4         outer edge, scan ports beside the band of
+correction, status, straps, scan,                flops of their chain
+reset
+==================================  =========  ==========================================
+
+10.2 Top
+--------
+
+The tiles abut in 2 columns by 4 rows with 10 um channels between rows and a
+12 um channel between the columns, the east column mirrored (MY). Each flank
+holds a column of eight SRAMs, 4 um from the tiles, the west flank mirrored
+(MY) and the east flank unmirrored, with their pins toward the array. The
+flank is 8 x 42 + 7 x 1 = 343 um tall and sets the core height. The width is
+set by the flanks and the array, 2 x (16.72 + 4) + 2 x 88.2 + 12 = 229.8 um.
+The top routes to M7, and M8 and M9 carry only power.
+
+The array of five-row tiles is 4 x 66.2 + 3 x 10 = 294.6 um tall, which
+leaves a strip of about 48 um under it for the ingress, sequencer, packer and
+ring node. The stream, ring, scan and reset ports are on the south edge, with
+``clk`` at its centre. The flat utilization at the floorplan counts the cells
+of both levels and the SRAMs over the core and is listed below.
+
+==============================  ============
+item                            area (um2)
+==============================  ============
+top cells (4,560)               770.3
+tile cells, 8 x 3,192.9         25,543.2
+SRAMs, 16 x 16.72 x 42          11,235.8
+core, 229.8 x 343.2             78,868.7
+flat utilization                47.6%
+==============================  ============
+
+11 Clock tree and power grid
+============================
+
+11.1 Clock insertion
+--------------------
+
+Clock insertion is budgeted flat at the slow corner in derated terms. The
+top's tree runs from the south pin up a spine in the central channel, to taps
+at each tile row and along the row channels to the flanks. Each tile's clock
+pin faces the spine. The budget is listed below.
+
+==================================  =========
+segment                             budget
+==================================  =========
+port driver                         25 ps
+clock pin to tile clock pins        250 ps
+tile clock pin to tile registers    265 ps
+5% late derate on both              26 ps
+margin                              34 ps
+total                               600 ps
+==================================  =========
+
+11.2 Power grid
+---------------
+
+The tile has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and its
+supply pins are its M6 straps. The top lands M7 straps on them and carries M8
+and M9 as a mesh of 1.6 um straps at a 10 um pitch, fed from alternating VDD
+and VSS bumps at a 50 um pitch through 16 um landings on M9.
+
+The static drop limit of 3% at 1.25 times the peak-load power is shared by
+where the drop arises, 2.4% to the top and 0.6% to the tile. Static drop is
+linear in current, so each level is held to its share divided by 1.25 at the
+peak-load power itself, 1.92% at the top and 0.48% in the tile. The power
+window is the decode of the workload's first window, in which every vertex
+has a detection event and every vertex grows. Independent events at 10% leave
+about two thirds of the vertices ungrown, so they do not reach the stated
+peak load.
+
+11.3 Tile port budgets
+----------------------
+
+The root hop crosses a tile channel from flop to flop in one cycle. The
+sending tile's link word leaves the root register through one multiplexer and
+a buffer and is valid 250 ps after the clock, and the receiving tile has the
+remaining 1.0 ns for the least-of-candidates compare. The tile's port budgets
+follow from that and from registers on both sides of every other port.
+
+===================================  ===========  ==========================================
+ports                                budget       reason
+===================================  ===========  ==========================================
+link outputs                         1,000 ps out valid 250 ps after the clock
+link and corner inputs               250 ps in    arrive 250 ps after the clock
+commands, syndromes, distance, reset 500 ps in    top register and wire
+corrections, status                  750 ps out   wire and top register
+SRAM requests                        750 ps out   flank wire and SRAM setup
+SRAM read data                       500 ps in    SRAM access with its 10% derate and wire
+straps                               50 ps in     tied at the top, static
+===================================  ===========  ==========================================

@@ -150,7 +150,7 @@ SIGNOFF := signoff
 # would repeat the same runs; only its lock and design are checked here.
 bench:
 	$(SIGNOFF) run signoff/ufd_tile.toml --only lock,design --out $(BENCH_OUT)_tile
-	$(SIGNOFF) run signoff/ufd_mesh.toml --only lock,design,bench --out $(BENCH_OUT)
+	$(SIGNOFF) run signoff/ufd_mesh.toml --only lock,design,bench,mutants --out $(BENCH_OUT)
 
 early-tile: $(TILE_PLACED_DEF)
 	$(SIGNOFF) run signoff/ufd_tile.toml --early $(TILE_PLACED_DEF) --out $(EARLY_OUT)/ufd_tile

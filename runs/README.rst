@@ -24,4 +24,5 @@ r005   6adea61   tile    placement         +26.0      0                         
 r006   6adea61   mesh    placement                                                       882.4       r006_mesh_place.rst
 r007   774aa15   model   sweep counts                                                                r007_model_growth.rst
 r008   8e7885b   mesh    RTL bench                                                                   r008_bench.rst
+r009   53ef831   mesh    RTL mutants                                                                 r009_mutants.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

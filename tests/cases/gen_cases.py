@@ -135,12 +135,14 @@ def edge(kind, row, col, layer, d=D_MAX):
 
 
 def random_errors(rng, d, rate):
+    """Data and measurement errors, each with the rate of its round."""
+    rates = np.broadcast_to(rate, (LAYERS,))
     data = []
     measure = []
     for layer in range(LAYERS):
-        for y, x in zip(*np.nonzero(rng.random((d, d)) < rate)):
+        for y, x in zip(*np.nonzero(rng.random((d, d)) < rates[layer])):
             data.append((layer, int(x), int(y)))
-        for row, col in zip(*np.nonzero(rng.random((d - 1, (d + 1) // 2)) < rate)):
+        for row, col in zip(*np.nonzero(rng.random((d - 1, (d + 1) // 2)) < rates[layer])):
             measure.append((layer, int(row), int(col)))
     return data, measure
 
@@ -150,25 +152,29 @@ def random_plan(rng, d, rate, **options):
     return Plan(distance=d, data=data, measure=measure, **options)
 
 
-def sites_apart(first, second):
-    return all(max(abs(a[0] - b[0]), abs(a[1] - b[1])) > 2 for a in first for b in second)
+def sites_apart(first, second, gap=2):
+    """True when every site of one group is more than gap rows or columns from the other."""
+    return all(max(abs(a[0] - b[0]), abs(a[1] - b[1])) > gap for a in first for b in second)
 
 
 def sparse_plan(rng, d, count, **options):
-    """Single data errors on owned edges, far apart, one on the south boundary.
+    """Single data errors on straight and diagonal edges, far apart.
 
-    Errors this far apart decode independently in three sweeps, which keeps
-    the window short, and the south boundary error makes the frame depend
-    on d.
+    Errors this far apart decode independently in two sweeps, which keeps
+    the window short. A boundary error would take a third sweep.
     """
     sites = model.qubit_sites(d)
     edges = model.edge_qubits(d)
-    names = sorted(edges)
-    chosen = [edges[("B", d - 2, int(rng.integers((d + 1) // 2)))]]
-    while len(chosen) < count:
+    names = sorted(name for name in edges if name[0] != "B")
+    chosen = []
+    for _ in range(100 * count):
         candidate = edges[names[int(rng.integers(len(names)))]]
         if all(sites_apart(sites[candidate], sites[other]) for other in chosen):
             chosen.append(candidate)
+        if len(chosen) == count:
+            break
+    else:
+        raise RuntimeError(f"no room for {count} separate errors at d = {d}")
     data = [(int(rng.integers(1, LAYERS - 1)), x, y) for x, y in chosen]
     return Plan(distance=d, data=data, **options)
 
@@ -223,8 +229,8 @@ def corner_path(d):
 
 
 def qubit_between(d, first, second):
-    shared = set(model.site_qubits(d, *first)) & set(model.site_qubits(d, *second))
-    (qubit,) = shared
+    common = set(model.site_qubits(d, *first)) & set(model.site_qubits(d, *second))
+    (qubit,) = common
     return qubit
 
 
@@ -246,52 +252,34 @@ def case_workload():
     return [Plan(fresh=True, events=every), Plan(events=drawn)]
 
 
-def tile_row_errors(tile_row, d=D_MAX):
-    """Qubits of single errors in every position of one tile row."""
-    rows = PARAMS.rows
-    base = rows * tile_row
-    odd_row = base + 1 - base % 2
-    even_row = base + base % 2
-    errors = [
-        qubit("S", base + 1, 3, d),
-        qubit("D", base + 2, 4, d),
-        qubit("S", base + 1, 9, d),
-        qubit("D", base + 2, 9, d),
-        qubit("D", odd_row, 7, d),
-        qubit("D", even_row, 8, d),
-        qubit("S", base + 3, 0, d),
-        qubit("S", base + 3, 10, d),
-    ]
-
-    # Across the channel to the tile row below, and across its corner
-    last = base + rows - 1
-    if last + 1 <= d - 2:
-        corner_col = 7 if last % 2 else 8
-        errors += [
-            qubit("S", last, 2, d),
-            qubit("D", last, 4, d),
-            qubit("S", last, 7, d),
-            qubit("S", last, 8, d),
-            qubit("D", last, 9, d),
-            qubit("S", last, 10, d),
-            qubit("D", last, corner_col, d),
-        ]
-    return errors
+def fill_slots(errors, count, limit, sites):
+    """Errors in count slots of at most limit, first fit, or None."""
+    slots = [[] for _ in range(count)]
+    for qubit in errors:
+        touched = sites[qubit]
+        for slot in slots:
+            if len(slot) < limit and all(sites_apart(touched, sites[other], 1) for other in slot):
+                slot.append(qubit)
+                break
+        else:
+            return None
+    return slots
 
 
 def spread(errors, windows, rounds, d=D_MAX):
-    """Places data errors in the given rounds of each window, far apart in space."""
+    """Places data errors in the given rounds of each window.
+
+    Errors of one round touch no common or neighboring site, and the rounds
+    are two apart, so the defects of each error are matched on their own.
+    """
     sites = model.qubit_sites(d)
-    slots = [[] for _ in range(windows * len(rounds))]
-    limit = -(-len(errors) // len(slots))
-    for x, y in errors:
-        touched = sites[(x, y)]
-        for slot in slots:
-            if len(slot) < limit and all(sites_apart(touched, sites[other]) for other in slot):
-                slot.append((x, y))
-                break
-        else:
-            raise RuntimeError(f"no room for the error on qubit ({x}, {y})")
+    count = windows * len(rounds)
+    limit = -(-len(errors) // count)
+    slots = fill_slots(errors, count, limit, sites)
+    while slots is None:
+        limit += 1
+        slots = fill_slots(errors, count, limit, sites)
+
     plans = []
     for window in range(windows):
         data = []
@@ -302,17 +290,10 @@ def spread(errors, windows, rounds, d=D_MAX):
 
 
 def case_single():
-    d = D_MAX
-    errors = []
-    for tile_row in range(4):
-        errors += tile_row_errors(tile_row)
-    for col in (0, 4, 7, 8, 10):
-        errors += [qubit("B", 0, col), qubit("B", d - 2, col)]
-
-    # Boundary qubits outside the frame, north and south, in both tile columns
-    for x in (1, 13, 17, 19):
-        errors += [(x, 0), (x, d - 1)]
-
+    # Every qubit once: straight, diagonal and boundary edges in every tile
+    # position, and the boundary qubits outside the frame
+    sites = model.qubit_sites(D_MAX)
+    errors = sorted(sites, key=lambda qubit: (qubit[1], qubit[0]))
     return spread(errors, 2, range(1, LAYERS - 2, 2))
 
 
@@ -393,16 +374,16 @@ RESET_DISTANCE = D_MAX - 4
 def case_core_reset():
     rng = np.random.default_rng(2007)
     return [
-        sparse_plan(rng, RESET_DISTANCE, 8, fresh=True),
-        sparse_plan(rng, RESET_DISTANCE, 8, cut=True),
-        sparse_plan(rng, RESET_DISTANCE, 8, fresh=True),
+        sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
+        sparse_plan(rng, RESET_DISTANCE, 6, cut=True),
+        sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
     ]
 
 
 def case_ring_reset():
     rng = np.random.default_rng(2008)
     return [
-        sparse_plan(rng, RESET_DISTANCE, 8, fresh=True),
+        sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
         sparse_plan(rng, D_MAX, 8),
     ]
 
@@ -432,7 +413,10 @@ def case_small():
 
 def case_random():
     rng = np.random.default_rng(2012)
-    return [random_plan(rng, D_MAX, rate, fresh=index == 0) for index, rate in enumerate((0.01, 0.03))]
+
+    # One window whose error rate rises from 1% in round 0 to 3% in round 23
+    rates = np.linspace(0.01, 0.03, LAYERS)
+    return [random_plan(rng, D_MAX, rates, fresh=True)]
 
 
 CASES = {

@@ -25,4 +25,5 @@ r006   6adea61   mesh    placement                                              
 r007   774aa15   model   sweep counts                                                                r007_model_growth.rst
 r008   8e7885b   mesh    RTL bench                                                                   r008_bench.rst
 r009   53ef831   mesh    RTL mutants                                                                 r009_mutants.rst
+r010   811b16f   mesh    RTL bench, CI                                                               r010_bench_trim.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

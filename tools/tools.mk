@@ -31,6 +31,21 @@ PNR_OPTS       := -exit -no_init -no_splash -threads $(PNR_THREADS)
 SIM_OPTS       := --threads $(SIM_THREADS)
 
 # -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# The project's own checking runs (scan shift, four-state reset) take two
+# threads, so that they fit beside a flow job.
+SIM_CHECK_THREADS := 2
+SIM_CHECK_TIME_S  := 900
+SIM_NETLIST_OPTS  := -nospecify
+
+# $(call sim_check,TOP,ARGUMENTS) compiles and runs one bench in four
+# states and exits non-zero on a failed check or a time-out.
+sim_check = timeout $(SIM_CHECK_TIME_S) $(SIM) sim --threads $(SIM_CHECK_THREADS) \
+            --build-threads $(SIM_CHECK_THREADS) --top $(1) $(2)
+
+# -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 

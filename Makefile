@@ -61,6 +61,7 @@ EARLY_OUT     := build/signoff_early
 
 -include flow/tile.mk
 -include flow/mesh.mk
+-include $(wildcard checks/*.mk)
 
 # The flow's fragments name their own targets and results. These are the
 # names that the checks below fall back on.

@@ -471,8 +471,11 @@ Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 and mode ``shift``
 holds both at 1. The design has full scan with mux-D flops and clock gates
 whose test enable is ``scan_en``. A tile has 16 chains. The mesh has 16 core
 chains, each through the top and then the eight tiles, and one chain in the
-ring domain. The reset synchronizers and the two handshake flops are bypassed
-or held under ``scan_mode`` and are not in the chains.
+ring domain. The two reset synchronizers are bypassed under ``scan_mode``,
+and the two handshake requests (``cfg_req_q``, ``status_req_q``) are held
+by it. These, and the four two-flop synchronizers of the configuration and
+status handshakes, keep plain flops and are not in the chains, so that no
+chain ends on a synchronizer's first stage.
 
 10 Floorplan
 ============

@@ -3,7 +3,7 @@
 # Sign-off configuration of the decoder mesh top level
 # =============================================================================
 
-include = "signoff/ufd_mesh.limits.toml"
+include = ["signoff/ufd_mesh.limits.toml", "signoff/ufd_mesh.power.toml"]
 design  = "design.json"
 
 [vars]
@@ -88,3 +88,12 @@ reason = "the configuration and status words hold while their request is up, and
 workload = "test=workload"
 from_ns  = "power_start_ns"
 to_ns    = "power_end_ns"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ufd_window_sequencer"
+text   = ["default: ;"]
+reason = "state_q resets to ST_IDLE and every assignment of state_d names one of the thirteen states, so the codes 13 to 15 of its four bits never occur"

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $NUM_CORES
-read_db $RESULTS_DIR/5_1_global.odb
+read_db $RESULTS_DIR/5_1_stitch.odb
 
 # Legal sites
 set_placement_padding -global \

@@ -10,7 +10,8 @@ foreach lib $WC_LIB_FILES {
   read_liberty $lib
 }
 read_liberty $SRAM_LIB
-read_db $RESULTS_DIR/4_grid.odb
+read_liberty $::env(TILE_VIEWS)/${TILE_MASTER}_slow.lib
+read_db $RESULTS_DIR/4_scan.odb
 read_sdc $::env(SDC_FILE)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS

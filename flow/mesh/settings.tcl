@@ -22,13 +22,18 @@ set SRAM_LIB                            $PLATFORM_DIR/lib/NLDM/fakeram_256x64.li
 set MAKE_TRACKS                         $PLATFORM_DIR/openRoad/make_tracks.tcl
 set SET_RC_TCL                          $PLATFORM_DIR/setRC.tcl
 
-set WC_LIB_FILES {}
-foreach vt {R L SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend WC_LIB_FILES {*}[glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+# Cell libraries by corner. The SRAM has one view, which every corner takes.
+set CORNER_TAGS {slow SS typical TT fast FF}
+foreach {corner tag} $CORNER_TAGS {
+  set CORNER_LIB_FILES($corner) {}
+  foreach vt {R L SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend CORNER_LIB_FILES($corner) $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
+    }
+    lappend CORNER_LIB_FILES($corner) $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
-  lappend WC_LIB_FILES $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
+set WC_LIB_FILES                        $CORNER_LIB_FILES(slow)
 
 set TILE_MASTER                         ufd_tile
 set SRAM_MASTER                         fakeram_256x64
@@ -110,6 +115,40 @@ set M6_M7_CUT_PITCH                     0.078
 set M8_M9_CUT_PITCH                     0.114
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set SCAN_ENABLE_PORT                    scan_en
+set SCAN_IN_PORT                        scan_in
+set SCAN_OUT_PORT                       scan_out
+set CORE_CLOCK_PORT                     clk
+set RING_CLOCK_PORT                     ring_clk
+set CORE_CHAINS                         16
+set RING_CHAIN                          16
+set LOCKUP_CELL                         DLLx1_ASAP7_75t_R
+set SCAN_FLOP_MAP {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# Synchronizer stages and the two handshake requests, which scan_mode
+# holds, keep their plain flops and stay out of the chains.
+set SCAN_EXCLUDED {
+  *.u_sync.stage1_q*
+  *.u_sync.stage2_q*
+  *.u_sync_*.stage1_q*
+  *.u_sync_*.stage2_q*
+  u_ring_node.cfg_req_q*
+  u_ring_node.status_req_q*
+}
+
+# Every core chain passes the tiles in this order, given as row,column. It
+# climbs the west column and comes down the east one, so both of its ends
+# lie near the south edge.
+set TILE_CHAIN_ORDER                    {3,0 2,0 1,0 0,0 0,1 1,1 2,1 3,1}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -123,6 +162,65 @@ set CELL_PAD_IN_SITES_DETAIL_PLACEMENT  0
 # Repairs at placement take no SLVT cells, which the SLVT share keeps for
 # the paths that need them.
 set DONT_USE_CELLS                      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk climbs the central channel from the clock pin to an H of taps,
+# one at each tile row. Each tap feeds the row's two tiles, and a branch
+# along the row channels feeds the SRAM pairs on the flanks. The longest
+# trunk wire sets where repeaters go.
+set TRUNK_CELL                          BUFx16f_ASAP7_75t_R
+set BRANCH_CELL                         BUFx12f_ASAP7_75t_R
+set SRAM_CLOCK_CELL                     BUFx12f_ASAP7_75t_R
+set CLOCK_DELAY_CELL                    BUFx2_ASAP7_75t_R
+set TRUNK_SEGMENT                       100.0
+set FLANK_BUFFER_INSET                  2.0
+set CLOCK_TREE_CELLS                    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set CLOCK_ROOT_CELL                     BUFx12f_ASAP7_75t_R
+set CLOCK_MAX_SKEW                      30
+
+# The SRAMs and the top's own registers are balanced, on late arrivals at
+# the slow corner, to the tile's registers: the arrival at the tile's clock
+# pin plus the tree inside the tile, which its slow view gives.
+set CLOCK_BALANCE_TOLERANCE             8
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set TIMING_CORNERS                      {slow fast}
+set MODE_SDC [dict create \
+  func  $::env(FUNC_SDC) \
+  shift $::env(SHIFT_SDC)]
+set SETUP_SLACK_MARGIN                  20
+set HOLD_SLACK_MARGIN                   15
+
+# The ECO round on extracted wires aims at what sign-off asks, with a
+# little hold in hand for the fast corner's own extraction.
+set ECO_SETUP_MARGIN                    5
+set ECO_HOLD_MARGIN                     5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set MIN_CLOCK_ROUTING_LAYER             M4
+set ROUTING_LAYER_ADJUSTMENT            0.25
+set RCX_RULES                           $PLATFORM_DIR/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Each threshold flavour needs fill of its own implant.
+set FILL_CELLS {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Grid drop estimate

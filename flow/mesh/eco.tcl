@@ -1,0 +1,68 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed top, on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] timing.tcl]
+open_timing $RESULTS_DIR/7_route.odb $TIMING_CORNERS
+read_constraints
+
+set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $RCX_RULES
+set before [slack_table "Slack on extracted wires, before the ECO"]
+puts $before
+
+# Cells before the round, by master
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+global_route -start_incremental
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+
+# Only new and resized cells move. The others are locked around the
+# legalization and set free again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the changed nets
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+}
+global_route -end_incremental
+detailed_route -output_drc $RESULTS_DIR/reports/eco_drc.rpt -verbose 1
+global_connect
+
+extract_parasitics -for_timing -ext_model_file $RCX_RULES
+set after [slack_table "Slack on extracted wires, after the ECO"]
+puts $after
+
+set out [open $RESULTS_DIR/reports/eco.rpt w]
+puts $out $before
+puts $out ""
+puts $out $after
+puts $out ""
+puts $out [format "%-40s %8d" "cells added or resized" $changed]
+close $out
+
+write_db $RESULTS_DIR/7_eco.odb

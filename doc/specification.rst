@@ -469,10 +469,29 @@ clock         port          func      shift     relation
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 and mode ``shift``
 holds both at 1. The design has full scan with mux-D flops and clock gates
-whose test enable is ``scan_en``. A tile has 16 chains. The mesh has 16 core
-chains, each through the top and then the eight tiles, and one chain in the
-ring domain. The two reset synchronizers are bypassed under ``scan_mode``,
-and the two handshake requests (``cfg_req_q``, ``status_req_q``) are held
+whose test enable is ``scan_en``. A tile has 16 chains of 233 or 234 flops,
+each ended by a negative-level lockup latch. The mesh has 16 core chains and
+one chain in the ring domain, listed below. The scan flops have an inverting
+output only, so every stage inverts and a chain's polarity follows its
+length.
+
+=================  ==========================================================
+chain              path
+=================  ==========================================================
+core, i = 0 to 15  ``scan_in[i]``, 100 or 101 top flops, a lockup latch, the
+                   tiles in the order r3_c0, r2_c0, r1_c0, r0_c0, r0_c1,
+                   r1_c1, r2_c1, r3_c1, one top flop, ``scan_out[i]``
+                   (1,964 to 1,973 stages)
+ring, i = 16       ``scan_in[16]``, 145 ring-domain flops, ``scan_out[16]``
+=================  ==========================================================
+
+A tile's chain ends on its lockup latch, whose half-cycle path cannot meet
+the 40% output budget of ``scan_out`` at the functional period, so each core
+chain ends on one more top flop. ``scan_en`` is buffered as a tree at each
+level.
+
+The two reset synchronizers are bypassed under ``scan_mode``, and the two
+handshake requests (``cfg_req_q``, ``status_req_q``) are held
 by it. These, and the four two-flop synchronizers of the configuration and
 status handshakes, keep plain flops and are not in the chains, so that no
 chain ends on a synchronizer's first stage.

@@ -1,0 +1,272 @@
+# =============================================================================
+# sta.mk
+# Flat timing, insertion, SLVT, utilization and drop checks
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Folders and runner
+# -----------------------------------------------------------------------------
+
+STA_OUT             := build/checks_sta
+STA_CASES           := tests/cases/checks
+STA_PLATFORM        := $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+STA_LIB_DIR         := $(STA_PLATFORM)/lib/NLDM
+
+# Each session of the timer runs on one thread, two at a time, on two
+# pinned cores.
+STA_CPUS            ?= 13,14
+STA_JOBS            := 2
+STA_TIMEOUT_S       ?= 1800
+STA_TIMER            = taskset -c $(STA_CPUS) $(PNR) $(subst -threads $(PNR_THREADS),-threads 1,$(PNR_OPTS))
+
+# -----------------------------------------------------------------------------
+# Design and limits
+# -----------------------------------------------------------------------------
+
+STA_TOP             := ufd_mesh
+STA_TILE            := ufd_tile
+STA_TILE_COUNT      ?= 8
+STA_SRAM            := fakeram_256x64
+STA_SRAM_COUNT      ?= 16
+STA_MODES           ?= func=constraints/ufd_mesh_func.sdc shift=constraints/ufd_mesh_shift.sdc
+STA_FUNC_SDC        ?= constraints/ufd_mesh_func.sdc
+
+CLOCK_LIMIT_PS      := 600
+SLVT_LIMIT_PCT      := 32
+TILE_UTIL_PCT       := 58
+MESH_UTIL_PCT       := 52
+UTIL_TOLERANCE_PCT  := 1
+DROP_LIMIT_PCT      := 3
+DROP_LOAD_FACTOR    := 1.25
+DROP_SUPPLY_V       := 0.70
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+# $(call sta_liberty,CORNER) lists the cells of every flavor and the SRAM,
+# whose one typical view stands at every corner with its own derate.
+sta_liberty = $(foreach vt,LVT RVT SLVT, \
+                $(STA_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(STA_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(STA_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(STA_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(STA_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(STA_LIB_DIR)/fakeram_256x64.lib
+
+STA_LEFS            := $(STA_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                       $(foreach tag,L R SL,$(STA_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                       $(STA_PLATFORM)/lef/fakeram_256x64.lef
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# The routed views are those of each level's whole sign-off run. Any of
+# these can be pointed elsewhere on the command line.
+SIGNOFF_TILE_RUN    ?= build/signoff/ufd_tile
+SIGNOFF_MESH_RUN    ?= build/signoff/ufd_mesh
+
+FLAT_TOP_NETLIST    ?= $(SIGNOFF_MESH_RUN)/layout/final.v
+FLAT_TILE_NETLIST   ?= $(SIGNOFF_TILE_RUN)/layout/final.v
+FLAT_TOP_SPEF_SS    ?= $(SIGNOFF_MESH_RUN)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF    ?= $(SIGNOFF_MESH_RUN)/parasitics/FF.spef
+FLAT_TILE_SPEF_SS   ?= $(SIGNOFF_TILE_RUN)/parasitics/SS.spef
+FLAT_TILE_SPEF_FF   ?= $(SIGNOFF_TILE_RUN)/parasitics/FF.spef
+FLAT_CLOCKS         ?= propagated
+FLAT_LINK_PINS      ?= north_out* south_out* inner_out*
+
+SLVT_TOP_NETLIST    ?= $(FLAT_TOP_NETLIST)
+SLVT_TILE_NETLIST   ?= $(FLAT_TILE_NETLIST)
+
+UTIL_TILE_DB        ?= build/ufd_tile/floorplan.odb
+UTIL_MESH_DB        ?= build/ufd_mesh/1_floorplan.odb
+
+DROP_TOP_IR         ?= $(SIGNOFF_MESH_RUN)/ir
+DROP_TILE_IR        ?= $(SIGNOFF_TILE_RUN)/ir
+DROP_TOP_DEF        ?= $(SIGNOFF_MESH_RUN)/layout/final.def
+DROP_TILE_LEF       ?= build/ufd_tile/ufd_tile.lef
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+FLAT_TIMING_ARGS     = --timer "$(STA_TIMER)" --session scripts/flat_timing.tcl \
+                       --top $(STA_TOP) --tile-cell $(STA_TILE) --tile-count $(STA_TILE_COUNT) \
+                       --top-netlist $(FLAT_TOP_NETLIST) --tile-netlist $(FLAT_TILE_NETLIST) \
+                       --top-spef SS=$(FLAT_TOP_SPEF_SS) --top-spef FF=$(FLAT_TOP_SPEF_FF) \
+                       --tile-spef SS=$(FLAT_TILE_SPEF_SS) --tile-spef FF=$(FLAT_TILE_SPEF_FF) \
+                       --liberty SS="$(strip $(call sta_liberty,SS))" \
+                       --liberty FF="$(strip $(call sta_liberty,FF))" \
+                       $(addprefix --mode ,$(STA_MODES)) --clocks $(FLAT_CLOCKS) \
+                       --link-pins "$(FLAT_LINK_PINS)" \
+                       --jobs $(STA_JOBS) --timeout $(STA_TIMEOUT_S)
+
+flat-timing:
+	@python3 scripts/flat_timing.py $(FLAT_TIMING_ARGS) \
+	  --out $(STA_OUT)/flat_timing --report $(STA_OUT)/flat_timing.rpt
+
+# Insertion is measured on the functional constraints, whose derates and
+# port driver it takes, at the slow corner.
+CLOCK_ENV            = FLAT_TOP=$(STA_TOP) FLAT_TILE_CELL=$(STA_TILE) FLAT_TILE_COUNT=$(STA_TILE_COUNT) \
+                       FLAT_CLOCKS=propagated FLAT_LIBERTY="$(strip $(call sta_liberty,SS))" \
+                       FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+                       FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_SS) \
+                       FLAT_SDC=$(STA_FUNC_SDC) CLOCK_NAME=clk CLOCK_TILE_PIN=clk \
+                       CLOCK_SRAM_CELL=$(STA_SRAM) CLOCK_SRAM_PIN=clk CLOCK_SRAM_COUNT=$(STA_SRAM_COUNT) \
+                       CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS)
+
+clock-insertion:
+	@mkdir -p $(STA_OUT)/clock_insertion
+	@rm -f $(STA_OUT)/clock_insertion.rpt
+	@echo "clock insertion on $(FLAT_TOP_NETLIST) and $(FLAT_TILE_NETLIST)"
+	@status=0; \
+	$(CLOCK_ENV) FLAT_OUT=$(STA_OUT)/clock_insertion CLOCK_REPORT=$(STA_OUT)/clock_insertion.rpt \
+	  timeout $(STA_TIMEOUT_S) $(STA_TIMER) scripts/clock_insertion.tcl \
+	  > $(STA_OUT)/clock_insertion/session.log 2>&1 || status=$$?; \
+	if [ -f $(STA_OUT)/clock_insertion.rpt ]; then cat $(STA_OUT)/clock_insertion.rpt; \
+	else tail -n 20 $(STA_OUT)/clock_insertion/session.log; echo "clock_insertion: FAIL"; fi; \
+	exit $$status
+
+SLVT_ARGS            = --top $(STA_TOP) --tile $(STA_TILE) --tile-count $(STA_TILE_COUNT) \
+                       --macro $(STA_SRAM) --limit-pct $(SLVT_LIMIT_PCT)
+
+slvt-share:
+	@python3 scripts/slvt_share.py $(SLVT_ARGS) --top-netlist $(SLVT_TOP_NETLIST) \
+	  --tile-netlist $(SLVT_TILE_NETLIST) --report $(STA_OUT)/slvt_share.rpt
+
+UTIL_ARGS            = --timer "$(STA_TIMER)" --session scripts/utilization.tcl --lefs "$(STA_LEFS)" \
+                       --tile $(STA_TILE) --tile-count $(STA_TILE_COUNT) --sram $(STA_SRAM) \
+                       --sram-count $(STA_SRAM_COUNT) --tile-target-pct $(TILE_UTIL_PCT) \
+                       --top-target-pct $(MESH_UTIL_PCT) --tolerance-pct $(UTIL_TOLERANCE_PCT) \
+                       --timeout $(STA_TIMEOUT_S)
+
+utilization:
+	@python3 scripts/utilization.py $(UTIL_ARGS) --tile-db $(UTIL_TILE_DB) --top-db $(UTIL_MESH_DB) \
+	  --out $(STA_OUT)/utilization --report $(STA_OUT)/utilization.rpt
+
+DROP_ARGS            = --tile $(STA_TILE) --tile-count $(STA_TILE_COUNT) --power-net VDD --ground-net VSS \
+                       --supply-v $(DROP_SUPPLY_V) --load-factor $(DROP_LOAD_FACTOR) \
+                       --limit-pct $(DROP_LIMIT_PCT)
+
+combined-drop:
+	@python3 scripts/combined_drop.py $(DROP_ARGS) --top-ir $(DROP_TOP_IR) --tile-ir $(DROP_TILE_IR) \
+	  --top-def $(DROP_TOP_DEF) --tile-lef $(DROP_TILE_LEF) --report $(STA_OUT)/combined_drop.rpt
+
+# Every check runs, and the target fails if any of them does.
+checks-sta:
+	@failed=""; \
+	for check in flat-timing clock-insertion slvt-share utilization combined-drop; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Stand-in views
+# -----------------------------------------------------------------------------
+
+# Until sign-off has run, each level's database is copied, once it stands
+# still, and written out as a netlist with parasitics, extracted where the
+# level is routed and estimated where it is placed. The one file stands in
+# for both corners.
+VIEW_TILE_DB        ?= build/ufd_tile/place.odb
+VIEW_MESH_DB        ?= build/ufd_mesh/5_2_detail.odb
+VIEW_DIR            ?= $(STA_OUT)/views
+
+# $(call sta_view,LEVEL,DATABASE)
+define sta_view
+	@mkdir -p $(VIEW_DIR)/$(1)
+	cp $(2) $(VIEW_DIR)/$(1)/source.odb
+	cmp -s $(2) $(VIEW_DIR)/$(1)/source.odb || { echo "$(2) changed while copied"; exit 1; }
+	sha256sum $(2) > $(VIEW_DIR)/$(1)/source.sha
+	@VIEW_DB=$(VIEW_DIR)/$(1)/source.odb VIEW_DIR=$(VIEW_DIR)/$(1) PLATFORM_DIR=$(STA_PLATFORM) \
+	  VIEW_LIBERTY="$(strip $(call sta_liberty,SS))" \
+	  $(STA_TIMER) scripts/flat_timing_views.tcl > $(VIEW_DIR)/$(1)/views.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/$(1)/views.log; exit 1; }
+endef
+
+views-sta:
+	$(call sta_view,$(STA_TILE),$(VIEW_TILE_DB))
+	$(call sta_view,$(STA_TOP),$(VIEW_MESH_DB))
+
+VIEW_OVERRIDES       = FLAT_TOP_NETLIST=$(VIEW_DIR)/$(STA_TOP)/final.v \
+                       FLAT_TILE_NETLIST=$(VIEW_DIR)/$(STA_TILE)/final.v \
+                       FLAT_TOP_SPEF_SS=$(VIEW_DIR)/$(STA_TOP)/parasitics.spef \
+                       FLAT_TOP_SPEF_FF=$(VIEW_DIR)/$(STA_TOP)/parasitics.spef \
+                       FLAT_TILE_SPEF_SS=$(VIEW_DIR)/$(STA_TILE)/parasitics.spef \
+                       FLAT_TILE_SPEF_FF=$(VIEW_DIR)/$(STA_TILE)/parasitics.spef
+
+# The checks on these views; a view without a clock tree is timed with
+# ideal clocks.
+checks-sta-views:
+	$(MAKE) --no-print-directory checks-sta $(VIEW_OVERRIDES) FLAT_CLOCKS=$(or $(VIEW_CLOCKS),ideal)
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+
+# Every check must fail on its bad input and on a missing one. The cases
+# are generated by the script beside them.
+STA_CASE_OUT        := $(STA_OUT)/cases
+
+# $(call expect_failure,NAME,REASON,COMMAND) runs a check that must fail
+# and print a line that matches REASON.
+define expect_failure
+	@mkdir -p $(STA_CASE_OUT)
+	@if $(3) > $(STA_CASE_OUT)/$(1).log 2>&1; then \
+	  echo "MISSED  $(1): the check passed"; echo $(1) >> $(STA_CASE_OUT)/missed.txt; \
+	elif ! grep -q -E '$(2)' $(STA_CASE_OUT)/$(1).log; then \
+	  echo "MISSED  $(1): the check failed, but not on '$(2)'"; echo $(1) >> $(STA_CASE_OUT)/missed.txt; \
+	else \
+	  echo "refused $(1): $$(grep -h -m1 -E '$(2)' $(STA_CASE_OUT)/$(1).log)"; \
+	fi
+endef
+
+CASE_OVERRIDES       = STA_OUT=$(STA_CASE_OUT)/$(1) STA_TILE_COUNT=2 STA_SRAM_COUNT=1 \
+                       FLAT_TOP_NETLIST=$(STA_CASES)/late_clock/top.v \
+                       FLAT_TILE_NETLIST=$(STA_CASES)/late_clock/tile.v \
+                       FLAT_TOP_SPEF_SS=$(STA_CASES)/late_clock/top.spef \
+                       FLAT_TOP_SPEF_FF=$(STA_CASES)/late_clock/top.spef \
+                       FLAT_TILE_SPEF_SS=$(STA_CASES)/late_clock/tile.spef \
+                       FLAT_TILE_SPEF_FF=$(STA_CASES)/late_clock/tile.spef \
+                       STA_MODES=func=$(STA_CASES)/late_clock/top.sdc FLAT_LINK_PINS=q_out \
+                       STA_FUNC_SDC=$(STA_CASES)/late_clock/top.sdc \
+                       SLVT_TOP_NETLIST=$(STA_CASES)/slvt/top.v \
+                       SLVT_TILE_NETLIST=$(STA_CASES)/slvt/tile.v \
+                       UTIL_TILE_DB=$(STA_CASES)/utilization/tile.def \
+                       UTIL_MESH_DB=$(STA_CASES)/utilization/top.def \
+                       STA_LEFS="$(STA_LEFS) $(STA_CASES)/utilization/tile.lef" \
+                       DROP_TOP_IR=$(STA_CASES)/drop/top DROP_TILE_IR=$(STA_CASES)/drop/tile \
+                       DROP_TOP_DEF=$(STA_CASES)/drop/top.def DROP_TILE_LEF=$(STA_CASES)/drop/tile.lef
+
+CASE_MISSING         = FLAT_TILE_NETLIST=$(STA_CASES)/missing.v SLVT_TILE_NETLIST=$(STA_CASES)/missing.v \
+                       UTIL_TILE_DB=$(STA_CASES)/missing.def DROP_TILE_IR=$(STA_CASES)/missing
+
+test-sta-checks:
+	@rm -rf $(STA_CASE_OUT)
+	@mkdir -p $(STA_CASE_OUT)
+	$(call expect_failure,flat_timing,^MISS  func SS hold WNS, \
+	  $(MAKE) --no-print-directory flat-timing $(call CASE_OVERRIDES,flat_timing))
+	$(call expect_failure,clock_insertion,^MISS  insertion, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion))
+	$(call expect_failure,slvt_share,^MISS  SLVT share, \
+	  $(MAKE) --no-print-directory slvt-share $(call CASE_OVERRIDES,slvt_share))
+	$(call expect_failure,utilization,^MISS  tile utilization, \
+	  $(MAKE) --no-print-directory utilization $(call CASE_OVERRIDES,utilization))
+	$(call expect_failure,combined_drop,^MISS  VDD combined drop, \
+	  $(MAKE) --no-print-directory combined-drop $(call CASE_OVERRIDES,combined_drop))
+	$(call expect_failure,flat_timing_missing,^ERROR tile netlist, \
+	  $(MAKE) --no-print-directory flat-timing $(call CASE_OVERRIDES,flat_timing_missing) $(CASE_MISSING))
+	$(call expect_failure,clock_insertion_missing,FLAT_TILE_NETLIST names, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_missing) $(CASE_MISSING))
+	$(call expect_failure,slvt_share_missing,^ERROR netlist, \
+	  $(MAKE) --no-print-directory slvt-share $(call CASE_OVERRIDES,slvt_share_missing) $(CASE_MISSING))
+	$(call expect_failure,utilization_missing,^ERROR database, \
+	  $(MAKE) --no-print-directory utilization $(call CASE_OVERRIDES,utilization_missing) $(CASE_MISSING))
+	$(call expect_failure,combined_drop_missing,^ERROR voltage file, \
+	  $(MAKE) --no-print-directory combined-drop $(call CASE_OVERRIDES,combined_drop_missing) $(CASE_MISSING))
+	@if [ -s $(STA_CASE_OUT)/missed.txt ]; then echo "checks that passed a bad input:" $$(cat $(STA_CASE_OUT)/missed.txt); exit 1; fi
+	@echo "every check refused its bad and missing inputs"
+
+.PHONY: flat-timing clock-insertion slvt-share utilization combined-drop checks-sta views-sta \
+        checks-sta-views test-sta-checks

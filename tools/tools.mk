@@ -28,6 +28,10 @@ EQUIV_THREADS  := 8
 # -----------------------------------------------------------------------------
 
 PNR_OPTS       := -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# The router's own tree builder bounds skew with this option, which
+# OpenROAD's command lacks.
+PNR_CTS_ARGS   := -max_skew 30
 SIM_OPTS       := --threads $(SIM_THREADS)
 
 # -----------------------------------------------------------------------------

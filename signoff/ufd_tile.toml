@@ -3,7 +3,9 @@
 # Sign-off configuration of the decoder tile
 # =============================================================================
 
-include = "signoff/ufd_tile.limits.toml"
+# The feed points of the tile's drop stand in a file of their own, which
+# flow/tile/feed_points.tcl writes from the top's grid.
+include = ["signoff/ufd_tile.limits.toml", "signoff/ufd_tile.power.toml"]
 design  = "designs/ufd_tile.json"
 
 [vars]

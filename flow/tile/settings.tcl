@@ -12,22 +12,33 @@ set PLATFORM_DIR                       $::env(PLATFORM_DIR)
 set TECH_LEF                           $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 set VT_LIST                            {LVT RVT SLVT}
 set VT_TAGS                            {L R SL}
-set CORNER                             SS
+set RCX_RULES                          $PLATFORM_DIR/rcx_patterns.rules
 
 set SC_LEF {}
 foreach tag $VT_TAGS {
   lappend SC_LEF $PLATFORM_DIR/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-set LIB_FILES {}
-foreach vt $VT_LIST {
-  lappend LIB_FILES \
-    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_${CORNER}_nldm_211120.lib.gz \
-    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${CORNER}_nldm_220122.lib.gz \
-    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_${CORNER}_nldm_211120.lib.gz \
-    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${CORNER}_nldm_211120.lib.gz \
-    $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${CORNER}_nldm_220123.lib
+# Libraries of each timing corner by its name. The placement stages time
+# the slow corner alone, the later ones the slow and fast corners together.
+set CORNER_CODES {
+  slow     SS
+  typical  TT
+  fast     FF
 }
+set CORNER_LIBS [dict create]
+foreach {name code} $CORNER_CODES {
+  foreach vt $VT_LIST {
+    dict lappend CORNER_LIBS $name \
+      $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+}
+set LIB_FILES [dict get $CORNER_LIBS slow]
+set REPAIR_CORNERS                     {slow fast}
 
 # Cells that no stage may add: the kit's narrow cells, clock gates and
 # flops without a scan twin.
@@ -125,3 +136,60 @@ set SETUP_SLACK_MARGIN                 0
 set TNS_END_PERCENT                    100
 # Goal of the stage, in ps like the libraries: 5% of the 1.25 ns period.
 set PLACED_WNS_LIMIT                   -62
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at M2's resistance, nearly three times
+# M5's, so the tree is estimated on M5 and routed from M4 up.
+set CLOCK_WIRE_LAYER                   M5
+set MIN_CLOCK_LAYER                    M4
+set CTS_ROOT_BUFFER                    BUFx24_ASAP7_75t_L
+set CTS_BUFFERS                        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set CTS_CLUSTER_SIZE                   24
+set CTS_CLUSTER_DIAMETER               20
+# Tile clock pin to registers at the slow corner with the late derate
+set INSERTION_LIMIT                    265
+
+# Setup slack kept in hand after the tree for what the routes will add, in ps
+set CTS_SETUP_MARGIN                   15
+
+# Hold is repaired at both corners with this much in hand, in ps. Flat
+# timing across the levels reads hold inside a tile 4 to 6 ps worse than
+# the tile alone, and extraction moves it a few ps more.
+set HOLD_SLACK_MARGIN                  12
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from the global router
+set GRT_LAYER_ADJUSTMENTS {
+  M2-M6    0.25
+}
+# Detailed routing starts only from setup slack above this, in ps
+set ROUTE_WNS_LIMIT                    -25
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Slack in ps that the routed tile must keep at its own extraction, or the
+# ECO repairs it. Setup keeps a little for sign-off's extraction, and hold
+# the 4 to 6 ps that flat timing reads worse than the tile alone.
+set ECO_SETUP_MARGIN                   5
+set ECO_HOLD_MARGIN                    6
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Each threshold flavor has its own implant, so every flavor brings its own
+# fillers.
+set FILL_CELLS {}
+foreach tag $VT_TAGS {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$tag
+  }
+}

@@ -148,10 +148,10 @@ eq-tile: $(TILE_PLACED_NETLIST) $(TILE_SYNTH)/synth.v
 SIGNOFF := signoff
 
 # The tile is tested where it stands, by the mesh bench, so its own bench
-# would repeat the same runs; only its lock and design are checked here.
+# would repeat the same runs; its lock, design and coverage are checked here.
 bench:
-	$(SIGNOFF) run signoff/ufd_tile.toml --only lock,design --out $(BENCH_OUT)_tile
-	$(SIGNOFF) run signoff/ufd_mesh.toml --only lock,design,bench,mutants --out $(BENCH_OUT)
+	$(SIGNOFF) run signoff/ufd_tile.toml --only lock,design,coverage --out $(BENCH_OUT)_tile
+	$(SIGNOFF) run signoff/ufd_mesh.toml --only lock,design,bench,mutants,coverage --out $(BENCH_OUT)
 
 early-tile: $(TILE_PLACED_DEF)
 	$(SIGNOFF) run signoff/ufd_tile.toml --early $(TILE_PLACED_DEF) --out $(EARLY_OUT)/ufd_tile
@@ -160,10 +160,17 @@ early-mesh: $(MESH_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/ufd_mesh.toml --early $(MESH_SYNTH)/synth.v --out $(EARLY_OUT)/ufd_mesh
 
 # The tile is signed off first, because the top's check of levels reads
-# the tile's own run.
+# the tile's own run. The project's own checks run after both, and a
+# failure is counted without stopping the steps after it.
 signoff:
-	$(SIGNOFF) run signoff/ufd_tile.toml
-	$(SIGNOFF) run signoff/ufd_mesh.toml
+	status=0; \
+	$(MAKE) gds-tile views-tile || status=1; \
+	$(SIGNOFF) run signoff/ufd_tile.toml || status=1; \
+	$(MAKE) gds-mesh views-mesh || status=1; \
+	$(SIGNOFF) run signoff/ufd_mesh.toml || status=1; \
+	$(MAKE) -k checks-sta || status=1; \
+	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -177,5 +184,7 @@ ci:
 	$(MAKE) early-tile
 	$(MAKE) early-mesh
 	$(FLOORPLAN_CHECK)
+	$(MAKE) test-sim-checks test-sta-checks
+	$(MAKE) scan-shift-tile four-state
 
 .PHONY: FORCE cases model-test synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff ci

@@ -188,10 +188,11 @@ estimate_parasitics -placement
 # Balance
 # ----------------------------------------------------------------------------
 
-set tile_tree [tile_tree]
+set tile_slew [mean_slew [dict values $tiles]]
+set tile_tree [tile_tree $tile_slew]
 set tile_pin [arrival [dict values $tiles]]
 set target [expr {$tile_pin + $tile_tree}]
-puts [format "tile clock pins %.1f ps, tile tree %.1f ps, target %.1f ps" $tile_pin $tile_tree $target]
+puts [format "tile clock pins %.1f ps at %.1f ps slew, tile tree %.1f ps, target %.1f ps" $tile_pin $tile_slew $tile_tree $target]
 
 # Delay cells go in front of a branch's cell until its sinks reach the
 # target; each pass inserts one cell on every branch still short.
@@ -232,6 +233,7 @@ set_dont_touch $trunk_cells
 
 set lines [list "Late clock arrival at the slow corner, derated, in ps"]
 lappend lines [format "  %-36s %8.1f" "tile clock pins, mean" $tile_pin]
+lappend lines [format "  %-36s %8.1f" "tile clock pin slew, mean" $tile_slew]
 lappend lines [format "  %-36s %8.1f" "tile tree, from its view" $tile_tree]
 lappend lines [format "  %-36s %8.1f" "tile registers (target)" $target]
 for {set row 0} {$row < $TILE_ROWS} {incr row} {

@@ -72,15 +72,42 @@ proc slack_table {title} {
   return [join $lines \n]
 }
 
-# Clock tree inside the tile at the slow corner, from its view
-proc tile_tree {} {
+# Latest clock tree delay inside the tile at the slow corner, from its
+# view, at the given slew at its clock pin. The table's first entry holds
+# for an ideal edge and reads 6 to 8 ps short of the trunk's real slew.
+proc tile_tree {slew} {
   set in [open $::env(TILE_VIEWS)/$::TILE_MASTER\_slow.lib]
   set text [read $in]
   close $in
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\(\"([0-9.]+)} $text -> delay]} {
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\(\"([^\"]+)\"} \
+          $text -> template values]} {
     error "the tile's slow view gives no clock tree delay"
   }
-  return $delay
+  if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*?index_1\\(\"(\[^\"\]+)\"" $text -> slews]} {
+    error "the tile's slow view has no template $template"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  if {[llength $slews] != [llength $values] || [llength $slews] < 2} {
+    error "the tile's clock tree table does not match its template"
+  }
+
+  # Linear between the two entries around the slew, and beyond the table
+  # along its last step
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] s0 s1
+  lassign [lrange $values $i [expr {$i + 1}]] v0 v1
+  return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# Mean late rising slew at a list of pins
+proc mean_slew {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] slew_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 # Mean late arrival at a list of pins. The slow corner gives the late
@@ -124,8 +151,9 @@ proc clock_table {title} {
   set tile_times [lmap iterm $tiles {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
   set lines [list $title]
   lappend lines [format "  %-44s %8.1f to %.1f" "tile clock pins" [tcl::mathfunc::min {*}$tile_times] [tcl::mathfunc::max {*}$tile_times]]
-  lappend lines [format "  %-44s %8.1f" "tile tree, from its slow view" [tile_tree]]
-  lappend lines [format "  %-44s %8.1f" "tile registers, flat (pin mean plus tree)" [expr {$tile_pin + [tile_tree]}]]
+  set tree [tile_tree [mean_slew $tiles]]
+  lappend lines [format "  %-44s %8.1f" "tile tree, from its slow view" $tree]
+  lappend lines [format "  %-44s %8.1f" "tile registers, flat (pin mean plus tree)" [expr {$tile_pin + $tree}]]
   lappend lines [format "  %-44s %8.1f to %.1f" "SRAM clock pins" [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
   lappend lines [format "  %-44s %8.1f to %.1f" "top registers" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   lappend lines [format "  %-44s %8.1f" "top registers, mean" [arrival $registers]]

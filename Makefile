@@ -147,10 +147,11 @@ eq-tile: $(TILE_PLACED_NETLIST) $(TILE_SYNTH)/synth.v
 
 SIGNOFF := signoff
 
-# The tile is tested where it stands, by the mesh bench, so its own bench
-# would repeat the same runs; its lock, design and coverage are checked here.
+# The tile is tested where it stands, by the mesh bench, whose coverage
+# counts the tile's modules too, so only the tile's lock and design are
+# checked here.
 bench:
-	$(SIGNOFF) run signoff/ufd_tile.toml --only lock,design,coverage --out $(BENCH_OUT)_tile
+	$(SIGNOFF) run signoff/ufd_tile.toml --only lock,design --out $(BENCH_OUT)_tile
 	$(SIGNOFF) run signoff/ufd_mesh.toml --only lock,design,bench,mutants,coverage --out $(BENCH_OUT)
 
 early-tile: $(TILE_PLACED_DEF)

@@ -119,6 +119,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# The scan chains hold a bit for half a cycle in a negative-level lockup
+# latch where a chain ends or enters a tile.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "negative-level lockup latches of the scan chains"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------

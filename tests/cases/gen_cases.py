@@ -342,6 +342,17 @@ def case_chain():
             x, y = qubit_between(d, path[index], path[index + 1])
             data.append((10, x, y))
     plans.append(Plan(data=data))
+
+    # Two measurement errors in a row on every site, even rows in rounds 5
+    # and 6 and odd rows in rounds 12 and 13. Every defect then lies at least
+    # two edges from every other, so each active element grows to 2 before
+    # the clusters meet.
+    measure = []
+    for first, parity in ((5, 0), (12, 1)):
+        for row in range(parity, d - 1, 2):
+            for col in range((d + 1) // 2):
+                measure += [(first, row, col), (first + 1, row, col)]
+    plans.append(Plan(measure=measure))
     return plans
 
 
@@ -355,16 +366,43 @@ def case_carry():
     return plans
 
 
+def sweep_end_budget(plans):
+    """Sets the last window's budget to run out in the last step of its first sweep.
+
+    That window is then flagged at the end of the sweep, after its commit,
+    and not at the start of a step.
+    """
+    last = plans[-1]
+
+    def first_sweep_done(budget):
+        last.budget = budget
+        return decode(plans)[-1].result.sweeps >= 1
+
+    low, high = 1, DEFAULT_BUDGET
+    while high - low > 1:
+        middle = (low + high) // 2
+        if first_sweep_done(middle):
+            high = middle
+        else:
+            low = middle
+    last.budget = high
+    sweep_end = decode(plans)[-1].result.cycles
+    last.budget = (high + sweep_end) // 2
+    return plans
+
+
 def case_budget():
     rng = np.random.default_rng(2006)
     data, measure = random_errors(rng, D_MAX, 0.02)
     # Errors stay below round 16, so the cut-short window leaves no carry.
     data = [error for error in data if error[0] < 16]
     measure = [error for error in measure if error[0] < 16]
-    return [
+    plans = [
         Plan(fresh=True, budget=3000, data=data, measure=measure),
         sparse_plan(rng, D_MAX, 8),
+        sparse_plan(rng, D_MAX, 8),
     ]
+    return sweep_end_budget(plans)
 
 
 # Written distance of the reset runs, away from the reset default

@@ -179,6 +179,38 @@ def test_budget_run_starts_with_a_flagged_window():
     assert first["frame"][0] >> 13 & 1
 
 
+def test_budget_run_ends_with_a_flag_at_a_sweep_end():
+    plans = gen_cases.case_budget()
+    last = plans[-1]
+    flagged = gen_cases.decode(plans)[-1].result
+    assert flagged.flagged and flagged.sweeps == 1
+    assert flagged.cycles >= last.budget
+
+    # The sweep ends with changes pending, so a larger budget goes on
+    last.budget = gen_cases.DEFAULT_BUDGET
+    full = gen_cases.decode(plans)[-1].result
+    assert full.converged and full.sweeps > 1
+
+
+# ----------------------------------------------------------------------------
+# Growth
+# ----------------------------------------------------------------------------
+
+
+def sites_short_of_two(result, d):
+    """Active sites none of whose vertices grew to 2 in the window."""
+    geo = model.geometry(gen_cases.PARAMS, d)
+    reached = (result.state["grow"] == 2).any(axis=0)
+    return [tuple(site) for site in np.argwhere(geo.active & ~reached)]
+
+
+def test_chain_has_a_window_where_every_element_grew_to_two():
+    decoded = gen_cases.decode(gen_cases.case_chain(), keep_state=True)
+    short = [sites_short_of_two(item.result, item.plan.distance) for item in decoded]
+    assert short[0] != []
+    assert [] in short
+
+
 # ----------------------------------------------------------------------------
 # Residual errors
 # ----------------------------------------------------------------------------

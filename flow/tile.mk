@@ -279,11 +279,11 @@ place-tile-ci: $(TILE_DIR)/reports/ci_checks.rpt $(TILE_DIR)/reports/ci_checks_r
 place-tile: $(TILE_DIR)/reports/place_summary.rpt $(TILE_DIR)/place.def
 	python3 scripts/check_floorplan.py --def $(TILE_DIR)/place.def --stitched $(TILE_CHECK_ARGS)
 
-picture-tile: $(TILE_DIR)/place.png
+picture-tile: $(TILE_DIR)/place.png $(TILE_DIR)/final.png
 
-$(TILE_DIR)/place.png: $(TILE_DIR)/place.def $(TILE_FLOW)/picture.tcl
+$(TILE_DIR)/%.png: $(TILE_DIR)/%.def $(TILE_FLOW)/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init -no_splash $(TILE_FLOW)/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+	  $(OPENROAD) -exit -no_init -no_splash $(TILE_FLOW)/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
 
 # Names that the checks in the Makefile read.
 TILE_CI_TARGET      := place-tile-ci

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Pictures of the placed mesh top
+# Pictures of the mesh top at one stage
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -11,15 +11,16 @@ foreach lef $SC_LEF {
 }
 read_lef $SRAM_LEF
 read_lef $::env(TILE_LEF)
-read_def $RESULTS_DIR/5_2_detail.def
+read_def $::env(DEF_FILE)
+set stage $::env(PICTURE_STAGE)
 
-# Placement
+# Cells and signal wires
 # Display options carry over from one picture to the next, so each picture
 # sets every option that it depends on.
 save_image -width 2000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $RESULTS_DIR/ufd_mesh_place.png
+  $RESULTS_DIR/ufd_mesh_$stage.png
 
 # Power grid
 # The M1 and M2 rails would cover the straps at this scale.
@@ -28,4 +29,4 @@ save_image -width 2000 \
   -display_option {Nets/Ground true} \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
-  $RESULTS_DIR/ufd_mesh_grid.png
+  $RESULTS_DIR/ufd_mesh_${stage}_grid.png

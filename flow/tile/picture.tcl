@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Picture of the placed tile from its DEF
+# Picture of the tile from one stage's DEF
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]

@@ -48,9 +48,9 @@ lib  = { slow = "$tile/ufd_tile_slow.lib", typical = "$tile/ufd_tile_typical.lib
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage  = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, through the scan inputs of the tiles"
 
 # The scan chains hold a bit for half a cycle in a negative-level lockup
 # latch where a chain ends or enters a tile.
@@ -91,10 +91,15 @@ reason = "the configuration and status words hold while their request is up, and
 
 # The decode of one window at 10% defect density, in which every element
 # grows in every layer.
+#
+# Each SRAM counts at 3 mW, as the specification states for the drop. Its
+# Liberty gives 2.29 mW in this window (2.15 internal, 0.13 leakage, the
+# rest switching), so 0.71 mW is added to each.
 [power]
 workload = "test=workload"
 from_ns  = "power_start_ns"
 to_ns    = "power_end_ns"
+macro_mw.fakeram_256x64 = 0.71
 
 # -----------------------------------------------------------------------------
 # Coverage

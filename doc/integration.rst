@@ -59,3 +59,36 @@ The mesh is fed from alternating VDD and VSS bumps at a 50 um pitch over its
 whole outline, landing on its M9 straps. M8 and M9 carry only power. The
 static drop of the mesh and its tiles together is held to 3% at 1.25 times
 the peak-load power, of which 2.4% is the top's share and 0.6% the tiles'.
+
+6 Hand-off views
+================
+
+Each level is rebuilt from its RTL by ``make views-tile`` and
+``make views-mesh``, which write the views below. The mesh's views treat the
+tiles as macros, so a chip-level run reads the tile's views beside them.
+Figures that touch the SRAM rest on its typical view with a 10% derate and
+are estimates.
+
+=========================  ================================  ==================================
+view                       tile (build/ufd_tile/)            top (build/ufd_mesh/)
+=========================  ================================  ==================================
+GDS                        final.gds                         final.gds
+abstract                   ufd_tile.lef                      views/ufd_mesh.lef
+Liberty, SS, TT and FF     ufd_tile_{slow,typical,fast}.lib  views/ufd_mesh_{slow,typical,fast}.lib
+netlist                    final.v                           final.v
+parasitics                 ufd_tile_{slow,typical,fast}.spef views/ufd_mesh_{slow,typical,fast}.spef
+constraints                the tile's mode SDCs              views/ufd_mesh.sdc
+=========================  ================================  ==================================
+
+The Liberty views cover the functional mode. Each was written in a session
+of its own with one corner loaded, from constraints without the input
+driver, so that a fast view carries fast clock-to-output delays.
+
+7 Test
+======
+
+The mesh has 16 core scan chains and one ring chain on ``scan_in[16:0]``
+and ``scan_out[16:0]``, shifted at 100 MHz with ``scan_en`` and
+``scan_mode`` at 1 (specification, section 9). Chain lengths and their
+tile order are listed there. Every scan stage inverts, so a chain's
+polarity follows its length.

@@ -198,7 +198,8 @@ puts [format "tile clock pins %.1f ps at %.1f ps slew, tile tree %.1f ps, target
 # target; each pass inserts one cell on every branch still short.
 set branches [dict create]
 dict for {key input} $branch_inputs {
-  dict set branches sram_$key [list $input [dict get $srams $key]]
+  lassign [split $key ,] row column
+  dict set branches sram_r${row}_c${column} [list $input [dict get $srams $key]]
 }
 set registers [register_clock_pins]
 dict set branches top [list $top_input $registers]

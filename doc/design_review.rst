@@ -13,9 +13,9 @@ Design review
 The plan of the mesh was reviewed twice before design work, against the
 requirements alone, by working concrete cases through it. Every fault that a
 review could show with a failing case is listed below with its severity, the
-fix in the specification, and the test or run that covers it. A cover marked
-"open" has not run yet. Every bench run named in the tables passed in run
-r008, and the placed timing of the tile at SS is from run r005.
+fix in the specification, and the test or run that covers it. Every bench
+run named in the tables passed in runs r008, r013 and r014, and the layout
+covers are from the runs named in the table (runs/README.rst).
 
 2 First review
 ==============
@@ -39,19 +39,23 @@ no.  failing case                                            severity  fix      
                                                                        window's layer-0 defect
 6    One-domain reset or a mid-window write splits the       high      Snapshot per window, the ring sends its whole set     bench runs ``core_reset``, ``ring_reset``,
      configuration between the domains                                 again and again                                      ``ring``
-7    Gated flops never see the synchronous reset             medium    Every clock gate is held open in reset                four-state simulation after reset (open)
+7    Gated flops never see the synchronous reset             medium    Every clock gate is held open in reset                four-state simulation after each reset
+                                                                                                                             (r013, r014): no flop with a reset unknown
 8    A beat completes on the edge that starts a reset        medium    Stream outputs are flops that reset first (see 3.6)   bench run ``core_reset``
 9    Step caps too small for d = 29                          medium    Caps derived from the active patch, window bounded    bench run ``chain``, corner-to-corner
                                                                        by the budget                                         cluster at d = 21
 10   Expansion costed with a second write bus                low       1 + 24 x 20 cycles over the one bus, counted in the   ``FIGURE latency_cycles`` of ``workload``
                                                                        latency table
 11   A fast source or a stalled sink overwrites the history  low       Rounds are held off while the history is full         bench run ``backpressure``
-12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                  IR check at both levels (open)
-13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which   workload markers ``power_start_ns`` and
-                                                                       every vertex grows                                    ``power_end_ns`` (open at sign-off)
+12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                  IR check at both levels (r014): tile
+                                                                                                                             0.172%, top 1.869%; combined drop script
+13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which   power and IR checks over the workload
+                                                                       every vertex grows                                    markers power_start_ns and power_end_ns
+                                                                                                                             (r014)
 14   The SRAM flank is taller than the tile column           medium    Core height set by the flank                          top floorplan and its check script
-15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin        flat insertion script (open)
-16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners   placed timing of the tile at SS
+15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin        flat insertion script (r014): 482.3 ps
+16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners   routed tile at SS, sign-off (r014): setup
+                                                                                                                             +29.3 ps; root hop flat +94.3 ps
 ===  ======================================================  ========  ====================================================  ==========================================
 
 3 Second review
@@ -74,6 +78,6 @@ no.  failing case                                            severity  fix      
      the sender's parent                                               parent code on the root wires
 3.5  The budget leaves no time to peel                       high      Peeling is fused into every step and committed at     bench run ``budget``, ``FIGURE
                                                                        the end of each sweep, so no extra pass is needed     latency_cycles`` of ``workload``
-3.6  An asynchronous reset changes the stream handshakes     medium    Assertion is synchronized, the output flops reset     bench run ``core_reset``, port budgets in
-     without a clock edge, inside a neighbor's setup window            first and the core one cycle later                    the sign-off timing (open)
+3.6  An asynchronous reset changes the stream handshakes     medium    Assertion is synchronized, the output flops reset     bench run core_reset; port budgets in the
+     without a clock edge, inside a neighbor's setup window            first and the core one cycle later                    sign-off timing of both levels (r014)
 ===  ======================================================  ========  ====================================================  ==========================================

@@ -10,8 +10,10 @@ Runs
 Every run that decided something is listed below with the commit whose
 files it ran and the figures it reported. A record of each stands beside
 this table. Hold, overflow and DRC columns stay empty until a run reaches the
-clock tree, global routing or GDS. Areas are standard-cell areas of one
-level, without taps.
+clock tree, global routing or GDS. WNS and hold are the flow's own figures
+on extracted wires at SS and FF, and DRC counts the router's markers. Areas
+are standard-cell areas of one level, without taps. The sign-off command's
+figures of each whole run stand in runs/signoff.csv.
 
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================
 run    commit    level   stage reached     WNS (ps)   TNS (ps)  hold    overflow  DRC    area (um2)  record
@@ -26,4 +28,8 @@ r007   774aa15   model   sweep counts                                           
 r008   8e7885b   mesh    RTL bench                                                                   r008_bench.rst
 r009   53ef831   mesh    RTL mutants                                                                 r009_mutants.rst
 r010   811b16f   mesh    RTL bench, CI                                                               r010_bench_trim.rst
+r011   14f7af6   tile    GDS and views     +5.3       0         +11.9   0         0      3,869.2     r011_tile_route.rst
+r012   1e908aa   mesh    GDS and views     +72.6      0         +14.4   0         0      1,848.7     r012_mesh_route.rst
+r013   58ecdcc   both    coverage, checks                                                            r013_coverage_checks.rst
+r014   782a85b   both    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -47,8 +47,8 @@ lib  = { slow = "$tile/ufd_tile_slow.lib", typical = "$tile/ufd_tile_typical.lib
 # -----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, through the scan inputs of the tiles"
 

@@ -107,3 +107,85 @@ The DRC deck ran on 168 of the top's 840 windows and 36 of the tile's 63,
 as the command draws them, and found nothing beyond the rule classes that
 stock blocks break. The SRAM has no layout in the kit, so LVS takes it as its
 LEF pins and the tile is traced to its pins at the top.
+
+Report excerpts
+---------------
+
+The check lines of the tile's second whole run are below, without their
+times.
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  N/A   macros       the layout holds no macro
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        30 of 30 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  equiv        5 of 5 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  rtl          5 of 5 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          20 of 20 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+The check lines of the top's final whole run are below.
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  coverage     4 of 4 items passed
+  PASS  power        4 of 4 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        2 of 2 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       19 of 19 items passed

@@ -51,7 +51,7 @@ unit is adjacent. Every stream output and ``tready`` comes from a flop.
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
 and the Pauli-frame unit. Measured flat on the routed levels it is 482.3 ps
-at its latest sink and 417.1 ps on average over the top's port registers,
+at its latest sink and 417.1 ps on average over the top's own registers,
 with 82.7 ps of skew over all sinks (run r014).
 
 5 Supply

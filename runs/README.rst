@@ -32,4 +32,5 @@ r011   14f7af6   tile    GDS and views     +5.3       0         +11.9   0       
 r012   1e908aa   mesh    GDS and views     +72.6      0         +14.4   0         0      1,848.7     r012_mesh_route.rst
 r013   58ecdcc   both    coverage, checks                                                            r013_coverage_checks.rst
 r014   782a85b   both    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
+r015   4fc99bf   both    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

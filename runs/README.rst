@@ -33,4 +33,5 @@ r012   1e908aa   mesh    GDS and views     +72.6      0         +14.4   0       
 r013   58ecdcc   both    coverage, checks                                                            r013_coverage_checks.rst
 r014   782a85b   both    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
 r015   4fc99bf   both    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
+r016   b907d34   model   parity oracle                                                               r016_parity_oracle.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

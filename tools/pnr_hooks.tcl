@@ -1,0 +1,23 @@
+# ============================================================================
+# pnr_hooks.tcl
+# Router commands behind the flow's own procedures
+# ============================================================================
+
+# Extraction for the timer
+# The router hands the wires to its timer without coupling lists, and a
+# fault of the layout only warns.
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Rule check count
+# The router prints the count of its check on the layout, and writes the
+# violations themselves to the report.
+proc rule_check_count {report} {
+  file delete $report
+  tee -variable text [list drt::check_drc -output_file $report]
+  if {![file exists $report] || ![regexp {check_drc: (\d+) violations?} $text -> count]} {
+    error "the rule check gave no count or wrote no report to $report"
+  }
+  return $count
+}

@@ -162,16 +162,20 @@ early-mesh: $(MESH_SYNTH)/synth.v
 
 # The tile is signed off first, because the top's check of levels reads
 # the tile's own run. The project's own checks run after both, and a
-# failure is counted without stopping the steps after it.
+# failure is marked in a file without stopping the steps after it. Each
+# step stands on a line of its own, so that make -n only prints the runs.
+SIGNOFF_FAILED := build/signoff_failed
+
 signoff:
-	status=0; \
-	$(MAKE) gds-tile views-tile || status=1; \
-	$(SIGNOFF) run signoff/ufd_tile.toml || status=1; \
-	$(MAKE) gds-mesh views-mesh || status=1; \
-	$(SIGNOFF) run signoff/ufd_mesh.toml || status=1; \
-	$(MAKE) -k checks-sta || status=1; \
-	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || status=1; \
-	exit $$status
+	@mkdir -p build
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) gds-tile views-tile || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ufd_tile.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) gds-mesh views-mesh || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ufd_mesh.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k checks-sta || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
 
 # -----------------------------------------------------------------------------
 # Continuous integration

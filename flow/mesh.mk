@@ -36,9 +36,10 @@ MESH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
            SHIFT_SDC=$(MESH_SHIFT_SDC) \
            TILE_VIEWS=$(MESH_TILE_VIEWS) \
            TILE_SCAN_REPORT=$(MESH_TILE_SCAN) \
-           FINAL_SOURCE=$(MESH_FINAL_SOURCE)
+           FINAL_SOURCE=$(MESH_FINAL_SOURCE) \
+           PNR_HOOKS=$(PNR_HOOKS)
 
-MESH_SETTINGS := $(MESH_SCRIPTS)/settings.tcl
+MESH_SETTINGS := $(MESH_SCRIPTS)/settings.tcl $(PNR_HOOKS)
 
 $(MESH_TILE_VIEWS)/scan_stitch.rpt: FORCE
 	@mkdir -p $(@D)
@@ -94,9 +95,16 @@ $(MESH_DIR)/5_1_stitch.odb: $(MESH_DIR)/5_1_global.odb $(MESH_TILE_SCAN) $(MESH_
 $(MESH_DIR)/5_2_detail.odb: $(MESH_DIR)/5_1_stitch.odb $(MESH_SCRIPTS)/detail_place.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,detail_place,$(MESH_DIR)/logs/5_2_detail.log)
 
-$(MESH_DIR)/6_cts.odb: $(MESH_DIR)/5_2_detail.odb $(MESH_SDC_FILES) $(MESH_TILE_LIBS) \
+# The tree builder's own options come from the tool settings, and a file
+# that changes only with them stands for them among the inputs.
+$(MESH_DIR)/cts_options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "tree options: $(PNR_TOP_CTS_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MESH_DIR)/6_cts.odb: $(MESH_DIR)/5_2_detail.odb $(MESH_SDC_FILES) $(MESH_TILE_LIBS) $(MESH_DIR)/cts_options.txt \
                       $(MESH_SCRIPTS)/cts.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)
-	$(call mesh_stage,cts,$(MESH_DIR)/logs/6_cts.log)
+	$(call mesh_stage,cts,$(MESH_DIR)/logs/6_cts.log,CTS_ARGS="$(PNR_TOP_CTS_ARGS)")
 
 $(MESH_DIR)/7_route.odb: $(MESH_DIR)/6_cts.odb $(MESH_SCRIPTS)/route.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,route,$(MESH_DIR)/logs/7_route.log)
@@ -145,12 +153,16 @@ $(MESH_VIEWS)/ufd_mesh_func.sdc: $(MESH_SDC_FILE) constraints/ufd_mesh_common.sd
 	sed '/set_driving_cell/d' constraints/ufd_mesh_common.sdc > $(@D)/ufd_mesh_common.sdc
 	cp $(MESH_SDC_FILE) $@
 
+# The shift mode's constraints go with the views, on the same common file.
+$(MESH_VIEWS)/ufd_mesh_shift.sdc: $(MESH_SHIFT_SDC) $(MESH_VIEWS)/ufd_mesh_func.sdc
+	cp $(MESH_SHIFT_SDC) $@
+
 $(MESH_VIEWS)/ufd_mesh_%.lib $(MESH_VIEWS)/ufd_mesh_%.spef &: $(MESH_DIR)/final.odb $(MESH_VIEWS)/ufd_mesh_func.sdc \
                                                  $(MESH_TILE_LIBS) $(MESH_SCRIPTS)/views.tcl $(MESH_SCRIPTS)/timing.tcl
 	$(call mesh_stage,views,$(MESH_DIR)/logs/10_views_$*.log,CORNER=$* VIEW_SDC=$(MESH_VIEWS)/ufd_mesh_func.sdc)
 
 gds-mesh: $(MESH_DIR)/final.gds
-views-mesh: $(foreach corner,$(MESH_CORNERS),$(MESH_VIEWS)/ufd_mesh_$(corner).lib) gds-mesh
+views-mesh: $(foreach corner,$(MESH_CORNERS),$(MESH_VIEWS)/ufd_mesh_$(corner).lib) $(MESH_VIEWS)/ufd_mesh_shift.sdc gds-mesh
 
 # -----------------------------------------------------------------------------
 # Bump feed points

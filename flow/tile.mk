@@ -20,14 +20,15 @@ PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
 TILE_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-TILE_SCRIPTS_BASE := $(TILE_FLOW)/load.tcl $(TILE_FLOW)/settings.tcl $(TILE_SDC_FILES) $(TILE_SHIFT_SDC)
+TILE_SCRIPTS_BASE := $(TILE_FLOW)/load.tcl $(TILE_FLOW)/settings.tcl $(TILE_SDC_FILES) $(TILE_SHIFT_SDC) $(PNR_HOOKS)
 
 TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
            RESULTS_DIR=$(TILE_DIR) \
            REPORTS_DIR=$(TILE_DIR)/reports \
            SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
            SDC_FILE=$(TILE_FLOW_SDC) \
-           SHIFT_SDC_FILE=$(TILE_SHIFT_SDC)
+           SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) \
+           PNR_HOOKS=$(PNR_HOOKS)
 
 # Runs one stage script and keeps its log.
 define tile_stage

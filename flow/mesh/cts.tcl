@@ -79,13 +79,18 @@ foreach iterm [concat [dict values $tiles] {*}[dict values $srams]] {
 # ----------------------------------------------------------------------------
 
 # The top's registers and the ring clock get the tree builder's own trees,
-# which balance the branches behind the clock gates.
+# which balance the branches behind the clock gates. Options that only the
+# router's tree builder takes, such as its skew bound, come from the tool
+# settings.
+set tool_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set tool_options $::env(CTS_ARGS)
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-  -clone_clock_gates \
   -buf_list $CLOCK_TREE_CELLS \
   -root_buf $CLOCK_ROOT_CELL \
-  -max_skew $CLOCK_MAX_SKEW
+  {*}$tool_options
 
 # The core tree's first cells, which the trunk takes over below
 set clock_net [[$block findBTerm $CORE_CLOCK_PORT] getNet]

@@ -8,7 +8,7 @@ open_timing $RESULTS_DIR/7_route.odb $TIMING_CORNERS
 read_constraints
 
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
+extract_for_timing $RCX_RULES
 set before [slack_table "Slack on extracted wires, before the ECO"]
 puts $before
 
@@ -53,7 +53,7 @@ global_route -end_incremental
 detailed_route -output_drc $RESULTS_DIR/reports/eco_drc.rpt -verbose 1
 global_connect
 
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
+extract_for_timing $RCX_RULES
 set after [slack_table "Slack on extracted wires, after the ECO"]
 puts $after
 

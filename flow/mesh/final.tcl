@@ -21,8 +21,7 @@ write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $RESULTS_
 
 # Checks
 drt::check_drc -output_file $RESULTS_DIR/reports/final_drc.rpt
-set_extraction_rules_file $RCX_RULES
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
+extract_for_timing $RCX_RULES
 set table [slack_table "Slack on extracted wires"]
 puts $table
 set clocks [clock_table "Late clock arrival on extracted wires at the slow corner, derated, in ps"]

@@ -12,6 +12,9 @@ set NUM_CORES                           4
 set PLATFORM_DIR                        $::env(PLATFORM_DIR)
 set RESULTS_DIR                         $::env(RESULTS_DIR)
 
+# Procedures that wrap the router's own options
+source $::env(PNR_HOOKS)
+
 set TECH_LEF                            $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 set SC_LEF [list \
   $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -179,7 +182,6 @@ set TRUNK_SEGMENT                       100.0
 set FLANK_BUFFER_INSET                  2.0
 set CLOCK_TREE_CELLS                    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_ROOT_CELL                     BUFx12f_ASAP7_75t_R
-set CLOCK_MAX_SKEW                      30
 
 # The SRAMs and the top's own registers are balanced, on late arrivals at
 # the slow corner, to the tile's registers: the arrival at the tile's clock

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 
 set views $RESULTS_DIR/views
 file mkdir $views
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
+extract_for_timing $RCX_RULES
 write_spef $views/${DESIGN_NAME}_$corner.spef
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME $views/${DESIGN_NAME}_$corner.lib
 

@@ -5,6 +5,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Procedures that wrap the router's own options
+source $::env(PNR_HOOKS)
+
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
@@ -169,13 +172,7 @@ proc report_stage {stage {extra {}}} {
 # Checks the routed layout and returns the violation count that the
 # checker reports, with the violations themselves in the stage's report
 proc drc_count {stage} {
-  set path [file join $::reports_dir ${stage}_drc.rpt]
-  file delete $path
-  tee -variable text [list drt::check_drc -output_file $path]
-  if {![file exists $path] || ![regexp {check_drc: (\d+) violations?} $text -> count]} {
-    error "the rule check gave no count or wrote no report to $path"
-  }
-  return $count
+  return [rule_check_count [file join $::reports_dir ${stage}_drc.rpt]]
 }
 
 # Extracts the routed tile, writes STAGE.spef and reads it back for each

@@ -40,6 +40,10 @@ DROP_LIMIT_PCT      := 3
 DROP_LOAD_FACTOR    := 1.25
 DROP_SUPPLY_V       := 0.70
 
+# The top's analysis reports one node for each tile, so the top's cells in
+# the first 2 um around a tile's outline stand in for the grid that feeds it.
+DROP_BAND_UM        := 2.0
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -147,7 +151,7 @@ utilization:
 
 DROP_ARGS            = --tile $(STA_TILE) --tile-count $(STA_TILE_COUNT) --power-net VDD --ground-net VSS \
                        --supply-v $(DROP_SUPPLY_V) --load-factor $(DROP_LOAD_FACTOR) \
-                       --limit-pct $(DROP_LIMIT_PCT)
+                       --limit-pct $(DROP_LIMIT_PCT) --band-um $(DROP_BAND_UM)
 
 combined-drop:
 	@python3 scripts/combined_drop.py $(DROP_ARGS) --top-ir $(DROP_TOP_IR) --tile-ir $(DROP_TILE_IR) \
@@ -255,6 +259,9 @@ test-sta-checks:
 	  $(MAKE) --no-print-directory utilization $(call CASE_OVERRIDES,utilization))
 	$(call expect_failure,combined_drop,^MISS  VDD combined drop, \
 	  $(MAKE) --no-print-directory combined-drop $(call CASE_OVERRIDES,combined_drop))
+	$(call expect_failure,combined_drop_band,^MISS  VDD combined drop, \
+	  $(MAKE) --no-print-directory combined-drop $(call CASE_OVERRIDES,combined_drop_band) \
+	  DROP_TOP_IR=$(STA_CASES)/drop/band)
 	$(call expect_failure,flat_timing_missing,^ERROR tile netlist, \
 	  $(MAKE) --no-print-directory flat-timing $(call CASE_OVERRIDES,flat_timing_missing) $(CASE_MISSING))
 	$(call expect_failure,clock_insertion_missing,FLAT_TILE_NETLIST names, \

@@ -103,35 +103,49 @@ def combine(net, rail, args, tiles, size):
     tile = drops(read_voltages(os.path.join(args.tile_ir, f"{net}.voltage.csv")), rail, args.supply_v)
     tile_worst = max(tile, key=lambda row: row[3])
 
-    # The top's drop at a tile's pins is the worst drop among the top's rows
-    # of that tile instance, each of which must lie on the tile's outline.
+    # The top's analysis gives one node for each tile instance, which must lie
+    # on the tile's outline. The grid over the rest of the outline is not
+    # reported, so the top's own rows within the band around the outline
+    # stand in for it, and the worse of the two is taken.
     at_pins = {name: [] for name in tiles}
+    around = {name: [] for name in tiles}
+    boxes = {}
+    for name, (left, bottom, orient) in tiles.items():
+        width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+        boxes[name] = (left, bottom, left + width, bottom + height)
     own = []
     for name, x, y, drop in top:
         if name in at_pins:
-            left, bottom, orient = tiles[name]
-            width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+            left, bottom, right, upper = boxes[name]
             slack = args.pin_reach_um
-            if not (left - slack <= x <= left + width + slack and bottom - slack <= y <= bottom + height + slack):
+            if not (left - slack <= x <= right + slack and bottom - slack <= y <= upper + slack):
                 raise CheckError(f"{net}: the top's row of {name} at ({x}, {y}) lies off the tile's outline")
             at_pins[name].append(drop)
-        else:
-            own.append((name, drop))
+            continue
+        own.append((name, drop))
+        band = args.band_um
+        for tile_name, (left, bottom, right, upper) in boxes.items():
+            if left - band <= x <= right + band and bottom - band <= y <= upper + band:
+                around[tile_name].append(drop)
     missing = [name for name, values in at_pins.items() if not values]
     if missing:
         raise CheckError(f"{net}: the top's voltage file has no row of {', '.join(sorted(missing))}")
+    empty = [name for name, values in around.items() if not values]
+    if empty:
+        raise CheckError(f"{net}: no row of the top lies within {args.band_um} um of {', '.join(sorted(empty))}")
 
     scale = args.load_factor
     percent = 100.0 / args.supply_v
     lines = [f"{net} ({rail} rail)", ""]
-    lines.append(f"  {'tile instance':<16}{'pins':>6}{'top at pins':>14}{'combined':>12}{'x ' + str(scale):>10}")
-    lines.append(f"  {'':<16}{'':>6}{'(mV)':>14}{'(mV)':>12}{'(%)':>10}")
+    lines.append(f"  {'tile instance':<16}{'node':>8}{'band rows':>11}{'band':>8}{'combined':>10}{'x ' + str(scale):>9}")
+    lines.append(f"  {'':<16}{'(mV)':>8}{'':>11}{'(mV)':>8}{'(mV)':>10}{'(%)':>9}")
     worst = (0.0, "")
     for name in sorted(at_pins):
-        top_drop = max(at_pins[name])
-        combined = top_drop + tile_worst[3]
-        lines.append(f"  {name:<16}{len(at_pins[name]):>6}{1e3 * top_drop:>14.2f}{1e3 * combined:>12.2f}"
-                     f"{scale * combined * percent:>10.3f}")
+        node_drop = max(at_pins[name])
+        band_drop = max(around[name])
+        combined = max(node_drop, band_drop) + tile_worst[3]
+        lines.append(f"  {name:<16}{1e3 * node_drop:>8.2f}{len(around[name]):>11}{1e3 * band_drop:>8.2f}"
+                     f"{1e3 * combined:>10.2f}{scale * combined * percent:>9.3f}")
         if combined > worst[0]:
             worst = (combined, f"a cell of {name}")
     top_worst = max(own, key=lambda row: row[1])
@@ -163,6 +177,8 @@ def main():
     parser.add_argument("--supply-v", type=float, required=True)
     parser.add_argument("--load-factor", type=float, required=True)
     parser.add_argument("--pin-reach-um", type=float, default=1.0)
+    parser.add_argument("--band-um", type=float, required=True,
+                        help="width of the band around a tile whose top rows stand in for its grid")
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -173,8 +189,10 @@ def main():
              f"Both levels are analysed at peak-load power and fed at nominal supply",
              f"({args.supply_v} V) at their own pins, so the drops add. Static drop is",
              f"linear in current, so both are scaled by {args.load_factor} for the stated load.",
-             f"A tile's cells see the top's worst drop at that tile's supply pins plus the",
-             f"tile's own worst drop. The top's own cells and SRAMs see the top's drop.", ""]
+             f"A tile's cells see the top's drop at that tile plus the tile's own worst",
+             f"drop. The top's drop at a tile is the worse of its node in the top's",
+             f"analysis and the top's cells within {args.band_um} um of its outline. The top's",
+             f"own cells and SRAMs see the top's drop.", ""]
     errors, misses, figures = [], [], {}
     try:
         if not args.power_net or not args.ground_net:

@@ -209,8 +209,10 @@ def utilization():
 # ----------------------------------------------------------------------------
 
 # Each level keeps its own share at peak load on VDD, the top 1.90% at the
-# first tile's pins against 1.92% and the tile 0.60% against 0.48%, so the
-# two together at 1.25 times peak load reach 3.1%.
+# first tile's node against 1.92% and the tile 0.60% against 0.48%, so the
+# two together at 1.25 times peak load reach 3.1%. In the second case both
+# tile nodes read 1.0%, but a top cell just above the first tile reads 1.9%,
+# so only the band around the tile's outline shows the miss.
 def drop():
     supply = 0.70
     header = "Instance,Terminal,Layer,X location,Y location,Voltage"
@@ -224,16 +226,24 @@ def drop():
         return "\n".join(lines) + "\n"
 
     top = {"VDD": [("u_tile_a", 4.86, 4.19, 1.90), ("u_tile_b", 8.10, 4.19, 1.40),
-                   ("b_0", 1.2, 1.2, 0.90), ("u_sram", 28.0, 20.0, 1.10)],
+                   ("b_0", 1.2, 1.2, 0.90), ("b_1", 14.0, 4.0, 0.50), ("u_sram", 28.0, 20.0, 1.10)],
            "VSS": [("u_tile_a", 4.86, 4.19, 1.20), ("u_tile_b", 8.10, 4.19, 1.00),
-                   ("b_0", 1.2, 1.2, 0.70), ("u_sram", 28.0, 20.0, 0.90)]}
+                   ("b_0", 1.2, 1.2, 0.70), ("b_1", 14.0, 4.0, 0.40), ("u_sram", 28.0, 20.0, 0.90)]}
+    band = {"VDD": [("u_tile_a", 4.86, 4.19, 1.00), ("u_tile_b", 8.10, 4.19, 1.00),
+                    ("b_0", 1.2, 1.2, 0.90), ("b_1", 14.0, 4.0, 0.50), ("b_2", 4.0, 6.8, 1.90),
+                    ("u_sram", 28.0, 20.0, 1.10)],
+            "VSS": [("u_tile_a", 4.86, 4.19, 0.80), ("u_tile_b", 8.10, 4.19, 0.80),
+                    ("b_0", 1.2, 1.2, 0.70), ("b_1", 14.0, 4.0, 0.40), ("b_2", 4.0, 6.8, 0.90),
+                    ("u_sram", 28.0, 20.0, 0.90)]}
     tile = {"VDD": [("r_0", 1.1, 1.1, 0.20), ("r_1", 2.5, 2.0, 0.60), ("r_2", 4.0, 3.0, 0.45)],
             "VSS": [("r_0", 1.1, 1.1, 0.15), ("r_1", 2.5, 2.0, 0.40), ("r_2", 4.0, 3.0, 0.30)]}
     for net in ("VDD", "VSS"):
         write(f"drop/top/{net}.voltage.csv", rows(top[net], net))
+        write(f"drop/band/{net}.voltage.csv", rows(band[net], net))
         write(f"drop/tile/{net}.voltage.csv", rows(tile[net], net))
     components = [("u_tile_a", "ufd_tile", 2160, 2160, "N"), ("u_tile_b", "ufd_tile", 7560, 2160, "FN"),
-                  ("u_sram", SRAM, 20000, 2160, "N"), ("b_0", BUFFER, 1080, 1080, "N")]
+                  ("u_sram", SRAM, 20000, 2160, "N"), ("b_0", BUFFER, 1080, 1080, "N"),
+                  ("b_1", BUFFER, 14000, 4000, "N"), ("b_2", BUFFER, 4000, 6800, "N")]
     write("drop/top.def", def_text("ufd_mesh", (56160, 51000), [(1080, 1080, 100)], components))
     write("drop/tile.lef", TILE_LEF)
 

@@ -40,7 +40,7 @@ no.  failing case                                            severity  fix      
 6    One-domain reset or a mid-window write splits the       high      Snapshot per window, the ring sends its whole set     bench runs ``core_reset``, ``ring_reset``,
      configuration between the domains                                 again and again                                      ``ring``
 7    Gated flops never see the synchronous reset             medium    Every clock gate is held open in reset                four-state simulation after each reset
-                                                                                                                             (r013, r014): no flop with a reset unknown
+                                                                                                                             (r013, r015): no flop with a reset unknown
 8    A beat completes on the edge that starts a reset        medium    Stream outputs are flops that reset first (see 3.6)   bench run ``core_reset``
 9    Step caps too small for d = 29                          medium    Caps derived from the active patch, window bounded    bench run ``chain``, corner-to-corner
                                                                        by the budget                                         cluster at d = 21
@@ -49,10 +49,15 @@ no.  failing case                                            severity  fix      
 11   A fast source or a stalled sink overwrites the history  low       Rounds are held off while the history is full         bench run ``backpressure``
 12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                  IR check at both levels (r014): tile
                                                                                                                              0.172%, top 1.869%; combined drop script
+                                                                                                                             (r014): 1.140% VDD, 2.336% VSS at 1.25 x
+                                                                                                                             peak, the top read at one node a tile
 13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which   power and IR checks over the workload
-                                                                       every vertex grows                                    markers power_start_ns and power_end_ns
-                                                                                                                             (r014)
+                                                                       every active vertex grows                             markers power_start_ns and power_end_ns
+                                                                                                                             (r014): 23,314 to 29,663 ns, tile 1.80 mW,
+                                                                                                                             top 64.5 mW
 14   The SRAM flank is taller than the tile column           medium    Core height set by the flank                          top floorplan and its check script
+                                                                                                                             (r006, r014): core 229.8 x 343.2 um, 47.6%
+                                                                                                                             flat against 52%, listed as a miss
 15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin        flat insertion script (r014): 482.3 ps
 16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners   routed tile at SS, sign-off (r014): setup
                                                                                                                              +29.3 ps; root hop flat +94.3 ps

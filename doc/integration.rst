@@ -51,8 +51,10 @@ unit is adjacent. Every stream output and ``tready`` comes from a flop.
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
 and the Pauli-frame unit. Measured flat on the routed levels it is 482.3 ps
-at its latest sink and 417.1 ps on average over the top's own registers,
-with 82.7 ps of skew over all sinks (run r014).
+at its latest sink, 449.4 ps on average over the top's own registers and
+433.8 ps over the tiles' registers, with 82.7 ps of skew over all sinks. The
+sign-off run of the top gives 417.1 ps as the mean arrival at its port
+registers, from which the port budgets count (run r014).
 
 5 Supply
 ========
@@ -79,12 +81,16 @@ abstract                   ufd_tile.lef                      views/ufd_mesh.lef
 Liberty, SS, TT and FF     ufd_tile_{slow,typical,fast}.lib  views/ufd_mesh_{slow,typical,fast}.lib
 netlist                    final.v                           final.v
 parasitics                 ufd_tile_{slow,typical,fast}.spef views/ufd_mesh_{slow,typical,fast}.spef
-constraints                the tile's mode SDCs              views/ufd_mesh.sdc
+constraints                ufd_tile_{func,shift}.sdc         views/ufd_mesh_{func,shift}.sdc
 =========================  ================================  ==================================
 
 The Liberty views cover the functional mode. Each was written in a session
 of its own with one corner loaded, from constraints without the input
-driver, so that a fast view carries fast clock-to-output delays.
+driver, so that a fast view carries fast clock-to-output delays. The top's
+mode SDCs in views/ read ``ufd_mesh_common.sdc`` beside them, which is the
+project's common file without the driving cells, since a chip-level run
+drives the ports from its own cells. ``views/ufd_mesh.sdc`` is the
+functional mode as the timer wrote it for the views.
 
 7 Test
 ======

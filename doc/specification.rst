@@ -545,7 +545,7 @@ of both levels and the SRAMs over the core and is listed below.
 ==============================  ============
 item                            area (um2)
 ==============================  ============
-top cells (4,560)               770.3
+top cells (4,548)               768.3
 tile cells, 8 x 3,192.9         25,543.2
 SRAMs, 16 x 16.72 x 42          11,235.8
 core, 229.8 x 343.2             78,868.7

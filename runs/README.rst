@@ -11,7 +11,8 @@ Every run that decided something is listed below with the commit whose
 files it ran and the figures it reported. A record of each stands beside
 this table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
-on extracted wires at SS and FF, and DRC counts the router's markers. Areas
+on extracted wires at SS and FF, except in the sign-off runs (r014, r015),
+where they are the sign-off command's. DRC counts the router's markers. Areas
 are standard-cell areas of one level, without taps. The sign-off command's
 figures of each whole run stand in runs/signoff.csv.
 
@@ -31,7 +32,9 @@ r010   811b16f   mesh    RTL bench, CI                                          
 r011   14f7af6   tile    GDS and views     +5.3       0         +11.9   0         0      3,869.2     r011_tile_route.rst
 r012   1e908aa   mesh    GDS and views     +72.6      0         +14.4   0         0      1,848.7     r012_mesh_route.rst
 r013   58ecdcc   both    coverage, checks                                                            r013_coverage_checks.rst
-r014   782a85b   both    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
-r015   4fc99bf   both    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
+r014   782a85b   tile    sign-off          +29.3      0         +10.9   0         0      3,869.2     r014_signoff.rst
+r014   782a85b   mesh    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
+r015   4fc99bf   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r015_clean_rebuild.rst
+r015   4fc99bf   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
 r016   b907d34   model   parity oracle                                                               r016_parity_oracle.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -89,8 +89,8 @@ reason = "the configuration and status words hold while their request is up, and
 # Power
 # -----------------------------------------------------------------------------
 
-# The decode of one window at 10% defect density, in which every element
-# grows in every layer.
+# The decode of a window with a detection event at every active vertex,
+# in which every active element grows in every layer.
 #
 # Each SRAM counts at 3 mW, as the specification states for the drop. Its
 # Liberty gives 2.29 mW in this window (2.15 internal, 0.13 leakage, the

@@ -130,8 +130,8 @@ reason = "negative-level lockup latches of the scan chains"
 # Power
 # -----------------------------------------------------------------------------
 
-# The decode of one window at 10% defect density, in which every element
-# grows in every layer.
+# The decode of a window with a detection event at every active vertex,
+# in which every active element grows in every layer.
 [power]
 workload = "test=workload"
 from_ns  = "power_start_ns"

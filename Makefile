@@ -94,6 +94,10 @@ cases:
 model-test:
 	python3 -m pytest tests/model
 
+# Sweep counts of the model against growth on exact cluster parity (r016)
+growth-study:
+	python3 model/parity_oracle.py --windows 48 --seed 11
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
@@ -192,4 +196,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state
 
-.PHONY: FORCE cases model-test synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff ci
+.PHONY: FORCE cases model-test growth-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff ci

@@ -13,8 +13,9 @@ built size (five rows, d = 21, budget 18,500 cycles) with a decode that is
 the model in every step but GROW, which there takes each cluster's exact
 parity. The exact parity is found over the whole window from the fully grown
 edges, and a cluster that reaches a boundary counts as even. The script is
-``model/parity_oracle.py`` and the figures below are its output for 48 fresh
-windows a rate (``--windows 48 --seed 11``, commit of this record).
+``model/parity_oracle.py``, and the figures below are its output for 48
+fresh windows a rate (``make growth-study``, which runs it with
+``--windows 48 --seed 11``, at commit b907d34).
 
 ======  ======  =======  ===========  ============  ==============  =============
 rate    decode  flagged  mean sweeps  most sweeps   most cycles     mean grown

@@ -49,8 +49,9 @@ no.  failing case                                            severity  fix      
 11   A fast source or a stalled sink overwrites the history  low       Rounds are held off while the history is full         bench run ``backpressure``
 12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                  IR check at both levels (r014): tile
                                                                                                                              0.172%, top 1.869%; combined drop script
-                                                                                                                             (r014): 1.140% VDD, 2.336% VSS at 1.25 x
-                                                                                                                             peak, the top read at one node a tile
+                                                                                                                             (r017): 1.243% VDD, 2.336% VSS at 1.25 x
+                                                                                                                             peak, the top read at a node and a band
+                                                                                                                             around each tile
 13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which   power and IR checks over the workload
                                                                        every active vertex grows                             markers power_start_ns and power_end_ns
                                                                                                                              (r014): 23,314 to 29,663 ns, tile 1.80 mW,

@@ -586,8 +586,8 @@ The static drop limit of 3% at 1.25 times the peak-load power is shared by
 where the drop arises, 2.4% to the top and 0.6% to the tile. Static drop is
 linear in current, so each level is held to its share divided by 1.25 at the
 peak-load power itself, 1.92% at the top and 0.48% in the tile. The power
-window is the decode of the workload's first window, in which every vertex
-has a detection event and every vertex grows. Independent events at 10% leave
+window is the decode of the workload's first window, in which every active
+vertex has a detection event and grows. Independent events at 10% leave
 about two thirds of the vertices ungrown, so they do not reach the stated
 peak load.
 

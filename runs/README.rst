@@ -11,7 +11,7 @@ Every run that decided something is listed below with the commit whose
 files it ran and the figures it reported. A record of each stands beside
 this table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
-on extracted wires at SS and FF, except in the sign-off runs (r014, r015),
+on extracted wires at SS and FF, except in the sign-off runs (r014, r015, r017),
 where they are the sign-off command's. DRC counts the router's markers. Areas
 are standard-cell areas of one level, without taps. The sign-off command's
 figures of each whole run stand in runs/signoff.csv.
@@ -37,4 +37,6 @@ r014   782a85b   mesh    sign-off          +72.2      0         +14.1   0       
 r015   4fc99bf   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r015_clean_rebuild.rst
 r015   4fc99bf   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
 r016   b907d34   model   parity oracle                                                               r016_parity_oracle.rst
+r017   f18b6a0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r017_clean_signoff.rst
+r017   f18b6a0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r017_clean_signoff.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -3,6 +3,18 @@
 # Router commands behind the flow's own procedures
 # ============================================================================
 
+# Tree builder options
+# The router's tree builder bounds skew with an option of its own, and may
+# copy clock gates where the equivalence check can prove the copies.
+proc tree_options {max_skew copy_gates} {
+  set options {}
+  if {$copy_gates} {
+    lappend options -clone_clock_gates
+  }
+  lappend options -max_skew $max_skew
+  return $options
+}
+
 # Extraction for the timer
 # The router hands the wires to its timer without coupling lists, and a
 # fault of the layout only warns.

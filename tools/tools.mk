@@ -29,11 +29,6 @@ EQUIV_THREADS  := 8
 
 PNR_OPTS       := -exit -no_init -no_splash -threads $(PNR_THREADS)
 
-# The router's own tree builder bounds skew with this option, which
-# OpenROAD's command lacks. At the top it may also copy clock gates.
-PNR_CTS_ARGS   := -max_skew 30
-PNR_TOP_CTS_ARGS := -clone_clock_gates $(PNR_CTS_ARGS)
-
 # Procedures of the flow that wrap the router's own options and messages
 PNR_HOOKS      := tools/pnr_hooks.tcl
 

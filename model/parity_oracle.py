@@ -84,17 +84,21 @@ class ExactParity(model.Decoder):
 
     def step(self):
         # Parity rounds still rewrite the stored odd bits, which this decode
-        # does not read, so only growth and roots decide convergence.
+        # does not read, so growth, roots and the subtree parity bits decide
+        # convergence, as they do in the model.
         cycles = 1
         changed = self.grow_command()
         masks, time_ok = self.root_masks()
         rounds, root_changed = self.phase(self.root_round, self.geo.cap_root, masks, time_ok)
         cycles += rounds
+        before = [bits.copy() for bits in (self.par_up, self.par_dn, self.par_lat)]
         rounds, _ = self.phase(self.parity_round, self.geo.cap_parity)
         cycles += rounds
+        after = (self.par_up, self.par_dn, self.par_lat)
+        parity_changed = any((bits != old).any() for bits, old in zip(after, before))
         self.sample()
         cycles += 1
-        return cycles, changed or root_changed
+        return cycles, changed or root_changed or parity_changed
 
 
 # ----------------------------------------------------------------------------

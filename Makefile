@@ -166,20 +166,20 @@ early-mesh: $(MESH_SYNTH)/synth.v
 
 # The tile is signed off first, because the top's check of levels reads
 # the tile's own run. The project's own checks run after both, and a
-# failure is marked in a file without stopping the steps after it. Each
+# failure is listed in a file without stopping the steps after it. Each
 # step stands on a line of its own, so that make -n only prints the runs.
 SIGNOFF_FAILED := build/signoff_failed
 
 signoff:
 	@mkdir -p build
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) gds-tile views-tile || touch $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ufd_tile.toml || touch $(SIGNOFF_FAILED)
-	$(MAKE) gds-mesh views-mesh || touch $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ufd_mesh.toml || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k checks-sta || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || touch $(SIGNOFF_FAILED)
-	@test ! -e $(SIGNOFF_FAILED)
+	$(MAKE) gds-tile views-tile || echo "tile layout" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ufd_tile.toml || echo "tile sign-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) gds-mesh views-mesh || echo "top layout" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ufd_mesh.toml || echo "top sign-off" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k checks-sta || echo "timing and area checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || echo "simulation checks" >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Continuous integration

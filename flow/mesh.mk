@@ -95,16 +95,9 @@ $(MESH_DIR)/5_1_stitch.odb: $(MESH_DIR)/5_1_global.odb $(MESH_TILE_SCAN) $(MESH_
 $(MESH_DIR)/5_2_detail.odb: $(MESH_DIR)/5_1_stitch.odb $(MESH_SCRIPTS)/detail_place.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,detail_place,$(MESH_DIR)/logs/5_2_detail.log)
 
-# The tree builder's own options come from the tool settings, and a file
-# that changes only with them stands for them among the inputs.
-$(MESH_DIR)/cts_options.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "tree options: $(PNR_TOP_CTS_ARGS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(MESH_DIR)/6_cts.odb: $(MESH_DIR)/5_2_detail.odb $(MESH_SDC_FILES) $(MESH_TILE_LIBS) $(MESH_DIR)/cts_options.txt \
+$(MESH_DIR)/6_cts.odb: $(MESH_DIR)/5_2_detail.odb $(MESH_SDC_FILES) $(MESH_TILE_LIBS) \
                       $(MESH_SCRIPTS)/cts.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)
-	$(call mesh_stage,cts,$(MESH_DIR)/logs/6_cts.log,CTS_ARGS="$(PNR_TOP_CTS_ARGS)")
+	$(call mesh_stage,cts,$(MESH_DIR)/logs/6_cts.log)
 
 $(MESH_DIR)/7_route.odb: $(MESH_DIR)/6_cts.odb $(MESH_SCRIPTS)/route.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,route,$(MESH_DIR)/logs/7_route.log)

@@ -85,15 +85,11 @@ $(TILE_DIR)/reports/place_summary.rpt: $(TILE_DIR)/place.odb $(TILE_FLOW)/report
 # Clock tree and routing
 # -----------------------------------------------------------------------------
 
-# The tree builder's own options, such as its skew bound, come from the
-# tool settings as PNR_CTS_ARGS, and the stamp records them too.
 $(TILE_DIR)/cts.sha: $(TILE_DIR)/place.odb $(TILE_FLOW)/cts.tcl $(TILE_SCRIPTS_BASE) FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "tree options: $(PNR_CTS_ARGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(content_stamp)
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.sha
-	$(call tile_stage,cts,CTS_ARGS="$(PNR_CTS_ARGS)")
+	$(call tile_stage,cts)
 
 $(TILE_DIR)/groute.sha: $(TILE_DIR)/cts.odb $(TILE_FLOW)/global_route.tcl $(TILE_SCRIPTS_BASE)
 $(TILE_DIR)/groute.odb: $(TILE_DIR)/groute.sha

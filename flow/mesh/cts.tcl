@@ -79,18 +79,13 @@ foreach iterm [concat [dict values $tiles] {*}[dict values $srams]] {
 # ----------------------------------------------------------------------------
 
 # The top's registers and the ring clock get the tree builder's own trees,
-# which balance the branches behind the clock gates. Options that only the
-# router's tree builder takes, such as its skew bound, come from the tool
-# settings.
-set tool_options {}
-if {[info exists ::env(CTS_ARGS)]} {
-  set tool_options $::env(CTS_ARGS)
-}
+# which balance the branches behind the clock gates. The skew bound and the
+# copies of clock gates go through the tool's own options.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -buf_list $CLOCK_TREE_CELLS \
   -root_buf $CLOCK_ROOT_CELL \
-  {*}$tool_options
+  {*}[tree_options $CLOCK_MAX_SKEW $CLOCK_COPY_GATES]
 
 # The core tree's first cells, which the trunk takes over below
 set clock_net [[$block findBTerm $CORE_CLOCK_PORT] getNet]

@@ -20,7 +20,7 @@ write_def $RESULTS_DIR/final.def
 write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $RESULTS_DIR/final.v
 
 # Checks
-drt::check_drc -output_file $RESULTS_DIR/reports/final_drc.rpt
+set violations [rule_check_count $RESULTS_DIR/reports/final_drc.rpt]
 extract_for_timing $RCX_RULES
 set table [slack_table "Slack on extracted wires"]
 puts $table
@@ -43,6 +43,7 @@ puts $out $clocks
 puts $out ""
 puts $out [format "%-40s %10d" "top standard cells, no taps or fill" $cells]
 puts $out [format "%-40s %10.1f um2" "their area" $area]
+puts $out [format "%-40s %10d" "router DRC violations" $violations]
 close $out
 report_checks -path_delay max -group_path_count 10 > $RESULTS_DIR/reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 > $RESULTS_DIR/reports/final_hold.rpt

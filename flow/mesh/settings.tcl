@@ -182,6 +182,8 @@ set TRUNK_SEGMENT                       100.0
 set FLANK_BUFFER_INSET                  2.0
 set CLOCK_TREE_CELLS                    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_ROOT_CELL                     BUFx12f_ASAP7_75t_R
+set CLOCK_MAX_SKEW                      30
+set CLOCK_COPY_GATES                    1
 
 # The SRAMs and the top's own registers are balanced, on late arrivals at
 # the slow corner, to the tile's registers: the arrival at the tile's clock

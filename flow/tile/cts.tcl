@@ -17,19 +17,13 @@ set clock_tree_built 0
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Options that only the router's own tree builder takes, such as its skew
-# bound, come from the tool settings.
-set tool_options {}
-if {[info exists ::env(CTS_ARGS)]} {
-  set tool_options $::env(CTS_ARGS)
-}
-
+# The skew bound goes to the tree builder through the tool's own options.
 clock_tree_synthesis \
   -root_buf $CTS_ROOT_BUFFER \
   -buf_list $CTS_BUFFERS \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-  {*}$tool_options
+  {*}[tree_options $CTS_MAX_SKEW 0]
 
 # ----------------------------------------------------------------------------
 # Lockup latches

@@ -149,6 +149,7 @@ set CTS_ROOT_BUFFER                    BUFx24_ASAP7_75t_L
 set CTS_BUFFERS                        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set CTS_CLUSTER_SIZE                   24
 set CTS_CLUSTER_DIAMETER               20
+set CTS_MAX_SKEW                       30
 # Tile clock pin to registers at the slow corner with the late derate
 set INSERTION_LIMIT                    265
 

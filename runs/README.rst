@@ -36,7 +36,7 @@ r014   782a85b   tile    sign-off          +29.3      0         +10.9   0       
 r014   782a85b   mesh    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
 r015   4fc99bf   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r015_clean_rebuild.rst
 r015   4fc99bf   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
-r016   b907d34   model   parity oracle                                                               r016_parity_oracle.rst
+r016   a237eaa   model   parity oracle                                                               r016_parity_oracle.rst
 r017   f18b6a0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r017_clean_signoff.rst
 r017   f18b6a0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r017_clean_signoff.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

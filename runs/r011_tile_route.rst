@@ -48,8 +48,7 @@ tree.
 A first build without the tree's skew bound reached global routing with an
 overflow of 1 and was refused by the route stage's gate. With the bound of
 30 ps the overflow is 0. The tree inserts about 930 hold buffers to keep a
-12 ps hold margin at FF, because hold inside a block reads a few ps worse
-in flat timing than alone.
+12 ps hold margin at FF.
 
 The Liberty views were written one corner a session from copies of the
 constraints without the driver lines. They model the functional mode only.

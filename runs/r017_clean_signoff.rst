@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. r017_clean_signoff.rst
-.. Clean-checkout make signoff after the tool hooks and the drop band
+.. Clean-checkout make signoff after the tool hooks
 .. ===========================================================================
 
 ============================================================
@@ -31,8 +31,8 @@ ufd_mesh_slow.lib              9aa382b56d62
 ufd_mesh.lef                   55b81ff3d287
 =============================  ============
 
-The GDS files differ, because the tile's GDS writer stamps the date into
-its header. The sign-off command ended as below at both levels.
+The GDS files differ, because both GDS writers stamp the date into the
+header. The sign-off command ended as below at both levels.
 
 ::
 
@@ -62,9 +62,21 @@ scan shift, tile and top           pass                          pass
 four-state reset                   pass                          pass
 =================================  ============================  ============================
 
-The combined drop's table for VSS shows why the band matters. The top's
-node near the centre of tile r0_c0 reads 5.61 mV, and the top's cells
-within 2 um of its outline read up to 10.77 mV, so the tile's figure rises
-from 1.180% to 2.099% at 1.25 times peak load. The worst on VSS stays a
-clock buffer of the top's flank, at 2.336%. The target exited with an error
-from the utilization check alone.
+On VSS the top's node near the centre of tile r0_c0 reads 5.61 mV, and
+the top's cells within 2 um of its outline read up to 10.77 mV, so the
+tile's figure rises from 1.180% to 2.099% at 1.25 times peak load. Every
+band maximum lies in the gap between the tiles and an SRAM flank, at about
+21 um or 213 um (for r0_c0, the SRAM clock buffer ``clk_sram_r0_c0``). The
+M1 rails there carry those cells' own local drop, so the band figures are a
+pessimistic bound on the top's drop at a tile's M7 landings, not a reading
+of it. The worst on VSS stays the top's own clock buffer
+``clk_sram_r3_c1`` at (213.5, 45.9) um, at 2.336%, which lies 27.9 um from
+the nearest VSS feed point and 22.5 um from a VDD one. The target exited
+with an error from the utilization check alone.
+
+After this run, commits fc1fda8 and 68c6fa0 moved the skew
+bound back into the flow settings, behind a procedure of the tool folder,
+and made the top's final stage record the router's violation count. Both
+levels were rebuilt in the working build with those commits, and their
+final DEFs, netlists, LEF and Liberty kept the sums above. The top's count
+is 0.

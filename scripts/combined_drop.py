@@ -104,7 +104,7 @@ def combine(net, rail, args, tiles, size):
     tile_worst = max(tile, key=lambda row: row[3])
 
     # The top's analysis gives one node for each tile instance, which must lie
-    # on the tile's outline. The grid over the rest of the outline is not
+    # within the tile's outline. The grid over the rest of the outline is not
     # reported, so the top's own rows within the band around the outline
     # stand in for it, and the worse of the two is taken.
     at_pins = {name: [] for name in tiles}
@@ -119,7 +119,7 @@ def combine(net, rail, args, tiles, size):
             left, bottom, right, upper = boxes[name]
             slack = args.pin_reach_um
             if not (left - slack <= x <= right + slack and bottom - slack <= y <= upper + slack):
-                raise CheckError(f"{net}: the top's row of {name} at ({x}, {y}) lies off the tile's outline")
+                raise CheckError(f"{net}: the top's row of {name} at ({x}, {y}) lies outside the tile's outline")
             at_pins[name].append(drop)
             continue
         own.append((name, drop))

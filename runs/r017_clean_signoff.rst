@@ -74,9 +74,8 @@ of it. The worst on VSS stays the top's own clock buffer
 the nearest VSS feed point and 22.5 um from a VDD one. The target exited
 with an error from the utilization check alone.
 
-After this run, commits fc1fda8 and 68c6fa0 moved the skew
-bound back into the flow settings, behind a procedure of the tool folder,
-and made the top's final stage record the router's violation count. Both
-levels were rebuilt in the working build with those commits, and their
-final DEFs, netlists, LEF and Liberty kept the sums above. The top's count
-is 0.
+After this run, commits fc1fda8 and 68c6fa0 moved the skew bound back into
+the flow settings, behind a procedure of the tool folder, and made the top's
+final stage record the router's violation count. Both levels were rebuilt in
+the working build with those commits, and their final DEFs, netlists, LEF
+and Liberty kept the sums above. The top's count is 0.

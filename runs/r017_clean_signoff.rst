@@ -79,3 +79,6 @@ the flow settings, behind a procedure of the tool folder, and made the top's
 final stage record the router's violation count. Both levels were rebuilt in
 the working build with those commits, and their final DEFs, netlists, LEF
 and Liberty kept the sums above. The top's count is 0.
+
+``.ci/run`` then ran alone on a clean clone of commit ee8799c, with an
+empty home folder, and exited 0 in 20.3 minutes.

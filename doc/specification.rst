@@ -579,8 +579,11 @@ total                               600 ps
 
 The tile has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and its
 supply pins are its M6 straps. The top lands M7 straps on them and carries M8
-and M9 as a mesh of 1.6 um straps at a 10 um pitch, fed from alternating VDD
-and VSS bumps at a 50 um pitch through 16 um landings on M9.
+and M9 as a mesh of 1.4 um straps, a VSS and a VDD strap every 5 um, fed
+from alternating VDD and VSS bumps at a 50 um pitch through 16 um landings
+on M9. Each landing crosses three straps of its net. The buffer that
+clocks an SRAM pair stands in the flank gap at the middle of the pair's
+clock pins, where the gap carries M5 straps of both nets.
 
 The static drop limit of 3% at 1.25 times the peak-load power is shared by
 where the drop arises, 2.4% to the top and 0.6% to the tile. Static drop is

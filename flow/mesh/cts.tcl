@@ -33,6 +33,73 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
+# Holds a flank buffer on the free stretch of a row nearest to where it was
+# put, so that legalization moves the cells in its way and not the buffer:
+# the buffer then stays in its flank gap, beside the gap's straps of both
+# supply nets.
+proc hold_in_row {inst} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  lassign [$inst getLocation] x y
+  set reach [ord::microns_to_dbu $::FLANK_BUFFER_REACH]
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {abs([$obox yMin] - $y) <= 2 * $reach} {
+      lappend fixed [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    # Fixed cells of the row cut it into free stretches.
+    set taken {}
+    foreach obox $fixed {
+      lassign $obox ox0 oy0 ox1 oy1
+      if {$oy1 <= [$box yMin] || $oy0 >= [$box yMax] || $ox1 <= [$box xMin] || $ox0 >= [$box xMax]} {
+        continue
+      }
+      lappend taken [list $ox0 $ox1]
+    }
+    set start [$box xMin]
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span taken_min taken_max
+      set low $start
+      set high [expr {$taken_min - $width}]
+      if {$high >= $low} {
+        set site [[$row getSite] getWidth]
+        set place [expr {min(max($x, $low), $high)}]
+        set place [expr {[$box xMin] + (($place - [$box xMin]) / $site) * $site}]
+        if {$place < $low} {
+          incr place $site
+        }
+        if {$place <= $high} {
+          set cost [expr {abs($place - $x) + $dy}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $place [$box yMin] [$row getOrient]]
+          }
+        }
+      }
+      set start [expr {max($start, $taken_max)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no free row stretch for [$inst getName] within $::FLANK_BUFFER_REACH um"
+  }
+  lassign $best cost place_x place_y orient
+  $inst setOrient $orient
+  $inst setLocation $place_x $place_y
+  $inst setPlacementStatus FIRM
+}
+
 # A straight run of trunk buffers, with repeaters so that no wire is longer
 # than the trunk segment; returns the net at its far end.
 proc trunk_run {name x y0 y1 input} {
@@ -152,6 +219,7 @@ dict for {row tap} $tap_nets {
     set x [expr {[lindex $xs 0] + ($column == 0 ? $FLANK_BUFFER_INSET : -$FLANK_BUFFER_INSET)}]
     set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
     dict set sram_nets $row,$column [trunk_buffer "clk_sram_r${row}_c${column}" $SRAM_CLOCK_CELL $x $y $branch_net]
+    hold_in_row [lindex $trunk_cells end]
     dict set branch_inputs $row,$column [[lindex $trunk_cells end] findITerm A]
   }
 }

@@ -100,13 +100,15 @@ set BUMP_LANDING                        16.0
 
 # Straps come in VSS and VDD pairs. The columns are the layer, the width,
 # the pitch of a pair and the centre of the first strap. M8 and M9 take
-# their offsets from the bump array.
+# their offsets from the bump array. Their pairs repeat every 5 um, and
+# 1.4 um leaves the 1.0 um that the kit's rules ask between straps wider
+# than 1 um; at a 10 um pitch the top's drop was 1.87% on VSS (r014).
 set CORE_STRAPS {
   M5    0.120    5.40    1.50
   M6    0.288    5.40    1.50
   M7    0.544    5.40    1.50
-  M8    1.600   10.00    bump
-  M9    1.600   10.00    bump
+  M8    1.400    5.00    bump
+  M9    1.400    5.00    bump
 }
 set SRAM_STRAPS {
   M5    0.120    2.16    0.26
@@ -173,13 +175,16 @@ set DONT_USE_CELLS                      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_AS
 # The trunk climbs the central channel from the clock pin to an H of taps,
 # one at each tile row. Each tap feeds the row's two tiles, and a branch
 # along the row channels feeds the SRAM pairs on the flanks. The longest
-# trunk wire sets where repeaters go.
+# trunk wire sets where repeaters go. A flank buffer stands at the inset
+# from its SRAM pair's clock pins, on the free row stretch nearest to that
+# place within the reach.
 set TRUNK_CELL                          BUFx16f_ASAP7_75t_R
 set BRANCH_CELL                         BUFx12f_ASAP7_75t_R
 set SRAM_CLOCK_CELL                     BUFx12f_ASAP7_75t_R
 set CLOCK_DELAY_CELL                    BUFx2_ASAP7_75t_R
 set TRUNK_SEGMENT                       100.0
 set FLANK_BUFFER_INSET                  2.0
+set FLANK_BUFFER_REACH                  5.0
 set CLOCK_TREE_CELLS                    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_ROOT_CELL                     BUFx12f_ASAP7_75t_R
 set CLOCK_MAX_SKEW                      30

@@ -11,8 +11,9 @@ Every run that decided something is listed below with the commit whose
 files it ran and the figures it reported. A record of each stands beside
 this table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
-on extracted wires at SS and FF, except in the sign-off runs (r014, r015, r017),
-where they are the sign-off command's. DRC counts the router's markers. Areas
+on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
+r017 and later), where they are the sign-off command's. DRC counts the
+router's markers. Areas
 are standard-cell areas of one level, without taps. The sign-off command's
 figures of each whole run stand in runs/signoff.csv.
 
@@ -39,4 +40,6 @@ r015   4fc99bf   mesh    make signoff      +72.2      0         +14.1   0       
 r016   a237eaa   model   parity oracle                                                               r016_parity_oracle.rst
 r017   f18b6a0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r017_clean_signoff.rst
 r017   f18b6a0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r017_clean_signoff.rst
+r018   a9f84c0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r018_new_machine.rst
+r018   a9f84c0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r018_new_machine.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -13,9 +13,9 @@ this table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
 r017 and later), where they are the sign-off command's. DRC counts the
-router's markers. Areas
-are standard-cell areas of one level, without taps. The sign-off command's
-figures of each whole run stand in runs/signoff.csv.
+router's markers. Areas are standard-cell areas of one level, without
+taps. The sign-off command's figures of each whole run stand in
+runs/signoff.csv.
 
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================
 run    commit    level   stage reached     WNS (ps)   TNS (ps)  hold    overflow  DRC    area (um2)  record

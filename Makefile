@@ -182,6 +182,18 @@ signoff:
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # -----------------------------------------------------------------------------
+# Pictures for the documents
+# -----------------------------------------------------------------------------
+
+# The committed pictures in doc/images are the routed layouts, scaled to
+# 640 pixels wide with 128 colours.
+DOC_IMAGES := doc/images
+
+doc-images: picture-tile picture-mesh
+	convert $(TILE_DIR)/final.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/tile_route.png
+	convert $(MESH_DIR)/ufd_mesh_route.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/mesh_route.png
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -196,4 +208,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state
 
-.PHONY: FORCE cases model-test growth-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff ci
+.PHONY: FORCE cases model-test growth-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images ci

@@ -47,21 +47,21 @@ no.  failing case                                            severity  fix      
 10   Expansion costed with a second write bus                low       1 + 24 x 20 cycles over the one bus, counted in the   ``FIGURE latency_cycles`` of ``workload``
                                                                        latency table
 11   A fast source or a stalled sink overwrites the history  low       Rounds are held off while the history is full         bench run ``backpressure``
-12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                  IR check at both levels (r014): tile
-                                                                                                                             0.172%, top 1.869%; combined drop script
-                                                                                                                             (r017): 1.243% VDD, 2.336% VSS at 1.25 x
-                                                                                                                             peak, the top read at a node and a band
-                                                                                                                             around each tile
+12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                  IR check at both levels: tile 0.172%
+                                                                                                                             (r018), top 0.721% (r019); combined drop
+                                                                                                                             script (r019): 0.880% VDD, 1.074% VSS at
+                                                                                                                             1.25 x peak, the top read at a node and a
+                                                                                                                             band around each tile
 13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which   power and IR checks over the workload
                                                                        every active vertex grows                             markers power_start_ns and power_end_ns
-                                                                                                                             (r014): 23,314 to 29,663 ns, tile 1.80 mW,
-                                                                                                                             top 64.5 mW
+                                                                                                                             (r018, r019): 23,314 to 29,663 ns, tile
+                                                                                                                             1.80 mW, top 64.5 mW
 14   The SRAM flank is taller than the tile column           medium    Core height set by the flank                          top floorplan and its check script
                                                                                                                              (r006, r014): core 229.8 x 343.2 um, 47.6%
                                                                                                                              flat against 52%, listed as a miss
-15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin        flat insertion script (r014): 482.3 ps
-16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners   routed tile at SS, sign-off (r014): setup
-                                                                                                                             +29.3 ps; root hop flat +94.3 ps
+15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin        flat insertion script (r019): 482.6 ps
+16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners   routed tile at SS, sign-off (r018): setup
+                                                                                                                             +29.3 ps; root hop flat +96.8 ps (r019)
 ===  ======================================================  ========  ====================================================  ==========================================
 
 3 Second review

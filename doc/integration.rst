@@ -50,19 +50,21 @@ unit is adjacent. Every stream output and ``tready`` comes from a flop.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
-and the Pauli-frame unit. Measured flat on the routed levels it is 482.3 ps
-at its latest sink, 449.4 ps on average over the top's own registers and
-433.8 ps over the tiles' registers, with 82.7 ps of skew over all sinks. The
-sign-off run of the top gives 417.1 ps as the mean arrival at its port
-registers, from which the port budgets count (run r014).
+and the Pauli-frame unit. Measured flat on the routed levels it is 482.6 ps
+at its latest sink, 455.0 ps on average over the top's own registers and
+431.7 ps over the tiles' registers, with 83.8 ps of skew over all sinks. The
+sign-off run of the top gives 422.6 ps as the mean arrival at its port
+registers, from which the port budgets count (run r019).
 
 5 Supply
 ========
 
 The mesh is fed from alternating VDD and VSS bumps at a 50 um pitch over its
-whole outline, landing on its M9 straps. M8 and M9 carry only power. The
-static drop of the mesh and its tiles together is held to 3% at 1.25 times
-the peak-load power, of which 2.4% is the top's share and 0.6% the tiles'.
+whole outline, landing on its M9 straps, three straps of each net under
+each 16 um landing. M8 and M9 carry only power, in 1.4 um straps with a VSS
+and a VDD strap every 5 um. The static drop of the mesh and its tiles
+together is held to 3% at 1.25 times the peak-load power, of which 2.4% is
+the top's share and 0.6% the tiles'.
 
 6 Hand-off views
 ================

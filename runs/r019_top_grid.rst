@@ -105,3 +105,57 @@ pins and 199.1 ps inside the tile. The top's own registers arrive at 455.0
 ps on average and the tiles' at 431.7 ps; the SRAMs arrive 3.2 ps ahead of
 the tile registers on average. The sign-off run gives 422.6 ps as the mean
 arrival at the top's port registers (417.1 ps in r018).
+
+Report excerpts
+---------------
+
+The check lines of the top's run, without their times, and its drop items.
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  power        4 of 4 items passed
+  PASS  coverage     4 of 4 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        2 of 2 items passed
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+::
+
+  ir/drop/VDD: 0.532 % (at most 1.92), 3.72 mV at clk_sram_r2_c0 (21.222, 151.47)
+  ir/drop/VSS: 0.72057 % (at most 1.92), 5.04 mV at clk_sram_r0_c1 (213.516, 323.46)
+  drc/gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+  drc/gds/cells: 0 cells differ between the GDS and the database
+  drc/deck: ran 258 rules; markers in build/signoff/ufd_mesh/drc/violations.txt
+
+The rule deck ran on 168 of the die's 840 windows, as the command draws
+them, and its 269,664 markers lie in 15 rule classes that stock blocks
+break too, which the command does not judge.

@@ -43,4 +43,6 @@ r017   f18b6a0   mesh    make signoff      +72.2      0         +14.1   0       
 r018   a9f84c0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r018_new_machine.rst
 r018   a9f84c0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r018_new_machine.rst
 r019   4b26f7d   mesh    sign-off, grid    +76.6      0         +14.1   0         0      1,909.5     r019_top_grid.rst
+r020   64f4f21   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r020_clean_signoff.rst
+r020   64f4f21   mesh    make signoff      +76.6      0         +14.1   0         0      1,909.5     r020_clean_signoff.rst
 =====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -42,3 +42,6 @@ the figures of r019 (combined drop 0.880% and 1.074%, flat timing, insertion
 and SLVT share passing, scan shift and four-state passing), and the target
 exited with an error from the utilization check alone (top 47.61% flat
 against 52%).
+
+``.ci/run`` then ran on a clean clone of commit 87a53a9 with an empty home
+folder and exited 0 in 14.1 minutes.

@@ -75,16 +75,16 @@ tiles as macros, so a chip-level run reads the tile's views beside them.
 Figures that touch the SRAM rest on its typical view with a 10% derate and
 are estimates.
 
-=========================  ================================  ==================================
-view                       tile (build/ufd_tile/)            top (build/ufd_mesh/)
-=========================  ================================  ==================================
-GDS                        final.gds                         final.gds
-abstract                   ufd_tile.lef                      views/ufd_mesh.lef
-Liberty, SS, TT and FF     ufd_tile_{slow,typical,fast}.lib  views/ufd_mesh_{slow,typical,fast}.lib
-netlist                    final.v                           final.v
-parasitics                 ufd_tile_{slow,typical,fast}.spef views/ufd_mesh_{slow,typical,fast}.spef
-constraints                ufd_tile_{func,shift}.sdc         views/ufd_mesh_{func,shift}.sdc
-=========================  ================================  ==================================
+=========================  =================================  ==================================
+view                       tile (build/ufd_tile/)             top (build/ufd_mesh/)
+=========================  =================================  ==================================
+GDS                        final.gds                          final.gds
+abstract                   ufd_tile.lef                       views/ufd_mesh.lef
+Liberty, SS, TT and FF     ufd_tile_{slow,typical,fast}.lib   views/ufd_mesh_{slow,typical,fast}.lib
+netlist                    final.v                            final.v
+parasitics                 ufd_tile_{slow,typical,fast}.spef  views/ufd_mesh_{slow,typical,fast}.spef
+constraints                ufd_tile_{func,shift}.sdc          views/ufd_mesh_{func,shift}.sdc
+=========================  =================================  ==================================
 
 The Liberty views cover the functional mode. Each was written in a session
 of its own with one corner loaded, from constraints without the input

@@ -124,18 +124,18 @@ identifier.
 A vertex record is 24 bits. Eight records, one element row, fill exactly
 three SRAM words. The fields are listed below.
 
-=========  ==========  ========================================================
-bits       field       meaning
-=========  ==========  ========================================================
-[23:10]    ``root``    least identifier known in the vertex's cluster
-[9:7]      ``parent``  direction of the parent in the cluster tree (3.2)
-[6:5]      ``grow``    growth count, 0 to 2
-[4]        ``defect``  detection event of this vertex
-[3]        ``par_up``  subtree parity received from the child in layer t+1
-[2]        ``par_dn``  subtree parity received from the child in layer t-1
-[1]        ``par_lat`` subtree parity received from in-layer children
-[0]        ``odd``     the vertex's cluster is odd
-=========  ==========  ========================================================
+=========  ===========  ========================================================
+bits       field        meaning
+=========  ===========  ========================================================
+[23:10]    ``root``     least identifier known in the vertex's cluster
+[9:7]      ``parent``   direction of the parent in the cluster tree (3.2)
+[6:5]      ``grow``     growth count, 0 to 2
+[4]        ``defect``   detection event of this vertex
+[3]        ``par_up``   subtree parity received from the child in layer t+1
+[2]        ``par_dn``   subtree parity received from the child in layer t-1
+[1]        ``par_lat``  subtree parity received from in-layer children
+[0]        ``odd``      the vertex's cluster is odd
+=========  ===========  ========================================================
 
 The subtree parity of a vertex is ``sub = defect ^ par_up ^ par_dn ^
 par_lat``. It is not stored.
@@ -603,14 +603,14 @@ a buffer and is valid 250 ps after the clock, and the receiving tile has the
 remaining 1.0 ns for the least-of-candidates compare. The tile's port budgets
 follow from that and from registers on both sides of every other port.
 
-===================================  ===========  ==========================================
-ports                                budget       reason
-===================================  ===========  ==========================================
-link outputs                         1,000 ps out valid 250 ps after the clock
-link and corner inputs               250 ps in    arrive 250 ps after the clock
-commands, syndromes, distance, reset 500 ps in    top register and wire
-corrections, status                  750 ps out   wire and top register
-SRAM requests                        750 ps out   flank wire and SRAM setup
-SRAM read data                       500 ps in    SRAM access with its 10% derate and wire
-straps                               50 ps in     tied at the top, static
-===================================  ===========  ==========================================
+====================================  ============  ==========================================
+ports                                 budget        reason
+====================================  ============  ==========================================
+link outputs                          1,000 ps out  valid 250 ps after the clock
+link and corner inputs                250 ps in     arrive 250 ps after the clock
+commands, syndromes, distance, reset  500 ps in     top register and wire
+corrections, status                   750 ps out    wire and top register
+SRAM requests                         750 ps out    flank wire and SRAM setup
+SRAM read data                        500 ps in     SRAM access with its 10% derate and wire
+straps                                50 ps in      tied at the top, static
+====================================  ============  ==========================================

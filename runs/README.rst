@@ -17,32 +17,32 @@ router's markers. Areas are standard-cell areas of one level, without
 taps. The sign-off command's figures of each whole run stand in
 runs/signoff.csv.
 
-=====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================
-run    commit    level   stage reached     WNS (ps)   TNS (ps)  hold    overflow  DRC    area (um2)  record
-=====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================
-r001   93ae7b0   tile    synthesis x 3     +2 to +5   0                                  3,193       r001_rows_sizing.rst
-r002   d6d2889   tile    placement, ROWS 6 +25.8      0                                  4,294.6     r002_tile_place_rows6.rst
-r003   d53b35f   mesh    placement, ROWS 6                                               840         r003_mesh_place_rows6.rst
-r004   d6d2889   mesh    RTL bench, ROWS 6                                                           r004_bench_rows6.rst
-r005   6adea61   tile    placement         +26.0      0                                  3,634.4     r005_tile_place.rst
-r006   6adea61   mesh    placement                                                       882.4       r006_mesh_place.rst
-r007   774aa15   model   sweep counts                                                                r007_model_growth.rst
-r008   8e7885b   mesh    RTL bench                                                                   r008_bench.rst
-r009   53ef831   mesh    RTL mutants                                                                 r009_mutants.rst
-r010   811b16f   mesh    RTL bench, CI                                                               r010_bench_trim.rst
-r011   14f7af6   tile    GDS and views     +5.3       0         +11.9   0         0      3,869.2     r011_tile_route.rst
-r012   1e908aa   mesh    GDS and views     +72.6      0         +14.4   0         0      1,848.7     r012_mesh_route.rst
-r013   58ecdcc   both    coverage, checks                                                            r013_coverage_checks.rst
-r014   782a85b   tile    sign-off          +29.3      0         +10.9   0         0      3,869.2     r014_signoff.rst
-r014   782a85b   mesh    sign-off          +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
-r015   4fc99bf   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r015_clean_rebuild.rst
-r015   4fc99bf   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
-r016   a237eaa   model   parity oracle                                                               r016_parity_oracle.rst
-r017   f18b6a0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r017_clean_signoff.rst
-r017   f18b6a0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r017_clean_signoff.rst
-r018   a9f84c0   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r018_new_machine.rst
-r018   a9f84c0   mesh    make signoff      +72.2      0         +14.1   0         0      1,848.7     r018_new_machine.rst
-r019   4b26f7d   mesh    sign-off, grid    +76.6      0         +14.1   0         0      1,909.5     r019_top_grid.rst
-r020   64f4f21   tile    make signoff      +29.3      0         +10.9   0         0      3,869.2     r020_clean_signoff.rst
-r020   64f4f21   mesh    make signoff      +76.6      0         +14.1   0         0      1,909.5     r020_clean_signoff.rst
-=====  ========  ======  ================  =========  ========  ======  ========  =====  ==========  ======================================
+=====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================
+run    commit    level   stage reached      WNS (ps)   TNS (ps)  hold    overflow  DRC    area (um2)  record
+=====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================
+r001   93ae7b0   tile    synthesis x 3      +2 to +5   0                                  3,193       r001_rows_sizing.rst
+r002   d6d2889   tile    placement, ROWS 6  +25.8      0                                  4,294.6     r002_tile_place_rows6.rst
+r003   d53b35f   mesh    placement, ROWS 6                                                840         r003_mesh_place_rows6.rst
+r004   d6d2889   mesh    RTL bench, ROWS 6                                                            r004_bench_rows6.rst
+r005   6adea61   tile    placement          +26.0      0                                  3,634.4     r005_tile_place.rst
+r006   6adea61   mesh    placement                                                        882.4       r006_mesh_place.rst
+r007   774aa15   model   sweep counts                                                                 r007_model_growth.rst
+r008   8e7885b   mesh    RTL bench                                                                    r008_bench.rst
+r009   53ef831   mesh    RTL mutants                                                                  r009_mutants.rst
+r010   811b16f   mesh    RTL bench, CI                                                                r010_bench_trim.rst
+r011   14f7af6   tile    GDS and views      +5.3       0         +11.9   0         0      3,869.2     r011_tile_route.rst
+r012   1e908aa   mesh    GDS and views      +72.6      0         +14.4   0         0      1,848.7     r012_mesh_route.rst
+r013   58ecdcc   both    coverage, checks                                                             r013_coverage_checks.rst
+r014   782a85b   tile    sign-off           +29.3      0         +10.9   0         0      3,869.2     r014_signoff.rst
+r014   782a85b   mesh    sign-off           +72.2      0         +14.1   0         0      1,848.7     r014_signoff.rst
+r015   4fc99bf   tile    make signoff       +29.3      0         +10.9   0         0      3,869.2     r015_clean_rebuild.rst
+r015   4fc99bf   mesh    make signoff       +72.2      0         +14.1   0         0      1,848.7     r015_clean_rebuild.rst
+r016   a237eaa   model   parity oracle                                                                r016_parity_oracle.rst
+r017   f18b6a0   tile    make signoff       +29.3      0         +10.9   0         0      3,869.2     r017_clean_signoff.rst
+r017   f18b6a0   mesh    make signoff       +72.2      0         +14.1   0         0      1,848.7     r017_clean_signoff.rst
+r018   a9f84c0   tile    make signoff       +29.3      0         +10.9   0         0      3,869.2     r018_new_machine.rst
+r018   a9f84c0   mesh    make signoff       +72.2      0         +14.1   0         0      1,848.7     r018_new_machine.rst
+r019   4b26f7d   mesh    sign-off, grid     +76.6      0         +14.1   0         0      1,909.5     r019_top_grid.rst
+r020   64f4f21   tile    make signoff       +29.3      0         +10.9   0         0      3,869.2     r020_clean_signoff.rst
+r020   64f4f21   mesh    make signoff       +76.6      0         +14.1   0         0      1,909.5     r020_clean_signoff.rst
+=====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

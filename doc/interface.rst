@@ -13,32 +13,32 @@ Decoder mesh interface
 The ports of ``ufd_mesh`` are listed below. A budget is the external delay at
 the port, counted from the mean clock arrival at the registers.
 
-=========================  ===  =====  ==========  ===========  ==================================
-port                       dir  width  clock       budget       function
-=========================  ===  =====  ==========  ===========  ==================================
-``clk``                    in   1                               core clock, 800 MHz
-``rst_n``                  in   1      (async)                  core reset, active low
-``ring_clk``               in   1                               ring clock, 100 MHz
-``ring_rst_n``             in   1      (async)                  ring reset, active low
-``s_axis_syn_tdata``       in   64     ``clk``     625 ps       syndrome beat
-``s_axis_syn_tvalid``      in   1      ``clk``     625 ps       beat valid
-``s_axis_syn_tlast``       in   1      ``clk``     625 ps       last beat of a round
-``s_axis_syn_tuser``       in   1      ``clk``     625 ps       first beat of a window
-``s_axis_syn_tready``      out  1      ``clk``     625 ps       beat accepted, from a flop
-``m_axis_cor_tdata``       out  64     ``clk``     450 ps       correction beat, from a flop
-``m_axis_cor_tvalid``      out  1      ``clk``     450 ps       beat valid, from a flop
-``m_axis_cor_tlast``       out  1      ``clk``     450 ps       last beat of a frame, from a flop
-``m_axis_cor_tuser``       out  1      ``clk``     450 ps       header beat, from a flop
-``m_axis_cor_tready``      in   1      ``clk``     450 ps       sink ready
-``ring_in_data``           in   8      ``ring_clk`` 4.5 ns      ring byte from the previous node
-``ring_in_valid``          in   1      ``ring_clk`` 4.5 ns      ring byte valid
-``ring_out_data``          out  8      ``ring_clk`` 4.5 ns      ring byte to the next node
-``ring_out_valid``         out  1      ``ring_clk`` 4.5 ns      ring byte valid
-``scan_en``                in   1                  40%          scan shift enable
-``scan_mode``              in   1                  40%          test mode, bypasses the reset synchronizers
-``scan_in``                in   17                 40%          chains 0 to 15 core, 16 ring
-``scan_out``               out  17                 40%          chain outputs
-=========================  ===  =====  ==========  ===========  ==================================
+=========================  ===  =====  ============  ===========  ==================================
+port                       dir  width  clock         budget       function
+=========================  ===  =====  ============  ===========  ==================================
+``clk``                    in   1                                 core clock, 800 MHz
+``rst_n``                  in   1      (async)                    core reset, active low
+``ring_clk``               in   1                                 ring clock, 100 MHz
+``ring_rst_n``             in   1      (async)                    ring reset, active low
+``s_axis_syn_tdata``       in   64     ``clk``       625 ps       syndrome beat
+``s_axis_syn_tvalid``      in   1      ``clk``       625 ps       beat valid
+``s_axis_syn_tlast``       in   1      ``clk``       625 ps       last beat of a round
+``s_axis_syn_tuser``       in   1      ``clk``       625 ps       first beat of a window
+``s_axis_syn_tready``      out  1      ``clk``       625 ps       beat accepted, from a flop
+``m_axis_cor_tdata``       out  64     ``clk``       450 ps       correction beat, from a flop
+``m_axis_cor_tvalid``      out  1      ``clk``       450 ps       beat valid, from a flop
+``m_axis_cor_tlast``       out  1      ``clk``       450 ps       last beat of a frame, from a flop
+``m_axis_cor_tuser``       out  1      ``clk``       450 ps       header beat, from a flop
+``m_axis_cor_tready``      in   1      ``clk``       450 ps       sink ready
+``ring_in_data``           in   8      ``ring_clk``  4.5 ns       ring byte from the previous node
+``ring_in_valid``          in   1      ``ring_clk``  4.5 ns       ring byte valid
+``ring_out_data``          out  8      ``ring_clk``  4.5 ns       ring byte to the next node
+``ring_out_valid``         out  1      ``ring_clk``  4.5 ns       ring byte valid
+``scan_en``                in   1                    40%          scan shift enable
+``scan_mode``              in   1                    40%          test mode, bypasses the reset synchronizers
+``scan_in``                in   17                   40%          chains 0 to 15 core, 16 ring
+``scan_out``               out  17                   40%          chain outputs
+=========================  ===  =====  ============  ===========  ==================================
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
 at which ``tvalid`` and ``tready`` are both high. ``m_axis_cor_tvalid`` never
@@ -178,23 +178,23 @@ executed by the elements in cycle n+1. Its change flag is on ``sts_change`` in
 cycle n+3. A command that lasts several cycles must be followed by ``NOP``
 for the rest of its length. The commands are listed below.
 
-====  ==========  ================  =========================================================
-code  name        length            action
-====  ==========  ================  =========================================================
-0     ``NOP``     1                 none
-1     ``CLEAR``   1                 clears the tentative and committed corrections
-2     ``EXPAND``  ``EXPAND_CYCLES`` writes layer ``cmd_layer``'s initial records (spec 5.1)
-3     ``LOAD``    ``MOVE_CYCLES``   loads layer ``cmd_layer`` into O, then swaps W and O
-4     ``MOVE``    ``MOVE_CYCLES``   stores O, loads ``cmd_layer`` into O, swaps W and O
-5     ``SWAP``    1                 swaps W and O
-6     ``GROW``    1                 spec 5.2
-7     ``ROOT``    1                 spec 5.3
-8     ``PARITY``  1                 spec 5.4
-9     ``SAMPLE``  1                 spec 5.5
-10    ``COMMIT``  1                 spec 5.5
-11    ``DRAIN``   ``ROWS+2``        sends the committed S, D and B rows on ``cor_data``, local
-                                    row 0 first, in cycles n+2 to n+1+``ROWS``; copies C to carry
-====  ==========  ================  =========================================================
+====  ==========  =================  =========================================================
+code  name        length             action
+====  ==========  =================  =========================================================
+0     ``NOP``     1                  none
+1     ``CLEAR``   1                  clears the tentative and committed corrections
+2     ``EXPAND``  ``EXPAND_CYCLES``  writes layer ``cmd_layer``'s initial records (spec 5.1)
+3     ``LOAD``    ``MOVE_CYCLES``    loads layer ``cmd_layer`` into O, then swaps W and O
+4     ``MOVE``    ``MOVE_CYCLES``    stores O, loads ``cmd_layer`` into O, swaps W and O
+5     ``SWAP``    1                  swaps W and O
+6     ``GROW``    1                  spec 5.2
+7     ``ROOT``    1                  spec 5.3
+8     ``PARITY``  1                  spec 5.4
+9     ``SAMPLE``  1                  spec 5.5
+10    ``COMMIT``  1                  spec 5.5
+11    ``DRAIN``   ``ROWS+2``         sends the committed S, D and B rows on ``cor_data``, local
+                                     row 0 first, in cycles n+2 to n+1+``ROWS``; copies C to carry
+====  ==========  =================  =========================================================
 
 Layer t lies in the SRAM of its parity at word ``(t div 2)*3*ROWS + 3*lr + w``
 for local row lr, where word w holds bits [64w+63:64w] of the row's 192 bits

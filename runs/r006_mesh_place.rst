@@ -3,9 +3,9 @@
 .. Floorplan and placement of the top with five-row tiles
 .. ===========================================================================
 
-=====================================================
+=======================================================
 r006 Floorplan and placement of the top, five-row tiles
-=====================================================
+=======================================================
 
 The top was floorplanned against the abstract of the placed five-row tile
 and placed. The report is below.

@@ -3,9 +3,9 @@
 .. Sweep counts of the reference model at low error rates
 .. ===========================================================================
 
-=============================================
+=================================================
 r007 Sweep counts of the model at low error rates
-=============================================
+=================================================
 
 The reference model decoded twelve random windows at d = 25 (six-row mesh)
 at each error rate below, with data and measurement errors at the same rate.

@@ -13,18 +13,18 @@ draw passed with 16 of 20 caught (bar 70%). The draw over all modules caught
 24 of 30 (80%, bar 85%), with two more proved equivalent. The survivors of
 the draw over all modules are listed below.
 
-======  ===================================================  ==========================================
-number  change                                               why no run sees it
-======  ===================================================  ==========================================
-14      ``o_parent`` bit 1 in the shift of element           the element is mesh column 14, never active
-        ``u_tile_r0_c1.g_row[2].g_col[1]``                   at d <= 21
+======  ======================================================  ===========================================
+number  change                                                  why no run sees it
+======  ======================================================  ===========================================
+14      ``o_parent`` bit 1 in the shift of element              the element is mesh column 14, never active
+        ``u_tile_r0_c1.g_row[2].g_col[1]``                      at d <= 21
 16      ``key_north[4]`` of ``u_tile_r3_c1.g_row[1].g_col[2]``  mesh column 13, never active
 17      ``w_parent[1]`` of ``u_tile_r0_c1.g_row[1].g_col[0]``   mesh column 15, never active
 22      ``w_grow[1]`` of ``u_tile_r1_c1.g_row[1].g_col[0]``     mesh column 15, never active
-23      ``draining`` stuck at 1 in ``u_tile_r1_c1.u_ctrl``    drives ``cor_data`` outside ``cor_valid``,
-                                                             which the packer ignores
+23      ``draining`` stuck at 1 in ``u_tile_r1_c1.u_ctrl``      drives ``cor_data`` outside ``cor_valid``,
+                                                                which the packer ignores
 27      ``o_parent[2]`` of ``u_tile_r3_c1.g_row[4].g_col[3]``   mesh column 12, never active
-======  ===================================================  ==========================================
+======  ======================================================  ===========================================
 
 At five rows the largest patch is 20 rows by 11 columns, so the five outer
 columns of the east tiles (mesh columns 11 to 15, 100 of the 320 elements)

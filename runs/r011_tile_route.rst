@@ -12,15 +12,15 @@ detailed routing, one ECO round, fill, GDS and its hand-off views at commit
 14f7af6. Each stage saved its database and was timed with the flow's own
 extraction at SS and FF in both modes. The figures per stage are below.
 
-=====  ===============  =======  =======  ========  =====  ======  =====  =========  =====
-stage  func setup, SS   hold SS  hold FF  overflow  DRC    cells   util   insertion  SLVT
-=====  ===============  =======  =======  ========  =====  ======  =====  =========  =====
-cts    +7.1 / 0 ps      +25.4    +11.5                     28,029  69.7%  227.9 ps   7.4%
-groute +3.4 / 0 ps      +28.3    +11.4    0                28,456  70.6%  231.5 ps   9.9%
-route  -8.4 / -27.6 ps  +22.6    +11.8              0      28,456  70.6%  216.9 ps   9.9%
-eco    +5.3 / 0 ps      +22.6    +11.8              0      28,510  70.7%  216.9 ps   10.0%
-final  +5.3 / 0 ps      +22.6    +11.9              0      28,510  70.7%  216.9 ps   10.0%
-=====  ===============  =======  =======  ========  =====  ======  =====  =========  =====
+======  ===============  =======  =======  ========  =====  ======  =====  =========  =====
+stage   func setup, SS   hold SS  hold FF  overflow  DRC    cells   util   insertion  SLVT
+======  ===============  =======  =======  ========  =====  ======  =====  =========  =====
+cts     +7.1 / 0 ps      +25.4    +11.5                     28,029  69.7%  227.9 ps   7.4%
+groute  +3.4 / 0 ps      +28.3    +11.4    0                28,456  70.6%  231.5 ps   9.9%
+route   -8.4 / -27.6 ps  +22.6    +11.8              0      28,456  70.6%  216.9 ps   9.9%
+eco     +5.3 / 0 ps      +22.6    +11.8              0      28,510  70.7%  216.9 ps   10.0%
+final   +5.3 / 0 ps      +22.6    +11.9              0      28,510  70.7%  216.9 ps   10.0%
+======  ===============  =======  =======  ========  =====  ======  =====  =========  =====
 
 Shift mode kept about +885 ps of setup at every stage, and its hold equals
 the functional hold. The final report reads as follows.

@@ -3,9 +3,9 @@
 .. Coverage, new bench cases and the project's own checks
 .. ===========================================================================
 
-=========================================================
+===========================================================
 r013 Coverage, new bench cases and the project's own checks
-=========================================================
+===========================================================
 
 Coverage
 --------

@@ -3,9 +3,9 @@
 .. Whole sign-off runs of the tile and the top
 .. ===========================================================================
 
-=============================================
+================================================
 r014 Whole sign-off runs of the tile and the top
-=============================================
+================================================
 
 The sign-off command ran whole on the tile and then on the top, on the
 layouts of r011 and r012, and the project's own checks ran on the results.

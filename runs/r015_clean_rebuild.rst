@@ -3,9 +3,9 @@
 .. Clean-checkout CI run and make signoff
 .. ===========================================================================
 
-==========================================
+===========================================
 r015 Clean-checkout CI run and make signoff
-==========================================
+===========================================
 
 ``.ci/run`` ran on a clean checkout of commit 22ce227 with an empty home
 folder and exited 0 in 23.8 minutes, with a whole sign-off run beside it on

@@ -6,7 +6,7 @@
 package ufd_pkg;
 
   // Sizes
-  localparam int ROWS       = 5;
+  localparam int ROWS       = 6;
   localparam int MESH_ROWS  = 4 * ROWS;
   localparam int MESH_COLS  = 16;
   localparam int TILE_COLS  = 8;
@@ -22,7 +22,7 @@ package ufd_pkg;
   localparam int EXPAND_CYCLES = 3 * ROWS + 2;
   localparam int MOVE_CYCLES   = 6 * ROWS + 6;
   localparam int DRAIN_CYCLES  = ROWS + 2;
-  localparam int BUDGET_MAX    = 18500;
+  localparam int BUDGET_MAX    = 18400;
 
   // Tile commands
   localparam logic [3:0] CMD_NOP    = 4'd0;

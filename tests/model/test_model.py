@@ -113,14 +113,14 @@ def consistency_failures(records, rows):
 
 def test_qubit_counts_at_largest_distance():
     d = gen_cases.D_MAX
-    assert d == 21
+    assert d == 25
     sites = model.qubit_sites(d)
     edges = model.edge_qubits(d)
     kinds = Counter(kind for kind, _, _ in edges)
-    assert kinds["S"] == 209
-    assert kinds["D"] == 190
-    assert sum(1 for measured in sites.values() if len(measured) == 1) == 42
-    assert sum(1 for measured in sites.values() if len(measured) == 2) == 209 + 190
+    assert kinds["S"] == 299
+    assert kinds["D"] == 276
+    assert sum(1 for measured in sites.values() if len(measured) == 1) == 50
+    assert sum(1 for measured in sites.values() if len(measured) == 2) == 299 + 276
 
 
 def test_edge_qubits_join_their_sites():

@@ -64,6 +64,34 @@ module ufd_syndrome_ingress
   end
 
   // ==========================================================================
+  // Input stage
+  // ==========================================================================
+
+  // An accepted beat is registered at the port before it reaches its slice,
+  // because the 625 ps input budget leaves too little of the cycle to reach
+  // slices that sit beside their tile rows. Acceptance, framing and the full
+  // flag still follow the port, so a round is complete in its slices one
+  // cycle after full_q rises, ahead of the first delivery.
+  logic [63:0] data_q;
+  logic        load_q;
+  logic [2:0]  load_beat_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q      <= 1'b0;
+      load_beat_q <= 3'd0;
+    end else begin
+      load_q      <= accept;
+      load_beat_q <= beat_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      data_q <= s_axis_syn_tdata;
+  end
+
+  // ==========================================================================
   // Round buffer
   // ==========================================================================
 
@@ -76,7 +104,7 @@ module ufd_syndrome_ingress
 
     ufd_clock_gate u_gate_slice (
       .clk         (clk),
-      .enable      ((accept && beat_q == 3'(k)) || !rst_n),
+      .enable      ((load_q && load_beat_q == 3'(k)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_slice)
     );
@@ -85,7 +113,7 @@ module ufd_syndrome_ingress
       if (!rst_n)
         slice_q <= 64'd0;
       else
-        slice_q <= s_axis_syn_tdata;
+        slice_q <= data_q;
     end
 
     assign round_q[64*k +: 64] = slice_q;

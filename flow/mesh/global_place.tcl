@@ -20,8 +20,10 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # Soft blockage over the array
 # The central and row channels carry the clock spine and the links between
 # tiles, and the flank gaps the SRAM hold buffers. A soft blockage over the
-# array keeps the top's units in the south strip in global placement, while
-# repair buffers and legalization may still use the channels.
+# array and the strip north of it keeps the top's units in the south strip
+# in global placement, while repair buffers and legalization may still use
+# the channels. Units placed in the north strip crowded the corners of the
+# array with wires to the outer edges of the north tiles (r024).
 set block [ord::get_db_block]
 set array_left 1e12
 set array_right 0
@@ -38,14 +40,10 @@ foreach inst [$block getInsts] {
   set array_top [expr {max($array_top, [$b yMax])}]
 }
 set flank_gap [ord::microns_to_dbu $FLANK_GAP]
+set core_top [[$block getCoreArea] yMax]
 set blockage [odb::dbBlockage_create $block \
-  [expr {$array_left - $flank_gap}] $array_bottom [expr {$array_right + $flank_gap}] $array_top]
+  [expr {$array_left - $flank_gap}] $array_bottom [expr {$array_right + $flank_gap}] $core_top]
 $blockage setSoft
-
-# Tie cells
-# Each tied link input of an edge tile gets a tie cell of its own, placed
-# beside it, instead of one tie cell whose net spans the array.
-repair_tie_fanout
 
 # Global placement
 set timing [expr {$GPL_TIMING_DRIVEN ? "-timing_driven" : ""}]
@@ -53,6 +51,12 @@ global_placement {*}$timing \
   -density $PLACE_DENSITY \
   -pad_left $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
   -pad_right $CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+
+# Tie cells
+# Each tied link input of an edge tile gets a tie cell of its own, placed
+# beside it, instead of one tie cell whose net spans the array. They come
+# after global placement, which would pull them out of the blocked strip.
+repair_tie_fanout
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

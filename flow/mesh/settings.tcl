@@ -59,10 +59,14 @@ set PLACE_SITE                          asap7sc7p5t
 # ----------------------------------------------------------------------------
 
 set TILE_ROW_CHANNEL                    10.0
-set TILE_COLUMN_CHANNEL                 12.0
+set TILE_COLUMN_CHANNEL                 8.6
 set CHANNEL_LIMIT                       12.0
 set FLANK_GAP                           4.0
-set SRAM_GAP                            1.0
+# SRAMs stack two M4 pitches apart. Each SRAM blocks M4 over its whole
+# outline, and wide M4 needs 72 nm of spacing: abutted, the VDD pin on the
+# top edge of one stood 48 nm from the VSS pin of the next (40 router
+# markers in r024), and one pitch apart the blockages did (28).
+set SRAM_GAP                            0.096
 set SRAM_ROW_REACH                      15.0
 set NORTH_STRIP                         2.16
 set WEST_TILE_ORIENT                    R0

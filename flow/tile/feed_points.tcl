@@ -120,6 +120,13 @@ proc grid_vias {inst net} {
       if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} {
         continue
       }
+
+      # A strap that overlaps the end of the M6 straps only in part gets a
+      # via narrower than itself. It is left out of the feed points, which
+      # then bound the drop from above.
+      if {double([$shape xMax] - [$shape xMin]) / $::dbu < $::m7_width - $::tolerance} {
+        continue
+      }
       set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $::dbu}]
       set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $::dbu - double([$box yMin]) / $::dbu}]
       lappend found [list [format %.3f [local_x $inst $x]] [format %.3f $y]]

@@ -92,7 +92,7 @@ set PDN_M6_OFFSET                      0.513
 # ----------------------------------------------------------------------------
 
 set TILE_COLUMNS                       8
-set TILE_ROWS                          5
+set TILE_ROWS                          6
 set LINK_W                             18
 set LINK_PIN_LAYER                     M5
 set INNER_OUT_LAYER                    M4
@@ -125,7 +125,7 @@ set SCAN_FLOP_MAP {
 # Global placement
 # ----------------------------------------------------------------------------
 
-set PLACE_DENSITY                      0.68
+set PLACE_DENSITY                      0.65
 set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 0
 
 # ----------------------------------------------------------------------------

@@ -234,6 +234,29 @@ def unpack_rows(beats, mesh_rows, mesh_cols):
 # ----------------------------------------------------------------------------
 
 
+@dataclass(frozen=True)
+class Schedule:
+    """Order of the sequencer's commands, the specified one by default.
+
+    parity_first issues a PARITY phase after the transfer and before GROW, so
+    GROW reads odd bits refreshed from the layer just left. growth selects the
+    sweeps that issue GROW: every sweep, every other sweep (alternate), or a
+    growing sweep followed by sweeps without GROW until one of them changes
+    nothing (settle). With growth other than every, only a sweep that issued
+    GROW and changed nothing converges the window.
+    """
+
+    parity_first: bool = False
+    growth: str = "every"
+
+    def __post_init__(self):
+        if self.growth not in ("every", "alternate", "settle"):
+            raise ValueError(f"unknown growth schedule {self.growth}")
+
+
+DEFAULT_SCHEDULE = Schedule()
+
+
 @dataclass
 class Window:
     distance: int
@@ -267,9 +290,11 @@ class Result:
 class Decoder:
     """Vertex state of one window, stepped command by command."""
 
-    def __init__(self, params, geo, defects):
+    def __init__(self, params, geo, defects, schedule=DEFAULT_SCHEDULE):
         self.params = params
         self.geo = geo
+        self.schedule = schedule
+        self.growing = True
         layers = params.layers
         shape = (layers,) + geo.shape
         layer_index, row_index, col_index = np.indices(shape)
@@ -436,8 +461,14 @@ class Decoder:
         return cap, True
 
     def step(self):
-        cycles = 1
-        changed = self.grow_command()
+        cycles = 0
+        changed = False
+        if self.schedule.parity_first:
+            rounds, changed = self.phase(self.parity_round, self.geo.cap_parity)
+            cycles += rounds
+        if self.growing:
+            changed |= self.grow_command()
+            cycles += 1
         masks, time_ok = self.root_masks()
         rounds, root_changed = self.phase(self.root_round, self.geo.cap_root, masks, time_ok)
         cycles += rounds
@@ -447,14 +478,23 @@ class Decoder:
         cycles += 1
         return cycles, changed or root_changed or parity_changed
 
+    def next_growing(self, sweep_changed):
+        growth = self.schedule.growth
+        if growth == "alternate":
+            return not self.growing
+        if growth == "settle":
+            return not self.growing and not sweep_changed
+        return True
+
     def sweeps(self, budget):
-        """Run sweeps until one changes nothing or the budget is used up."""
+        """Run sweeps until a sweep with GROW changes nothing or the budget is used up."""
         params = self.params
         top = params.layers - 1
         count = 0
         completed = 0
         converged = False
         upward = True
+        self.growing = True
         while True:
             sweep_changed = False
             abandoned = False
@@ -479,12 +519,13 @@ class Decoder:
             self.commit()
             count += params.quiet_lag - 1
             completed += 1
-            if not sweep_changed:
+            if self.growing and not sweep_changed:
                 converged = True
                 break
             if count >= budget:
                 break
             upward = not upward
+            self.growing = self.next_growing(sweep_changed)
         return converged, completed, count
 
     # Final forest
@@ -522,8 +563,9 @@ class Decoder:
 class Mesh:
     """Window-to-window state of the mesh core: carry, last syndrome, window number."""
 
-    def __init__(self, params=None, rows=None):
+    def __init__(self, params=None, rows=None, schedule=DEFAULT_SCHEDULE):
         self.params = params or Params.load(rows)
+        self.schedule = schedule
         self.reset()
 
     def reset(self):
@@ -560,7 +602,7 @@ class Mesh:
         result.carry_in = self.carry.copy()
         result.syndrome_prev = self.last.copy()
 
-        decoder = Decoder(params, geo, defects)
+        decoder = Decoder(params, geo, defects, self.schedule)
         converged, completed, count = decoder.sweeps(window.budget)
         result.converged = converged
         result.flagged = not converged

@@ -98,6 +98,11 @@ model-test:
 growth-study:
 	python3 model/parity_oracle.py --windows 48 --seed 11
 
+# Flagged windows of the model at d = 25 and the schedule variants (r021)
+flag-study:
+	python3 model/flag_study.py --windows 500 --seed 21 --workers 4 --list \
+	  --variant default settle alternate parity-first parity-first-alternate parity-first-settle
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
@@ -193,6 +198,24 @@ doc-images: picture-tile picture-mesh
 	convert $(TILE_DIR)/final.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/tile_route.png
 	convert $(MESH_DIR)/ufd_mesh_route.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/mesh_route.png
 
+# Drop maps of both levels, drawn from the voltage files of their sign-off
+# runs against each level's limit. The committed copies are 800 pixels wide
+# and keep the generator's name in a text chunk.
+DROP_MAPS     := build/drop_maps
+DROP_RUNS     ?= build/signoff
+DROP_SUPPLY   := 0.70
+DROP_MAP_COPY  = -resize 800x -colors 128 -strip -set comment "made by scripts/drop_map.py" -define png:include-chunk=tEXt
+
+drop-maps:
+	python3 scripts/drop_map.py --name ufd_tile --run $(DROP_RUNS)/ufd_tile \
+	  --def $(TILE_DIR)/final.def --limits signoff/ufd_tile.limits.toml \
+	  --supply $(DROP_SUPPLY) --bin 0.54 --out $(DROP_MAPS)/ufd_tile_drop.png
+	python3 scripts/drop_map.py --name ufd_mesh --run $(DROP_RUNS)/ufd_mesh \
+	  --def $(MESH_DIR)/final.def --lef $(SRAM_LEF) --lef $(MESH_TILE_LEF) --limits signoff/ufd_mesh.limits.toml \
+	  --supply $(DROP_SUPPLY) --bin 1.08 --out $(DROP_MAPS)/ufd_mesh_drop.png
+	convert $(DROP_MAPS)/ufd_tile_drop.png $(DROP_MAP_COPY) $(DOC_IMAGES)/tile_drop.png
+	convert $(DROP_MAPS)/ufd_mesh_drop.png $(DROP_MAP_COPY) $(DOC_IMAGES)/mesh_drop.png
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -208,4 +231,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state
 
-.PHONY: FORCE cases model-test growth-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images ci
+.PHONY: FORCE cases model-test growth-study flag-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-maps ci

@@ -15,7 +15,7 @@ logical patches. Each mesh is a hard macro with its own syndrome stream, its
 own correction stream and one node of the configuration ring. The meshes
 share nothing but the clocks, the resets and the supply.
 
-A mesh supports odd distances from 3 to 21. The distance and the sweep
+A mesh supports odd distances from 3 to 25. The distance and the sweep
 budget are set through the ring (interface, section 4.2) and take effect from
 the next window.
 
@@ -50,49 +50,84 @@ unit is adjacent. Every stream output and ``tready`` comes from a flop.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
-and the Pauli-frame unit. Measured flat on the routed levels it is 482.6 ps
-at its latest sink, 455.0 ps on average over the top's own registers and
-431.7 ps over the tiles' registers, with 83.8 ps of skew over all sinks. The
-sign-off run of the top gives 422.6 ps as the mean arrival at its port
-registers, from which the port budgets count (run r019).
+and the Pauli-frame unit. The sign-off run of the six-row top gives 486.9 ps
+as the mean arrival at its port registers, from which the port budgets count
+(r025). Measured flat on the routed five-row levels the insertion was
+482.6 ps at its latest sink, 455.0 ps on average over the top's own
+registers and 431.7 ps over the tiles' registers, with 83.8 ps of skew over
+all sinks (r019). The flat measurement of the six-row levels has not been
+run, so those figures stand for them until it is.
 
 5 Supply
 ========
 
 The mesh is fed from alternating VDD and VSS bumps at a 50 um pitch over its
 whole outline, landing on its M9 straps, three straps of each net under
-each 16 um landing. M8 and M9 carry only power, in 1.4 um straps with a VSS
+each 16 um landing. On the six-row outline of 246.29 x 341.01 um the bumps
+form a 5 x 7 array with VDD on its four corners, 18 VDD and 17 VSS bumps
+(r025). M8 and M9 carry only power, in 1.4 um straps with a VSS
 and a VDD strap every 5 um. The static drop of the mesh and its tiles
 together is held to 3% at 1.25 times the peak-load power, of which 2.4% is
-the top's share and 0.6% the tiles'.
+the top's share and 0.6% the tiles'. The specification, section 11.2,
+derives the grid and the current of each bump.
 
 6 Hand-off views
 ================
 
-Each level is rebuilt from its RTL by ``make views-tile`` and
-``make views-mesh``, which write the views below. The mesh's views treat the
-tiles as macros, so a chip-level run reads the tile's views beside them.
-Figures that touch the SRAM rest on its typical view with a 10% derate and
-are estimates.
+Each level is rebuilt from its RTL by the make targets below, which write
+its views into ``build/ufd_tile/`` and ``build/ufd_mesh/``. ``make
+views-tile`` and ``make views-mesh`` build every view of their level, and
+the other targets build one view and what it needs. The top's views treat
+the tiles as macros, so a chip-level run reads the tile's views beside them.
+The views of the tile are listed below.
 
-=========================  =================================  ==================================
-view                       tile (build/ufd_tile/)             top (build/ufd_mesh/)
-=========================  =================================  ==================================
-GDS                        final.gds                          final.gds
-abstract                   ufd_tile.lef                       views/ufd_mesh.lef
-Liberty, SS, TT and FF     ufd_tile_{slow,typical,fast}.lib   views/ufd_mesh_{slow,typical,fast}.lib
-netlist                    final.v                            final.v
-parasitics                 ufd_tile_{slow,typical,fast}.spef  views/ufd_mesh_{slow,typical,fast}.spef
-constraints                ufd_tile_{func,shift}.sdc          views/ufd_mesh_{func,shift}.sdc
-=========================  =================================  ==================================
+========================  =====================================  ========================  =============================================
+view                      file in build/ufd_tile/                make target               rests on
+========================  =====================================  ========================  =============================================
+GDS                       ``final.gds``                          ``gds-tile``              the routed tile and the kit's cell layouts
+abstract                  ``ufd_tile.lef``                       ``abstract-tile``         the routed tile, every used layer blocked but
+                                                                                           the pins, M7 left free for the top's straps
+Liberty, SS, TT and FF    ``ufd_tile_{slow,typical,fast}.lib``   ``views-tile``            the routed tile, one corner a session,
+                                                                                           functional mode, no input drivers
+netlist                   ``final.v``                            ``route-tile``            the routed tile, without taps and fill
+parasitics, by corner     ``ufd_tile_{slow,typical,fast}.spef``  ``views-tile``            the kit's one set of extraction rules
+constraints, by mode      ``ufd_tile_{func,shift}.sdc``          ``views-tile``            the routed tile's modes, port budgets counted
+                                                                                           from its tree's mean arrival
+========================  =====================================  ========================  =============================================
+
+The views of the top are listed below.
+
+======================  ============================================  ==============  =============================================
+view                    file in build/ufd_mesh/                       make target     rests on
+======================  ============================================  ==============  =============================================
+GDS                     ``final.gds``                                 ``gds-mesh``    the routed top, the tile's GDS and an empty
+                                                                                      SRAM cell, since the kit has no SRAM layout
+abstract                ``views/ufd_mesh.lef``                        ``views-mesh``  the routed top, written with the slow view
+Liberty, SS, TT and FF  ``views/ufd_mesh_{slow,typical,fast}.lib``    ``views-mesh``  the tile's views of the same corner and the
+                                                                                      SRAM's typical view with a 10% derate
+netlist                 ``final.v``                                   ``route-mesh``  the routed top, tiles and SRAMs as instances,
+                                                                                      without taps and fill
+parasitics, by corner   ``views/ufd_mesh_{slow,typical,fast}.spef``   ``views-mesh``  the kit's one set of extraction rules
+constraints, by mode    ``views/ufd_mesh_{func,shift}.sdc``           ``views-mesh``  the project's mode files and
+                                                                                      ``views/ufd_mesh_common.sdc``
+======================  ============================================  ==============  =============================================
+
+The kit has one set of extraction rules, so the three parasitic files of a
+level carry the same wires. In r025 the top's three files are identical and
+the tile's differ only in the last digits of a few values. A corner's name
+marks the timing view that was written with it. The SRAM has a typical view only and an empty
+layout, so every figure that rests on it is an estimate: the top's Liberty
+views on the paths into and out of the SRAMs, the top's power, which counts
+each SRAM at 3 mW, and the top's GDS, which holds no SRAM shapes.
 
 The Liberty views cover the functional mode. Each was written in a session
 of its own with one corner loaded, from constraints without the input
 driver, so that a fast view carries fast clock-to-output delays. The top's
-mode SDCs in views/ read ``ufd_mesh_common.sdc`` beside them, which is the
-project's common file without the driving cells, since a chip-level run
+mode SDCs in ``views/`` read ``ufd_mesh_common.sdc`` beside them, which is
+the project's common file without the driving cells, since a chip-level run
 drives the ports from its own cells. ``views/ufd_mesh.sdc`` is the
-functional mode as the timer wrote it for the views.
+functional mode as the timer wrote it for the views. The six-row views are
+those that the sign-off runs of r025 read.
 
 7 Test
 ======

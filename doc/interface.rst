@@ -113,10 +113,11 @@ return 0 and writes to them, or to read-only registers, change nothing.
 address  name             type  reset       content
 =======  ===============  ====  ==========  ======================================================
 0x00     ``ID``           RO    0x5546      identifies the decoder mesh
-0x01     ``PARAMS``       RO    0x1505      [3:0] ``ROWS``, [7:4] 0, [12:8] ``D_MAX``
-0x02     ``DISTANCE``     RW    ``D_MAX``   [4:0] code distance, [15:5] read as 0; a write whose
-                                            bits [4:0] are even, below 3 or above ``D_MAX`` is ignored
-0x03     ``BUDGET``       RW    18,500      sweep budget in cycles; a larger write stores 18,500
+0x01     ``PARAMS``       RO    0x1906      [3:0] ``ROWS``, [7:4] 0, [12:8] ``D_MAX``
+0x02     ``DISTANCE``     RW    25          [4:0] code distance, [15:5] read as 0; a write whose
+                                            bits [4:0] are even, below 3 or above ``D_MAX`` (25) is
+                                            ignored
+0x03     ``BUDGET``       RW    18,400      sweep budget in cycles; a larger write stores 18,400
 0x10     ``WINDOWS``      RO    0           windows decoded since the core reset, modulo 2^16
 0x11     ``FLAGGED``      RO    0           flagged windows, saturating at 0xFFFF
 0x12     ``FRAMING``      RO    0           framing errors, saturating at 0xFFFF
@@ -131,9 +132,9 @@ until the next handshake.
 5 Tile ports
 ============
 
-The ports of ``ufd_tile`` are listed below. Every output is driven from a
-flop, except the link words, which leave the record registers through one
-multiplexer.
+The ports of ``ufd_tile`` are listed below, with their widths at ROWS = 6.
+Every output is driven from a flop, except the link words, which leave the
+record registers through one multiplexer.
 
 ========================  ===  ===========  ======================================================
 port                      dir  width        function
@@ -149,16 +150,16 @@ port                      dir  width        function
 ``cmd_op``                in   4            command (section 5.1)
 ``cmd_layer``             in   5            layer of ``EXPAND``, ``LOAD`` and ``MOVE``
 ``syn_valid``             in   1            one round for the tile
-``syn_bits``              in   ``8*ROWS``   bit ``8*lr+k``: local row lr, local column k
+``syn_bits``              in   48           bit ``8*lr+k``: local row lr, local column k
 ``cor_valid``             out  1            a drained element row
 ``cor_data``              out  24           [7:0] S, [15:8] D, [23:16] B of local columns 0 to 7
 ``sts_change``            out  1            OR of the element change flags
-``north_out``             out  ``8*18``     link words of local row 0, word k from column k
-``north_in``              in   ``8*18``     link words of the row above
-``south_out``             out  ``8*18``     link words of local row ``ROWS-1``
-``south_in``              in   ``8*18``     link words of the row below
-``inner_out``             out  ``ROWS*18``  link words of local column 7, word lr from row lr
-``inner_in``              in   ``ROWS*18``  link words of the other column's inner column
+``north_out``             out  144          link words of local row 0, word k from column k
+``north_in``              in   144          link words of the row above
+``south_out``             out  144          link words of local row ``ROWS-1``
+``south_in``              in   144          link words of the row below
+``inner_out``             out  108          link words of local column 7, word lr from row lr
+``inner_in``              in   108          link words of the other column's inner column
 ``corner_north_in``       in   18           inner word of the diagonal tile's last row, above
 ``corner_south_in``       in   18           inner word of the diagonal tile's first row, below
 ``mem_addr``              out  8            SRAM address, both SRAMs
@@ -170,35 +171,57 @@ port                      dir  width        function
 ``mem_rdata_odd``         in   64           odd-layer SRAM read data
 ========================  ===  ===========  ======================================================
 
+The widths of ``syn_bits`` (``8*ROWS``), ``inner_out`` and ``inner_in``
+(``ROWS*18`` each) follow ``ROWS``, and the link words are ``8*18`` wide on
+the north and south edges. The 1,158 signal pins of the six-row tile stand on
+its edges as listed below (r025).
+
+=======================================================  =====  ======
+pins                                                     edge   count
+=======================================================  =====  ======
+``north_out``, ``north_in``                              north  288
+``south_out``, ``south_in``                              south  288
+``inner_out``, ``inner_in``, corner inputs, ``clk``      inner  253
+SRAM port                                                outer  203
+commands, syndromes, corrections, status, distance       outer  89
+``tile_col``, ``tile_row``                               outer  3
+``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``        outer  34
+total                                                           1,158
+=======================================================  =====  ======
+
 5.1 Tile commands
 -----------------
 
 A command on ``cmd_op`` in cycle n is taken by the tile's input register and
 executed by the elements in cycle n+1. Its change flag is on ``sts_change`` in
 cycle n+3. A command that lasts several cycles must be followed by ``NOP``
-for the rest of its length. The commands are listed below.
+for the rest of its length. The commands are listed below with their lengths
+at ROWS = 6, which are ``EXPAND_CYCLES``, ``MOVE_CYCLES`` and
+``DRAIN_CYCLES`` of the specification, section 1.3.
 
 ====  ==========  =================  =========================================================
 code  name        length             action
 ====  ==========  =================  =========================================================
 0     ``NOP``     1                  none
 1     ``CLEAR``   1                  clears the tentative and committed corrections
-2     ``EXPAND``  ``EXPAND_CYCLES``  writes layer ``cmd_layer``'s initial records (spec 5.1)
-3     ``LOAD``    ``MOVE_CYCLES``    loads layer ``cmd_layer`` into O, then swaps W and O
-4     ``MOVE``    ``MOVE_CYCLES``    stores O, loads ``cmd_layer`` into O, swaps W and O
+2     ``EXPAND``  20                 writes layer ``cmd_layer``'s initial records (spec 5.1)
+3     ``LOAD``    42                 loads layer ``cmd_layer`` into O, then swaps W and O
+4     ``MOVE``    42                 stores O, loads ``cmd_layer`` into O, swaps W and O
 5     ``SWAP``    1                  swaps W and O
 6     ``GROW``    1                  spec 5.2
 7     ``ROOT``    1                  spec 5.3
 8     ``PARITY``  1                  spec 5.4
 9     ``SAMPLE``  1                  spec 5.5
 10    ``COMMIT``  1                  spec 5.5
-11    ``DRAIN``   ``ROWS+2``         sends the committed S, D and B rows on ``cor_data``, local
+11    ``DRAIN``   8                  sends the committed S, D and B rows on ``cor_data``, local
                                      row 0 first, in cycles n+2 to n+1+``ROWS``; copies C to carry
 ====  ==========  =================  =========================================================
 
 Layer t lies in the SRAM of its parity at word ``(t div 2)*3*ROWS + 3*lr + w``
 for local row lr, where word w holds bits [64w+63:64w] of the row's 192 bits
-and local column k holds bits [24k+23:24k].
+and local column k holds bits [24k+23:24k]. A layer takes 18 words, so the 12
+layers of an SRAM use words 0 to 215 of its 256, and no access reaches words
+216 to 255.
 
 A round on ``syn_valid`` is shifted into every element's history at the next
 edge. The top delivers no round while an ``EXPAND`` runs.

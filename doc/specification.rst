@@ -19,35 +19,74 @@ chip's 8-bit configuration ring.
 
 Each tile is an array of 8 columns by ``ROWS`` rows of processing elements
 (``ufd_pe``), one element per site. The tiles form 2 columns by 4 rows, so the
-mesh has 16 columns and ``4*ROWS`` rows. ``ROWS`` is 5, the number of rows
-that brought the tile nearest its planned 26,000 cells in trial synthesis, so
-the largest supported distance is ``4*ROWS+1`` = 21. Smaller odd distances
-down to 3 are selected through the ring.
+mesh has 16 columns and ``4*ROWS`` rows. ``ROWS`` is 6, so the largest
+supported distance is ``4*ROWS+1`` = 25, the patch of 13 by 24 sites that the
+requirements name. Smaller odd distances down to 3 are selected through the
+ring.
 
 The mesh accepts one round every 800 cycles and returns the corrections of a
 window at most 19,200 cycles after the window's last syndrome beat.
 
-1.1 Parameters
+1.1 Rows per tile
+-----------------
+
+The requirements accept 5 to 7 rows per tile after trial synthesis. The tile
+synthesized to 24,429, 29,061 and 33,645 cells at five, six and seven rows
+(r001). Five rows came nearest the tile's planned 26,000 cells and were built
+first, but no outline of the five-row top reaches its planned 52% flat
+utilization. The flank of eight SRAMs sets the top's core height, and the two
+flanks and the tile array set its width, so the five-row top started at 47.6%
+(r006), and 52% would need a core narrower than the flanks and the array. Six
+rows put more cells under the same flank height. A provisional six-row tile
+gave 51.0% with 1 um gaps in the flank (r003), and the six-row top with the
+flank stacked without those gaps starts at 52.0% (section 10.2). Six rows also
+build the distance-25 patch of the requirements, where five rows stop at
+distance 21, and bring the whole mesh nearer its planned 223,000 cells.
+``ROWS`` is therefore 6.
+
+1.2 Size
+--------
+
+The requirements estimate 15,000 cells for the top's own logic. The top
+synthesizes to about a third of that, because the SRAM sequencing sits in
+each tile's control (``ufd_tile_ctrl``). Every tile drives its own SRAM pair
+through its SRAM port (interface, section 5) in step with the element rows
+whose records it moves, so the top only wires each pair to its tile and keeps
+the syndrome ingress, the window sequencer, the correction packer and the
+ring node. No logic is added to reach the estimate, and the top's locked
+ceiling of 30,000 cells stands. The planned and synthesized sizes are listed
+below.
+
+=========================  ==========  ======================  =====================
+level                      planned     synthesized, five rows  synthesized, six rows
+=========================  ==========  ======================  =====================
+tile                       26,000      24,429 (r001)           29,061 (r001, r025)
+top's own logic            15,000      4,548 (r019)            5,051 (r025)
+mesh, eight tiles and top  223,000     199,980                 237,539
+=========================  ==========  ======================  =====================
+
+1.3 Parameters
 --------------
 
 The parameters below are defined once, in the package ``ufd_pkg``. Every other
 width follows from them.
 
 =====================  ==================  =====================================
-name                   value at ROWS = 5   meaning
+name                   value at ROWS = 6   meaning
 =====================  ==================  =====================================
-``ROWS``               5                   element rows in a tile
-``MESH_ROWS``          20                  ``4*ROWS``
+``ROWS``               6                   element rows in a tile
+``MESH_ROWS``          24                  ``4*ROWS``
 ``MESH_COLS``          16                  mesh columns
 ``LAYERS``             24                  rounds in a window
-``D_MAX``              21                  ``4*ROWS+1``
+``D_MAX``              25                  ``4*ROWS+1``
 ``REC_W``              24                  vertex record bits
 ``LINK_W``             18                  link word bits
 ``ROOT_W``             14                  root identifier bits
 ``QUIET_LAG``          5                   cycles from a command to the one its flag decides
-``EXPAND_CYCLES``      17                  ``3*ROWS+2``, one layer of expansion
-``MOVE_CYCLES``        36                  ``6*ROWS+6``, one layer transfer
-``BUDGET_MAX``         18,500              largest sweep budget in cycles
+``EXPAND_CYCLES``      20                  ``3*ROWS+2``, one layer of expansion
+``MOVE_CYCLES``        42                  ``6*ROWS+6``, one layer transfer
+``DRAIN_CYCLES``       8                   ``ROWS+2``, the drain of the element rows
+``BUDGET_MAX``         18,400              largest sweep budget in cycles
 =====================  ==================  =====================================
 
 2 Decoding graph
@@ -85,8 +124,8 @@ diagonal south      (r+1, c+sigma)       (2c + sigma, r+1)
 ==================  ===================  ===========================
 
 The qubit of a north edge is the qubit of the same edge seen as a south edge
-from the neighbor. At d = 21 there are 209 straight and 190 diagonal edges,
-and 42 qubits lie in one check of the decoded type only.
+from the neighbor. At d = 25 there are 299 straight and 276 diagonal edges,
+and 50 qubits lie in one check of the decoded type only.
 
 Rows 0 and d-2 also have one boundary edge each: qubit (2c, 0) for row 0 (the
 north boundary) and qubit (2c, d-1) for row d-2 (the south boundary). The
@@ -359,24 +398,33 @@ correction packer once its frame buffer is free.
 6.3 Latency
 -----------
 
-The worst case at the largest budget is derived below for ROWS = 5. A step is
-abandoned only at its start, so a decode can overrun its budget by at most one
-step, which at d = 21 is ``MOVE_CYCLES + 1 + cap_root + cap_parity + 1`` = 36 +
-1 + 45 + 85 + 1 = 168 cycles, plus one sweep end of 4.
+The worst case at the largest budget is derived below for ROWS = 6 and
+d = 25, counted from the edge that transfers a window's last syndrome beat to
+the edge that transfers its last correction beat, with the correction sink
+ready. The budget is checked only before a step and at the end of a sweep,
+and the last check that passes leaves at least 2 cycles of it, so at most
+``BUDGET_MAX - 1`` cycles of sweeps precede the last step. That step can be a
+full one at the caps of d = 25, ``MOVE_CYCLES + 1 + cap_root + cap_parity +
+1`` = 42 + 1 + 53 + 101 + 1 = 198 cycles, and where it is the last step of a
+sweep the sweep end follows.
 
 =======================================================  =========
 phase                                                    cycles
 =======================================================  =========
-round delivery to the tiles                              8
-``CLEAR`` and expansion, 1 + 24 x 17                     409
-two ``LOAD`` commands, 2 x 36                            72
-sweeps, at most ``BUDGET_MAX``                           18,500
-overrun of one step and one sweep end                    172
-drain, frame of 12 beats and margin                      39
-total                                                    19,200
+round buffer, delivery and window start                  3
+``CLEAR`` and expansion, 1 + 24 x 20                     481
+two ``LOAD`` commands, 2 x 42                            84
+sweeps while the budget holds, ``BUDGET_MAX - 1``        18,399
+last step at the caps                                    198
+sweep end, ``COMMIT`` and 3 ``NOP``                      4
+drain of 6 element rows and a frame of 14 beats          25
+total                                                    19,194
 =======================================================  =========
 
-The reset default of the budget is ``BUDGET_MAX``.
+The 6 cycles left to the 19,200 of the requirements are the margin. The reset
+default of the budget is ``BUDGET_MAX``, which is also the largest value that
+the ring accepts. The workload run of the bench, whose windows all converge
+within the budget, measured 14,561 cycles at the longest (r025).
 
 7 Streams
 =========
@@ -384,10 +432,11 @@ The reset default of the budget is ``BUDGET_MAX``.
 7.1 Syndrome rounds
 -------------------
 
-A round is ``ROWS`` beats of 64 bits. Beat k carries mesh rows 4k to 4k+3, 16
-bits a row, row 4k+j in bits [16j+15:16j] and column 0 in the low bit of each
-row. ``tlast`` marks the last beat of a round and ``tuser`` the first beat of
-a window's first round. Bits of inactive sites must be 0.
+A round is ``ROWS`` beats of 64 bits, 6 beats at ROWS = 6. Beat k carries mesh
+rows 4k to 4k+3, 16 bits a row, row 4k+j in bits [16j+15:16j] and column 0 in
+the low bit of each row. ``tlast`` marks the last beat of a round and
+``tuser`` the first beat of a window's first round. Bits of inactive sites
+must be 0.
 
 A window is 24 rounds. A round whose first beat has ``tuser`` set starts a new
 window, and the rounds of an unfinished window are discarded. A round without
@@ -398,9 +447,9 @@ error. The round ends after ``ROWS`` beats in every case.
 7.2 Correction frames
 ---------------------
 
-A frame is ``2*ROWS+2`` beats: a header, ``2*ROWS`` edge beats and a boundary
-beat. ``tuser`` marks the header and ``tlast`` the boundary beat. The beats are
-listed below.
+A frame is ``2*ROWS+2`` beats (14 beats): a header, ``2*ROWS`` edge beats and
+a boundary beat. ``tuser`` marks the header and ``tlast`` the boundary beat.
+The beats are listed below.
 
 ==============  ================================================================
 beat            bits
@@ -469,19 +518,19 @@ clock         port          func      shift     relation
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 and mode ``shift``
 holds both at 1. The design has full scan with mux-D flops and clock gates
-whose test enable is ``scan_en``. A tile has 16 chains of 233 or 234 flops,
-each ended by a negative-level lockup latch. The mesh has 16 core chains and
-one chain in the ring domain, listed below. The scan flops have an inverting
-output only, so every stage inverts and a chain's polarity follows its
-length.
+whose test enable is ``scan_en``. A tile has 16 chains of 275 or 276 flops
+(r025), each ended by a negative-level lockup latch. The mesh has 16 core
+chains and one chain in the ring domain, listed below. The scan flops have an
+inverting output only, so every stage inverts and a chain's polarity follows
+its length.
 
 =================  ==========================================================
 chain              path
 =================  ==========================================================
-core, i = 0 to 15  ``scan_in[i]``, 100 or 101 top flops, a lockup latch, the
+core, i = 0 to 15  ``scan_in[i]``, 116 or 117 top flops, a lockup latch, the
                    tiles in the order r3_c0, r2_c0, r1_c0, r0_c0, r0_c1,
                    r1_c1, r2_c1, r3_c1, one top flop, ``scan_out[i]``
-                   (1,964 to 1,973 stages)
+                   (2,316 to 2,325 stages, r025)
 ring, i = 16       ``scan_in[16]``, 145 ring-domain flops, ``scan_out[16]``
 =================  ==========================================================
 
@@ -503,10 +552,10 @@ chain ends on a synchronizer's first stage.
 ---------
 
 The tile is a 4:3 rectangle whose core holds the synthesized cell area at
-58%. At five rows the synthesized tile is 3,192.9 um2, so the core is
-5,504.5 um2 and the die 88.2 x 66.2 um. The tile routes on M2 to M6. Its pins
-are placed as below, so that abutted tiles face each other across the
-channels.
+58%. At six rows the synthesized tile is 3,782.8 um2, so the core is
+6,522.7 um2 (93.636 x 69.660 um) and the die 95.796 x 71.820 um (r025). The
+tile routes on M2 to M6. It has 1,158 signal pins (interface, section 5),
+placed as below, so that abutted tiles face each other across the channels.
 
 ==================================  =========  ==========================================
 pins                                layer      place
@@ -528,28 +577,31 @@ reset
 10.2 Top
 --------
 
-The tiles abut in 2 columns by 4 rows with 10 um channels between rows and a
-12 um channel between the columns, the east column mirrored (MY). Each flank
-holds a column of eight SRAMs, 4 um from the tiles, the west flank mirrored
-(MY) and the east flank unmirrored, with their pins toward the array. The
-flank is 8 x 42 + 7 x 1 = 343 um tall and sets the core height. The width is
-set by the flanks and the array, 2 x (16.72 + 4) + 2 x 88.2 + 12 = 229.8 um.
-The top routes to M7, and M8 and M9 carry only power.
+The tiles abut in 2 columns by 4 rows with 9.972 um channels between rows and
+an 8.640 um channel between the columns, the east column mirrored (MY). Each
+flank holds a column of eight SRAMs, 4.0 um from the tiles, stacked at a
+42.096 um pitch that leaves 0.096 um between neighbors. The west flank is
+mirrored (MY) and the east flank unmirrored, with their pins toward the array.
+The flank is 336.7 um tall and sets the core height. The flanks and the array
+need a width of 2 x (16.72 + 4.0) + 2 x 95.796 + 8.64 = 241.67 um, just under
+the 241.97 um that 52% asks for, so the core is 241.97 x 336.69 um and the die
+246.29 x 341.01 um (r025). The top routes to M7, and M8 and M9 carry only
+power.
 
-The array of five-row tiles is 4 x 66.2 + 3 x 10 = 294.6 um tall, which
-leaves a strip of about 48 um under it for the ingress, sequencer, packer and
+The array of six-row tiles is 4 x 71.82 + 3 x 9.972 = 317.2 um tall, which
+leaves a strip of 17.2 um under it for the ingress, sequencer, packer and
 ring node. The stream, ring, scan and reset ports are on the south edge, with
 ``clk`` at its centre. The flat utilization at the floorplan counts the cells
-of both levels and the SRAMs over the core and is listed below.
+of both levels and the SRAMs over the core and is listed below (r025).
 
 ==============================  ============
 item                            area (um2)
 ==============================  ============
-top cells (4,548)               768.3
-tile cells, 8 x 3,192.9         25,543.2
+top cells (5,051)               865.1
+tile cells, 8 x 3,782.8         30,262.1
 SRAMs, 16 x 16.72 x 42          11,235.8
-core, 229.8 x 343.2             78,868.7
-flat utilization                47.6%
+core, 241.97 x 336.69           81,468.9
+flat utilization                52.0%
 ==============================  ============
 
 11 Clock tree and power grid
@@ -577,14 +629,6 @@ total                               600 ps
 11.2 Power grid
 ---------------
 
-The tile has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and its
-supply pins are its M6 straps. The top lands M7 straps on them and carries M8
-and M9 as a mesh of 1.4 um straps, a VSS and a VDD strap every 5 um, fed
-from alternating VDD and VSS bumps at a 50 um pitch through 16 um landings
-on M9. Each landing crosses three straps of its net. The buffer that
-clocks an SRAM pair stands in the flank gap at the middle of the pair's
-clock pins, where the gap carries M5 straps of both nets.
-
 The static drop limit of 3% at 1.25 times the peak-load power is shared by
 where the drop arises, 2.4% to the top and 0.6% to the tile. Static drop is
 linear in current, so each level is held to its share divided by 1.25 at the
@@ -592,7 +636,234 @@ peak-load power itself, 1.92% at the top and 0.48% in the tile. The power
 window is the decode of the workload's first window, in which every active
 vertex has a detection event and grows. Independent events at 10% leave
 about two thirds of the vertices ungrown, so they do not reach the stated
-peak load.
+peak load. The drop analysis of both levels runs at 0.70 V, and every
+percentage below is of that voltage. The shares are listed below.
+
+=====  ==================  ========  ====================  ========
+level  at 1.25 x peak      in mV     at peak, sign-off     in mV
+=====  ==================  ========  ====================  ========
+tile   0.6%                4.20      0.48%                 3.36
+top    2.4%                16.80     1.92%                 13.44
+=====  ==================  ========  ====================  ========
+
+11.2.1 Load
+~~~~~~~~~~~
+
+The peak-load power of each level is taken from its sign-off power report
+over the power window, and each SRAM counts 3 mW. The figures of the six-row
+levels, from their sign-off runs (r025), are listed below.
+
+=============================================  =============  ===========  ===============
+load                                           power at peak  1.25 x peak  current, 1.25 x
+=============================================  =============  ===========  ===============
+tile                                           2.10 mW        2.62 mW      3.75 mA
+SRAM, as counted                               3.00 mW        3.75 mW      5.36 mA
+top with its tiles and SRAMs                   67.28 mW       84.10 mW     120.1 mA
+top's own cells, within the line above         2.50 mW        3.13 mW      4.47 mA
+=============================================  =============  ===========  ===============
+
+Over its core of 6,522.7 um2 the tile draws 0.57 uA/um2 at 1.25 times peak.
+An SRAM draws its 5.36 mA on 702 um2, about 13 times that density, so the
+two flanks carry 48 of the top's 67.3 mW.
+
+11.2.2 Layer resistance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's technology LEF gives no resistance. The sheet resistances below
+are the platform's per-length resistances at minimum width, from its
+extraction rules (``rcx_patterns.rules``) and from its wire RC table
+(``setRC.tcl``), multiplied by that width. The derivation takes the larger
+value of each layer, and 0.401 ohm/sq for M8 and M9, which the sign-off
+analysis counts (r019).
+
+=====  =========  ================  ==============  =========
+layer  width      extraction rules  wire RC table   used
+=====  =========  ================  ==============  =========
+M1     0.018 um   0.563 ohm/sq      1.268 ohm/sq    1.268
+M2     0.018 um   0.535             0.832           0.832
+M4     0.024 um   0.433             0.487           0.487
+M5     0.024 um   0.456             0.463           0.463
+M6     0.032 um   0.380             0.380           0.380
+M7     0.032 um   0.400             0.401           0.401
+M8     0.040 um   0.338                             0.401
+M9     0.040 um   0.356                             0.401
+=====  =========  ================  ==============  =========
+
+The extraction rules give no via resistance. The wire RC table gives 17.2
+ohm a cut for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7 and
+6.3 ohm for V8. A wide cut is counted as one plain cut.
+
+11.2.3 Tile grid
+~~~~~~~~~~~~~~~~
+
+The tile's grid carries the current of its cells up to its M6 straps, which
+are its supply pins. The top's M7 straps land on every M6 strap of their net,
+so the tile is fed on a lattice of 5.4 by 5.4 um for each net. Sign-off feeds
+the tile at the 221 VDD and 234 VSS landings of the west column, and the
+mirrored tiles of the east column have landings of their own (r025). The
+grid of the six-row tile is listed below, with the counts of its VSS net.
+
+=============  ======  =========  ==========================  =====  ===========================================
+element        layer   width      pitch                       count  connection
+=============  ======  =========  ==========================  =====  ===========================================
+rails          M1, M2  0.018 um   0.54 um, one a row pair     130    V1 every 0.036 um along the rail
+straps         M5      0.120 um   5.4 um, pairs 0.072 apart   18     V2, V3 and V4 stack of 3, 2 and 2 cuts at
+                                                                     every rail, 20.2 ohm
+straps, pins   M6      0.288 um   5.4 um, pairs 0.096 apart   13     two wide V5 cuts at every M5 strap, 5.9 ohm
+top's landing  M7      0.544 um   5.4 um                             4 x 7 V6 cuts on every M6 strap, 0.29 ohm
+=============  ======  =========  ==========================  =====  ===========================================
+
+Under a uniform load the worst point of each run lies midway between its
+feeds, 2.7 um away. The drop that the derivation gives at 1.25 times peak,
+with the six-row current density, is listed below.
+
+==================================================  ===========  ========
+run                                                 current      drop
+==================================================  ===========  ========
+rails to an M5 strap, M1 and M2 at 27.9 ohm/um      0.31 uA/um   0.032 mV
+V2 to V4 stack at a crossing                        1.7 uA       0.034 mV
+M5 strap to an M6 strap, 3.9 ohm/um                 3.1 uA/um    0.044 mV
+V5 pair at a crossing                               17 uA        0.099 mV
+M6 strap to an M7 landing, 1.3 ohm/um               3.1 uA/um    0.015 mV
+uniform load, total                                              0.22 mV
+==================================================  ===========  ========
+
+A uniform load takes about a twentieth of the tile's 4.20 mV. The drop of
+the tile is set instead by its clock buffers, each a point load on one pair
+of 18 nm rails. The largest is the root buffer of the tile's tree (BUFx24),
+which stands near the middle of the tile and draws 31.9 uW at peak (r025),
+57.0 uA at 1.25 times peak. It stands about midway between two M5 straps, so
+half of its current runs 2.7 um each way on the rails, which gives 2.15 mV,
+and the via stacks add 0.58 mV. With the uniform load the estimate is
+2.95 mV (0.42%) at 1.25 times peak, or 0.34% at peak, where sign-off reads
+0.257% on VDD and 0.274% on VSS at that buffer (r025). The five-row tile read
+0.172% at a leaf buffer of about half that power (r020). The M5 pitch sets
+the rail run, so the drop grows about in proportion to it, and the estimate
+reaches the tile's 4.20 mV near an 8 um pitch.
+
+11.2.4 Top grid
+~~~~~~~~~~~~~~~
+
+The top carries the current of its cells, tiles and SRAMs up to M9, where
+the bumps feed it. Its grid is listed below for each net.
+
+=================  ======  ========  =======================  ==========================================
+element            layer   width     pitch                    connection
+=================  ======  ========  =======================  ==========================================
+rails              M1, M2  0.018 um  0.54 um, one a row pair  V2 to V4 stacks to M5
+core straps        M5      0.120 um  5.4 um                   two wide V5 cuts to M6
+core straps        M6      0.288 um  5.4 um                   V6 arrays to M7
+straps             M7      0.544 um  5.4 um                   4 x 7 V6 cuts on every tile M6 strap;
+                                                              18 x 7 V7 cuts to M8, 0.065 ohm
+mesh               M8      1.4 um    5.0 um                   12 x 12 V8 cuts to M9, 0.044 ohm
+mesh               M9      1.4 um    5.0 um                   bump landings
+flank straps       M5      0.120 um  2.16 um                  two V4 cuts on every SRAM M4 stripe
+flank straps       M6      0.288 um  2.16 um                  V6 arrays to M7
+=================  ======  ========  =======================  ==========================================
+
+M8 and M9 carry only power. The VSS strap of each pair runs a quarter pitch
+before each bump centre and the VDD strap a quarter pitch after it, so every
+16 um landing crosses three straps of its net. The bumps stand at a 50 um
+pitch over the whole outline and alternate between the rails in both
+directions, which puts VDD on all four corners of the 5 x 7 array. The bumps
+of each rail are listed below with their mean current at 1.25 times peak
+(r025).
+
+=====  =====  ===========  ==================
+rail   bumps  feed points  current a bump
+=====  =====  ===========  ==================
+VDD    18     54           6.67 mA
+VSS    17     51           7.07 mA
+=====  =====  ===========  ==================
+
+The flanks set the top's drop. A flank of eight SRAMs draws 30 mW at 1.25
+times peak, 0.127 mA for each um of its 336.7 um height. In the bump column
+beside a flank the bumps of one rail stand 100 um apart, so the SRAM farthest
+from a bump of its rail lies about 50 um from it, and this holds at the
+corners too, since the VSS bump nearest a corner is 70 um from the die's edge.
+If the M9 straps over the flank alone carried that current along it, the drop
+50 um from the bump would be ``j r L^2 / 2``, with j the current and r the
+resistance for each um of flank height and L = 50 um. The top's 16.8 mV then
+asks for r of at most 0.106 ohm/um, that is at least 3.8 um of M9 of each net
+over the flank. Straps of 1.4 um every 5 um put three straps, 4.2 um, of each
+net over a flank, which gives 15.2 mV (2.2%). The earlier grid of 1.6 um
+straps in pairs every 10 um put one or two of each net over a flank, for which
+the bound exceeds the share. With the flank clock buffers held in place, the
+flow's own analysis read 1.155% at peak on VSS with the earlier grid and
+0.664% with the present one (r019). The bound leaves out the M8 straps, which
+spread the flank's current into the M9 straps over the tile array, so sign-off
+reads about half of it (section 11.2.5).
+
+11.2.5 Margins
+~~~~~~~~~~~~~~
+
+The drop that sign-off reads at peak, and the margin to each level's limit,
+are listed below. The combined drop adds the tile's worst drop to the top's
+drop at each tile, at 1.25 times peak. Its figures are those of the
+five-row layouts until the project's combined check runs on the six-row
+layouts.
+
+============================  ======  ========================  =====  ============
+check                         limit   measured                  run    margin
+============================  ======  ========================  =====  ============
+tile, at peak                 0.48%   0.257% VDD, 0.274% VSS    r025   0.206 points
+top, at peak                  1.92%   0.659% VDD, 0.930% VSS    r025   0.990 points
+combined, 1.25 x, five rows   3%      0.880% VDD, 1.074% VSS    r020   1.926 points
+============================  ======  ========================  =====  ============
+
+The top's worst nodes are the clock buffers of two SRAM pairs of the east
+flank, ``clk_sram_r2_c1`` on VDD and ``clk_sram_r0_c1`` on VSS, which stand
+in the gap between the flank and the tiles, and the worst SRAM is the corner
+SRAM ``u_sram_r3_c1_odd`` at 0.909% on VSS (r025). The SRAM and each
+tile are single nodes of the top's analysis, so the drop along an SRAM's own
+M4 stripes is not in these figures, and the SRAM's power is the counted
+3 mW, not a figure from its own view.
+
+The drop maps of both levels follow, drawn by ``make drop-maps`` from the
+voltage files of the sign-off runs of r025. Each bin of a map shows the
+worst node in it, on a scale from no drop to the level's limit at peak, and
+the circle marks the worst node. In the top's map each tile and each SRAM
+is one node of the analysis and is drawn in that node's colour.
+
+.. figure:: images/tile_drop.png
+   :alt: Static drop of the tile on VDD and VSS at peak load
+
+   Static drop of the six-row tile at peak load (r025)
+
+.. figure:: images/mesh_drop.png
+   :alt: Static drop of the top on VDD and VSS at peak load
+
+   Static drop of the six-row top at peak load (r025)
+
+11.2.6 Tracks at the link edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's M5 straps cross its north and south edges, where the 288 link
+pins of each edge stand on M5. The M6 straps run parallel to those edges and
+take no pin position on them. The figures of the six-row tile are listed
+below (r025).
+
+=======================================  =====  =====
+item                                     M5     M6
+=======================================  =====  =====
+tracks over the core                     1,951  1,089
+tracks that the straps take from wires   126    156
+tracks that the straps take from pins    171    172
+link pins on one north or south edge     288
+=======================================  =====  =====
+
+A pin keeps 0.072 um from a strap, so a strap pair takes 9 or 10 M5 pin
+positions. Each element column spans 243 or 244 M5 tracks, of which 215 to 225
+are free for its 36 link pins, and the pins are spread over them at a 0.288 um
+pitch. Over the tile the M6 straps take 14.3% of the M6 tracks, which the link
+wires share with every other net. Global routing of the six-row tile used
+37.5% of M5 and 43.1% of M6 (r025).
+
+A lighter tile grid would not help the links. A 10.8 um M5 pitch would give
+back about 63 M5 tracks across the tile, which the links do not need, and
+the estimate of section 11.2.3 puts the six-row tile at about 0.6% at peak
+with it, over its 0.48% limit. The grid is therefore kept at 5.4 um on both
+layers.
 
 11.3 Tile port budgets
 ----------------------

@@ -229,6 +229,6 @@ ci:
 	$(MAKE) early-mesh
 	$(FLOORPLAN_CHECK)
 	$(MAKE) test-sim-checks test-sta-checks
-	$(MAKE) scan-shift-tile four-state
+	$(MAKE) scan-shift-tile four-state reach-check
 
 .PHONY: FORCE cases model-test growth-study flag-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-maps ci

@@ -176,3 +176,27 @@ sim-cases:
 	python3 $(FOUR_STATE_CASES)/gen_no_reset.py
 
 .PHONY: scan-shift-tile scan-shift-mesh four-state test-sim-checks sim-cases
+
+# -----------------------------------------------------------------------------
+# Reach of the inactive elements
+# -----------------------------------------------------------------------------
+
+REACH_DIR         := $(CHECKS_SIM_DIR)/reach
+REACH_BENCH       := tb/ufd_tb_pkg.sv tb/ufd_mesh_tb.sv tb/reach/ufd_mesh_reach_tb.sv
+BENCH_TESTS       := $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+
+# The bench runs once for each of its cases inside the reach checks, and a
+# run passes only with both verdicts in its log.
+reach-check:
+	@rm -rf $(REACH_DIR)
+	@mkdir -p $(REACH_DIR)
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(REACH_DIR)/$$test.log; \
+	  if $(call sim_check,ufd_mesh_reach_tb,$(MESH_RTL) $(RTL_MODELS) $(REACH_BENCH) +test=$$test) > $$log 2>&1 \
+	     && grep -q "^BENCH PASS" $$log && grep -q "^REACH PASS" $$log; then :; else failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reach_check FAIL:$$failed" | tee $(REACH_DIR)/report.txt; exit 1; fi; \
+	echo "reach_check PASS: $(words $(BENCH_TESTS)) runs" | tee $(REACH_DIR)/report.txt
+
+.PHONY: reach-check

@@ -363,6 +363,18 @@ def case_carry():
         Plan(data=[edge("S", 10, 6, 0)], measure=[(23, 5, 3)]),
         Plan(data=[edge("D", 5, 3, 0), edge("B", d - 2, 9, 0)]),
     ]
+
+    # The last round of this window is set at every active site: odd rows
+    # from round 0 on, even rows in round 23, whose events leave through the
+    # top as carries. Every element then holds a last syndrome of 1, and
+    # nearly half hold a carry, when the core reset comes, so the empty window
+    # after the reset decodes to nothing only if the reset clears both.
+    geo = model.geometry(PARAMS, d)
+    odd_rows = (np.arange(PARAMS.mesh_rows) % 2 == 1)[:, None]
+    events = np.zeros((LAYERS, PARAMS.mesh_rows, PARAMS.mesh_cols), dtype=bool)
+    events[0] = geo.active & odd_rows
+    events[LAYERS - 1] = geo.active & ~odd_rows
+    plans += [Plan(fresh=True, events=events), Plan(fresh=True)]
     return plans
 
 

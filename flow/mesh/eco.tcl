@@ -18,8 +18,33 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
+# Balance of the top's registers on extracted wires
+# Global-route wires read the top's tree later than extraction does, so
+# the delay cells that left the top's branch there can leave its registers
+# early (41 ps before the tiles' registers in r025, which broke the flat
+# hold at the scan outputs at FF). Where the registers lead by more than
+# half a delay cell, one goes back in front of the top's tree.
 global_route -start_incremental
+set top_offset [expr {[arrival [branch_sinks top]] - [tile_target]}]
+puts [format "top registers %+.1f ps from the tiles' registers" $top_offset]
+if {$top_offset < -$CLOCK_DELAY_CELL_PS / 2.0} {
+  set start [$block findInst clk_top_start]
+  set net [[$start findITerm A] getNet]
+  lassign [$start getLocation] x y
+  $start setDoNotTouch 0
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [list clk_top_start/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clk_delay_top_eco -net_name clk_delay_top_eco
+  $start setDoNotTouch 1
+  $net setDoNotTouch 1
+  set delay_net [[$start findITerm A] getNet]
+  [[$delay_net getFirstOutput] getInst] setDoNotTouch 1
+  $delay_net setDoNotTouch 1
+  puts "inserted a delay cell in front of the top's tree"
+}
+
+# Repair
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 

@@ -23,29 +23,6 @@ global_route -congestion_report_file $RESULTS_DIR/reports/congestion.rpt
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 
-proc branch_sinks {branch} {
-  if {$branch eq "top"} {
-    return [register_clock_pins]
-  }
-  set sinks {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match u_${branch}_* [$inst getName]] && [[$inst getMaster] getName] eq $::SRAM_MASTER} {
-      lappend sinks [$inst findITerm clk]
-    }
-  }
-  return $sinks
-}
-
-proc tile_target {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::TILE_MASTER} {
-      lappend pins [$inst findITerm clk]
-    }
-  }
-  return [expr {[arrival $pins] + [tile_tree [mean_slew $pins]]}]
-}
-
 # The delay cell of a branch that drives no other delay cell
 proc last_delay_cell {branch} {
   foreach inst [[ord::get_db_block] getInsts] {

@@ -199,6 +199,10 @@ set CLOCK_COPY_GATES                    1
 # pin plus the tree inside the tile, which its slow view gives.
 set CLOCK_BALANCE_TOLERANCE             8
 
+# Delay of one delay cell in the top's branch on extracted wires at the
+# slow corner, derated (two cells took 122 ps, r025)
+set CLOCK_DELAY_CELL_PS                 60
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -159,3 +159,30 @@ proc clock_table {title} {
   lappend lines [format "  %-44s %8.1f" "top registers, mean" [arrival $registers]]
   return [join $lines \n]
 }
+
+# Clock pins of a branch of the tree: the top's registers, or the SRAM pair
+# of one tile
+proc branch_sinks {branch} {
+  if {$branch eq "top"} {
+    return [register_clock_pins]
+  }
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_${branch}_* [$inst getName]] && [[$inst getMaster] getName] eq $::SRAM_MASTER} {
+      lappend sinks [$inst findITerm clk]
+    }
+  }
+  return $sinks
+}
+
+# Late arrival at the tiles' registers: the mean at their clock pins plus
+# the tree inside the tile
+proc tile_target {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::TILE_MASTER} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return [expr {[arrival $pins] + [tile_tree [mean_slew $pins]]}]
+}

@@ -166,6 +166,61 @@ checks-sta:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # -----------------------------------------------------------------------------
+# Hold buffers by class
+# -----------------------------------------------------------------------------
+
+# The routed databases of the flow, or of any run named on the command line.
+# The top is timed with the tile views that its own flow read.
+HOLD_OUT            := $(STA_OUT)/hold_classes
+HOLD_TILE_DB        ?= build/ufd_tile/final.odb
+HOLD_MESH_DB        ?= build/ufd_mesh/final.odb
+HOLD_TILE_VIEWS     ?= build/ufd_mesh/tile
+
+# $(call hold_env,LEVEL,DATABASE,OUT,FUNC_SDC)
+hold_env             = PLATFORM_DIR=$(STA_PLATFORM) PNR_HOOKS=$(PNR_HOOKS) \
+                       RESULTS_DIR=$(3)/$(1) REPORTS_DIR=$(3)/$(1) \
+                       SDC_FILE=$(4) SHIFT_SDC_FILE=constraints/ufd_$(1)_shift.sdc \
+                       FUNC_SDC=$(4) SHIFT_SDC=constraints/ufd_$(1)_shift.sdc \
+                       TILE_VIEWS=$(HOLD_TILE_VIEWS) HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_REPORT=$(3)/$(1).rpt
+
+# $(call hold_classes,LEVEL,DATABASE,OUT[,FUNC_SDC]) counts one level's
+# hold buffers.
+define hold_classes
+	@mkdir -p $(3)/$(1)
+	@$(call hold_env,$(1),$(2),$(3),$(or $(4),constraints/ufd_$(1)_func.sdc)) \
+	  timeout $(STA_TIMEOUT_S) $(STA_TIMER) scripts/hold_classes.tcl > $(3)/$(1).log 2>&1 \
+	  || { grep -h -E '^(ERROR|Error)' $(3)/$(1).log || tail -n 20 $(3)/$(1).log; exit 1; }
+	@cat $(3)/$(1).rpt
+endef
+
+hold-classes:
+	$(call hold_classes,tile,$(HOLD_TILE_DB),$(HOLD_OUT))
+	$(call hold_classes,mesh,$(HOLD_MESH_DB),$(HOLD_OUT))
+
+# The count must refuse the tile's placed database, which has no hold
+# buffer, its clock tree database, whose hold buffers are not routed, and
+# its routed database under a clock alone, which times no path from or to
+# its ports.
+HOLD_CASE_OUT        = $(STA_CASE_OUT)/hold_classes
+
+test-hold-classes:
+	@rm -rf $(HOLD_CASE_OUT) $(STA_CASE_OUT)/missed.txt
+	@mkdir -p $(HOLD_CASE_OUT)
+	@printf 'create_clock -name clk -period 1250 [get_ports clk]\n' > $(HOLD_CASE_OUT)/clock_only.sdc
+	$(call expect_failure,hold_classes_placed,^ERROR no hold buffer, \
+	  $(MAKE) --no-print-directory hold-classes-case HOLD_CASE=placed HOLD_CASE_DB=build/ufd_tile/place.odb)
+	$(call expect_failure,hold_classes_unrouted,^ERROR [0-9]+ of [0-9]+ hold buffers .* drive no routed wire, \
+	  $(MAKE) --no-print-directory hold-classes-case HOLD_CASE=unrouted HOLD_CASE_DB=build/ufd_tile/cts.odb)
+	$(call expect_failure,hold_classes_untimed,^ERROR [0-9]+ hold buffers fall in no class, \
+	  $(MAKE) --no-print-directory hold-classes-case HOLD_CASE=untimed HOLD_CASE_DB=$(HOLD_TILE_DB) \
+	  HOLD_CASE_SDC=$(HOLD_CASE_OUT)/clock_only.sdc)
+	@if [ -s $(STA_CASE_OUT)/missed.txt ]; then echo "checks that passed a bad input:" $$(cat $(STA_CASE_OUT)/missed.txt); exit 1; fi
+	@echo "the hold buffer count refused every bad input"
+
+hold-classes-case:
+	$(call hold_classes,tile,$(HOLD_CASE_DB),$(HOLD_CASE_OUT)/$(HOLD_CASE),$(HOLD_CASE_SDC))
+
+# -----------------------------------------------------------------------------
 # Stand-in views
 # -----------------------------------------------------------------------------
 
@@ -276,4 +331,4 @@ test-sta-checks:
 	@echo "every check refused its bad and missing inputs"
 
 .PHONY: flat-timing clock-insertion slvt-share utilization combined-drop checks-sta views-sta \
-        checks-sta-views test-sta-checks
+        checks-sta-views test-sta-checks hold-classes test-hold-classes hold-classes-case

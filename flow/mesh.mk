@@ -96,7 +96,7 @@ $(MESH_DIR)/5_2_detail.odb: $(MESH_DIR)/5_1_stitch.odb $(MESH_SCRIPTS)/detail_pl
 	$(call mesh_stage,detail_place,$(MESH_DIR)/logs/5_2_detail.log)
 
 $(MESH_DIR)/6_cts.odb: $(MESH_DIR)/5_2_detail.odb $(MESH_SDC_FILES) $(MESH_TILE_LIBS) \
-                      $(MESH_SCRIPTS)/cts.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)
+                      $(MESH_SCRIPTS)/cts.tcl $(MESH_SCRIPTS)/timing.tcl flow/scan_order.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,cts,$(MESH_DIR)/logs/6_cts.log)
 
 $(MESH_DIR)/7_route.odb: $(MESH_DIR)/6_cts.odb $(MESH_SCRIPTS)/route.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)

@@ -85,7 +85,7 @@ $(TILE_DIR)/reports/place_summary.rpt: $(TILE_DIR)/place.odb $(TILE_FLOW)/report
 # Clock tree and routing
 # -----------------------------------------------------------------------------
 
-$(TILE_DIR)/cts.sha: $(TILE_DIR)/place.odb $(TILE_FLOW)/cts.tcl $(TILE_SCRIPTS_BASE) FORCE
+$(TILE_DIR)/cts.sha: $(TILE_DIR)/place.odb $(TILE_FLOW)/cts.tcl flow/scan_order.tcl $(TILE_SCRIPTS_BASE) FORCE
 	$(content_stamp)
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.sha

@@ -158,6 +158,14 @@ clock_tree_synthesis \
 set clock_net [[$block findBTerm $CORE_CLOCK_PORT] getNet]
 set tree_roots [$clock_net getITerms]
 
+# The top's chain segments are regrouped along the leaves of their tree.
+source [file join [file dirname [info script]] .. scan_order.tcl]
+set lockups {}
+for {set c 0} {$c < $CORE_CHAINS} {incr c} {
+  lappend lockups "scan_lockup_$c"
+}
+lassign [regroup_chains $lockups] links_before links_after
+
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
@@ -176,12 +184,13 @@ for {set row 0} {$row < $TILE_ROWS} {incr row} {
 # H of taps: each node drives the two halves of its rows from the middle
 # of their taps, so every tap lies at the same wire length from the root.
 proc h_node {name rows input} {
-  global row_y spine_x tap_nets
+  global row_y spine_x tap_nets tap_inputs
   set ys [lmap row $rows {lindex $row_y $row}]
   set middle [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
   set net [trunk_buffer $name $::TRUNK_CELL $spine_x $middle $input]
   if {[llength $rows] == 1} {
     dict set tap_nets [lindex $rows 0] $net
+    dict set tap_inputs [lindex $rows 0] $input
     return
   }
   set half [expr {[llength $rows] / 2}]
@@ -202,16 +211,19 @@ set spine_y [expr {$centre_y - $TRUNK_SEGMENT}]
 set root_net [trunk_buffer clk_trunk_root $TRUNK_CELL $pin_x $root_y $clock_net]
 set spine_net [trunk_run clk_trunk_spine $spine_x $root_y $spine_y $root_net]
 set tap_nets [dict create]
+set tap_inputs [dict create]
 h_node clk_trunk_node $all_rows $spine_net
 
 # SRAM branches
 # A branch cell at each tap drives the row channel to both flanks, where a
-# cell in the flank gap drives the pair's two clock pins.
+# cell in the flank gap drives the pair's two clock pins. The branch takes
+# the tap's input, one level up the trunk, so that the SRAMs can be
+# clocked ahead of the tiles.
 set branch_inputs [dict create]
 set sram_nets [dict create]
 dict for {row tap} $tap_nets {
   set tap_y [lindex $row_y $row]
-  set branch_net [trunk_buffer "clk_branch_r$row" $BRANCH_CELL $spine_x [expr {$tap_y - 1.0}] $tap]
+  set branch_net [trunk_buffer "clk_branch_r$row" $BRANCH_CELL $spine_x [expr {$tap_y - 1.0}] [dict get $tap_inputs $row]]
   for {set column 0} {$column < $TILE_COLUMNS} {incr column} {
     set pins [dict get $srams $row,$column]
     set xs [lmap iterm $pins {lindex [pin_center $iterm] 0}]
@@ -262,21 +274,23 @@ set tile_pin [arrival [dict values $tiles]]
 set target [expr {$tile_pin + $tile_tree}]
 puts [format "tile clock pins %.1f ps at %.1f ps slew, tile tree %.1f ps, target %.1f ps" $tile_pin $tile_slew $tile_tree $target]
 
-# Delay cells go in front of a branch's cell until its sinks reach the
-# target; each pass inserts one cell on every branch still short.
+# Delay cells go in front of a branch's cell until its sinks lead the
+# target by no more than the branch allows; each pass inserts one cell on
+# every branch still early. The SRAMs may lead by more than the top's
+# registers, because their clock is scheduled early.
 set branches [dict create]
 dict for {key input} $branch_inputs {
   lassign [split $key ,] row column
-  dict set branches sram_r${row}_c${column} [list $input [dict get $srams $key]]
+  dict set branches sram_r${row}_c${column} [list $input [dict get $srams $key] $SRAM_CLOCK_LEAD_MAX]
 }
 set registers [register_clock_pins]
-dict set branches top [list $top_input $registers]
+dict set branches top [list $top_input $registers $CLOCK_BALANCE_TOLERANCE]
 set delay_cells 0
 for {set pass 0} {$pass < 40} {incr pass} {
   set short 0
   dict for {name branch} $branches {
-    lassign $branch input sinks
-    if {$target - [arrival $sinks] <= $CLOCK_BALANCE_TOLERANCE} {
+    lassign $branch input sinks allowed_lead
+    if {$target - [arrival $sinks] <= $allowed_lead} {
       continue
     }
     incr short
@@ -291,6 +305,15 @@ for {set pass 0} {$pass < 40} {incr pass} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# A branch cannot be made faster here, so an SRAM pair that leads by less
+# than the request paths need stops the stage.
+dict for {key pins} $srams {
+  set lead [expr {$target - [arrival $pins]}]
+  if {$lead < $SRAM_CLOCK_LEAD_MIN} {
+    error [format "SRAM pair %s leads the tile registers by %.1f ps, less than %.1f ps" $key $lead $SRAM_CLOCK_LEAD_MIN]
+  }
 }
 
 # Repair must keep the trunk and its delay cells as they are.
@@ -312,7 +335,7 @@ for {set row 0} {$row < $TILE_ROWS} {incr row} {
 }
 dict for {key pins} $srams {
   lassign [split $key ,] row column
-  lappend lines [format "  %-36s %8.1f" "SRAM pair r$row c$column" [arrival $pins]]
+  lappend lines [format "  %-36s %8.1f, lead %5.1f" "SRAM pair r$row c$column" [arrival $pins] [expr {$target - [arrival $pins]}]]
 }
 set late 0.0
 set early 1e9
@@ -324,6 +347,7 @@ foreach iterm $registers {
 lappend lines [format "  %-36s %8.1f" "top registers, mean" [arrival $registers]]
 lappend lines [format "  %-36s %8.1f" "top registers, earliest" $early]
 lappend lines [format "  %-36s %8.1f" "top registers, latest" $late]
+lappend lines [format "  %-36s %8s" "chain links between clock leaves" "$links_before to $links_after"]
 lappend lines [format "  %-36s %8d" "delay cells" $delay_cells]
 lappend lines [format "  %-36s %8d" "trunk cells with delay cells" [llength $trunk_cells]]
 set report [join $lines \n]

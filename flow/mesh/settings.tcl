@@ -203,6 +203,19 @@ set CLOCK_BALANCE_TOLERANCE             8
 # slow corner, derated (two cells took 122 ps, r025)
 set CLOCK_DELAY_CELL_PS                 60
 
+# The SRAMs are clocked early, by a lead over the tile's registers within
+# this window on the tree's own estimate, so that the requests from the
+# tiles meet the SRAM's 50 ps of hold with few buffers and the read data
+# leaves the SRAM that much sooner. In r023 the pairs that the estimate
+# put 4 to 9 ps behind the target took 5 hold buffers in all, and those
+# 20 ps behind it about 1,700, so every pair must lead by 30 ps. The
+# largest lead, at most 100 ps at FF, keeps the SRAM's earliest read data
+# 90 ps behind the tile's mean clock, as the tile's read data budget
+# takes, and lies far inside the 353 ps of setup slack that the request
+# paths had at SS before the SRAMs were clocked early (r023).
+set SRAM_CLOCK_LEAD_MIN                 30
+set SRAM_CLOCK_LEAD_MAX                 150
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

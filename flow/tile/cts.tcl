@@ -48,6 +48,18 @@ for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. scan_order.tcl]
+set lockups {}
+for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
+  lappend lockups "scan_lockup_$c"
+}
+lassign [regroup_chains $lockups] links_before links_after
+puts "scan chain links between clock leaves: $links_before before the regrouping, $links_after after"
+
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -86,4 +98,4 @@ save_stage cts
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-report_stage cts
+report_stage cts [list "chain links between clock leaves" "$links_before to $links_after"]

@@ -99,10 +99,11 @@ set_input_delay {*}$clk_ref -min 0 $strap_inputs
 # need the SRAM's 55 ps of setup after the flank wire and the top's hold
 # buffers, which 750 ps covers.
 #
-# The top clocks the SRAMs early, by 14 to 28 ps at FF in r023, and by no
-# more than 100 ps at FF within its limit. The SRAM's earliest read, 196
-# ps after its clock at FF with the derate, therefore changes the read
-# data no earlier than 90 ps after the tile's mean arrival. The SRAM
+# The top clocks the SRAMs early, by 14 to 28 ps at FF in r023, and by
+# less than 96 ps at any corner within its limit. The SRAM's earliest
+# read, 196 ps after its clock with the derate at every corner, therefore
+# changes the read data no earlier than 90 ps after the tile's mean
+# arrival, with 10 ps left for variation. The SRAM
 # needs 50 ps of hold and the 10 ps of uncertainty against a clock at
 # least 13 ps early, with 15 ps of the trunk shared, so a request must
 # change no earlier than 32 ps after the mean (-22 ps with the

@@ -38,7 +38,7 @@ no.  failing case                                            severity  fix      
 5    Disjoint windows lose the time edges at their joins     high      Open top, closed bottom, a carry flips the next         bench run ``carry``
                                                                        window's layer-0 defect
 6    One-domain reset or a mid-window write splits the       high      Snapshot per window, the ring sends its whole set       bench runs ``core_reset``, ``ring_reset``,
-     configuration between the domains                                 again and again                                      `  `ring``
+     configuration between the domains                                 again and again                                         ``ring``
 7    Gated flops never see the synchronous reset             medium    Every clock gate is held open in reset                  four-state simulation after each reset
                                                                                                                                (r013, r015): no flop with a reset unknown
 8    A beat completes on the edge that starts a reset        medium    Stream outputs are flops that reset first (see 3.6)     bench run ``core_reset``
@@ -87,3 +87,30 @@ no.  failing case                                             severity  fix     
 3.6  An asynchronous reset changes the stream handshakes      medium    Assertion is synchronized, the output flops reset     bench run core_reset; port budgets in the
      without a clock edge, inside a neighbor's setup window             first and the core one cycle later                    sign-off timing of both levels (r014)
 ===  =======================================================  ========  ====================================================  ==========================================
+
+4 Review of later changes
+=========================
+
+Two changes after the plan touch the architecture: the syndrome ingress
+registers each accepted beat before its round slice (r024), and the SRAMs
+are clocked ahead of the tiles' registers (r023). They were reviewed in the
+same way, against the requirements and the changed specification and
+interface only. The review showed no fault in the ingress change after
+working reads before writes, back-to-back rounds, gaps in ``tvalid``, a
+core reset in mid-round and the first cycle after it. It found the faults
+below in the SRAM clock.
+
+===  =======================================================  ========  ====================================================  ==========================================
+no.  failing case                                             severity  fix                                                   cover
+===  =======================================================  ========  ====================================================  ==========================================
+4.1  The lead is largest at SS while the SRAM's read time is  high      The lead window is bounded by the read data's hold:   flat hold at SS into the tiles and the
+     the same at every corner; at the window's top of 150 ps            the estimate stays under 64 ps, the routed lead       top's sign-off hold (r025)
+     on the estimate the earliest read data reaches a tile              under 96 ps, and the specification derives the hold
+     46 ps after the mean arrival, under its 90 ps budget               at SS
+4.2  At FF the lead is 14 to 28 ps, so a request at the       high      The top's hold repair buffers the remainder in the    top's sign-off hold at FF and flat hold at
+     tile's -22 ps min budget reaches the SRAM up to 20 ps              flank gaps; the specification states the split        FF across every tile's edge (r025)
+     before its 60 ps of hold and uncertainty end
+4.3  The tile's port budgets stand only in its constraints    low       Interface section 5 lists every budget                document
+     and sign-off configuration
+===  =======================================================  ========  ====================================================  ==========================================
+

@@ -189,6 +189,33 @@ commands, syndromes, corrections, status, distance       outer  89
 total                                                           1,158
 =======================================================  =====  ======
 
+The tile is timed against the port budgets below, in ps from the mean clock
+arrival at the tile's registers, at every corner and in both modes. An input
+budget is the earliest and latest time at which the pin may change. An
+output budget is the external delay: the tile holds a min of -X unchanged
+until X ps plus the 10 ps of hold uncertainty after the mean arrival, and
+delivers its data a max of Y ps before the next edge. The derivation of
+each figure stands beside it in the tile's constraints and its sign-off
+configuration.
+
+=====================================================  ===========  ==========  ==========
+ports                                                  direction    min         max
+=====================================================  ===========  ==========  ==========
+``north_in``, ``south_in``, ``inner_in``, corners      input        10          250
+``north_out``, ``south_out``, ``inner_out``            output       -5          1,000
+``rst_n``, ``cfg_distance``, ``cmd_*``, ``syn_*``      input        20          500
+``tile_col``, ``tile_row``                             input        0           50
+``cor_valid``, ``cor_data``, ``sts_change``            output       0           750
+``mem_rdata_even``, ``mem_rdata_odd``                  input        90          500
+``mem_addr``, ``mem_ce_*``, ``mem_we``, ``mem_wdata``  output       -22         750
+``scan_in``                                            input        40%         40%
+``scan_en``                                            input        0           40%
+``scan_out``                                           output       -40%        40%
+=====================================================  ===========  ==========  ==========
+
+Percentages are of the clock period of the mode. The SRAM's read data and
+request figures rest on its typical view, so they are estimates.
+
 5.1 Tile commands
 -----------------
 

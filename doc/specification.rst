@@ -522,7 +522,11 @@ whose test enable is ``scan_en``. A tile has 16 chains of 275 or 276 flops
 (r025), each ended by a negative-level lockup latch. The mesh has 16 core
 chains and one chain in the ring domain, listed below. The scan flops have an
 inverting output only, so every stage inverts and a chain's polarity follows
-its length.
+its length. Chains are stitched by location after global placement and
+reordered at both levels once the clock tree stands: each chain keeps its
+flops, ports and latch, and takes its flops leaf by leaf in the order in
+which it first reaches each leaf of the tree, so that most links join flops
+of one leaf and need no hold buffer (r023).
 
 =================  ==========================================================
 chain              path
@@ -625,6 +629,38 @@ tile clock pin to tile registers    265 ps
 margin                              34 ps
 total                               600 ps
 ==================================  =========
+
+The top's own registers are balanced to the tiles' registers, whose late
+arrival is the mean at the tiles' clock pins plus the tree inside the tile
+that the tile's slow view gives. The clock tree stage adds delay cells in
+front of the top's branch on placement estimates. These read the top's tree,
+which runs through the crowded south strip, faster than the routed wires, so
+the route stage removes the last delay cell of a branch that arrives more
+than 8 ps late on global-route wires, and the ECO stage puts one back where
+the top's registers lead by more than half a cell on extracted wires. The
+port budgets of the top count from the mean arrival of all registers, which
+the tiles' registers set, so this balance is what holds the stream, ring and
+scan ports to their budgets in flat timing.
+
+The SRAMs are clocked early. Each row's SRAM branch leaves the trunk one
+level above the row's tap, and delay cells hold each pair's lead over the
+tiles' registers between 30 and 150 ps on the tree's estimate at SS. An
+SRAM balanced to the tiles' registers needs its 50 ps of hold, with the
+10 ps of uncertainty, in buffers on every request pin (about 1,500 hold
+buffers at five rows, r023). With a lead, the tiles' clock-to-output
+and route cover part of that hold, and the read data leaves the SRAM earlier
+by the same amount. The lead is largest at SS (66 to 86 ps on the routed
+pairs, r025) and smallest at FF (14 to 28 ps, r023), while the SRAM's one
+typical view gives the same read time at every corner, so the read data's
+hold is least at SS: the earliest read, 196 ps after the SRAM's clock with
+its early derate, comes 110 ps after the tiles' mean arrival at the largest
+routed lead, against the 90 ps min budget of the tile's read data inputs.
+At FF the small lead leaves the requests short of the SRAM's hold by up to
+20 ps beyond the tile's min output budget of -22 ps, and the top's hold
+repair buffers that remainder in the flank gaps. The lead costs the request
+paths far less than the 353 ps of setup slack that they held at SS before.
+Flat timing checks both sides at SS and FF across every tile's edge. The
+flank SRAMs' timing rests on their typical view and is an estimate.
 
 11.2 Power grid
 ---------------

@@ -81,9 +81,10 @@ modes     = ["func", "shift"]
 output_ns = [0.0, 0.75]
 load_ff   = 5.0
 
-# SRAM read data. The top clocks the SRAMs at most 100 ps ahead of the
-# tile's registers at FF, and the SRAM's earliest read is 196 ps after
-# its clock, so the data changes no earlier than 90 ps after the mean.
+# SRAM read data. The top clocks the SRAMs less than 96 ps ahead of the
+# tile's registers on routed wires, and the SRAM's earliest read is 196 ps
+# after its clock at every corner, so the data changes no earlier than
+# 90 ps after the mean, with 10 ps left for variation.
 [[timing.port]]
 name     = ["mem_rdata_even*", "mem_rdata_odd*"]
 modes    = ["func", "shift"]

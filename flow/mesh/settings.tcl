@@ -209,12 +209,13 @@ set CLOCK_DELAY_CELL_PS                 60
 # leaves the SRAM that much sooner. In r023 the pairs that the estimate
 # put 4 to 9 ps behind the target took 5 hold buffers in all, and those
 # 20 ps behind it about 1,700, so every pair must lead by 30 ps. The
-# largest lead, at most 100 ps at FF, keeps the SRAM's earliest read data
-# 90 ps behind the tile's mean clock, as the tile's read data budget
-# takes, and lies far inside the 353 ps of setup slack that the request
-# paths had at SS before the SRAMs were clocked early (r023).
+# routed lead at SS ran about 30 ps above the estimate (38 to 54 against
+# 66 to 86 ps, r025), and the SRAM's earliest read, 196 ps after its
+# clock at every corner, must reach the tile no earlier than its 90 ps
+# min budget and 10 ps of variation, so the routed lead stays under
+# 96 ps and the estimate under 64.
 set SRAM_CLOCK_LEAD_MIN                 30
-set SRAM_CLOCK_LEAD_MAX                 150
+set SRAM_CLOCK_LEAD_MAX                 64
 
 # ----------------------------------------------------------------------------
 # Timing repair

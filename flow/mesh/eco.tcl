@@ -44,6 +44,34 @@ if {$top_offset < -$CLOCK_DELAY_CELL_PS / 2.0} {
   puts "inserted a delay cell in front of the top's tree"
 }
 
+# Output hold against the tiles' registers
+# The top's constraints count its port budgets from the mean arrival at its
+# own registers, but the mesh's ports count from all registers, which the
+# tiles' registers set. At FF the tiles' latest registers arrive after the
+# top's (27 ps in r025, where flat timing missed hold by 0.1 ps on
+# m_axis_cor_tuser), so the core clock's outputs are held for that lead.
+set fast_scene func_fast
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $TILE_MASTER} {
+    lappend tile_pins [$inst findITerm clk]
+  }
+}
+set tile_late [expr {[scene_arrival $tile_pins $fast_scene] + [tile_tree [mean_slew $tile_pins] fast]}]
+set output_lead [expr {$tile_late - [scene_arrival [register_clock_pins] $fast_scene]}]
+puts [format "tiles' latest registers at FF %+.1f ps from the top's registers" $output_lead]
+if {$output_lead > 0} {
+  set core_outputs [get_ports {s_axis_syn_tready m_axis_cor_tdata* m_axis_cor_tvalid m_axis_cor_tlast m_axis_cor_tuser}]
+  for {set chain 0} {$chain < $CORE_CHAINS} {incr chain} {
+    lappend core_outputs [get_ports "$SCAN_OUT_PORT\[$chain\]"]
+  }
+  foreach mode [dict keys $MODE_SDC] {
+    set_mode $mode
+    set_output_delay {*}[at_mean_arrival $CORE_CLOCK_PORT] -min [expr {-$output_lead}] $core_outputs
+  }
+  set_mode func
+}
+
 # Repair
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN

@@ -75,8 +75,8 @@ proc slack_table {title} {
 # Latest clock tree delay inside the tile at the slow corner, from its
 # view, at the given slew at its clock pin. The table's first entry holds
 # for an ideal edge and reads 6 to 8 ps short of the trunk's real slew.
-proc tile_tree {slew} {
-  set in [open $::env(TILE_VIEWS)/$::TILE_MASTER\_slow.lib]
+proc tile_tree {slew {corner slow}} {
+  set in [open $::env(TILE_VIEWS)/$::TILE_MASTER\_$corner.lib]
   set text [read $in]
   close $in
   if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\(\"([^\"]+)\"} \
@@ -186,3 +186,17 @@ proc tile_target {} {
   }
   return [expr {[arrival $pins] + [tile_tree [mean_slew $pins]]}]
 }
+
+# Mean late arrival of the rising edge at a list of pins in one scene
+proc scene_arrival {pins scene} {
+  set total 0.0
+  foreach iterm $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [sta::db_to_sta_pin $iterm]]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "no rising arrival at [[$iterm getInst] getName] in $scene"
+    }
+    set total [expr {$total + $late}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+

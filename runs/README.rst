@@ -45,4 +45,10 @@ r018   a9f84c0   mesh    make signoff       +72.2      0         +14.1   0      
 r019   4b26f7d   mesh    sign-off, grid     +76.6      0         +14.1   0         0      1,909.5     r019_top_grid.rst
 r020   64f4f21   tile    make signoff       +29.3      0         +10.9   0         0      3,869.2     r020_clean_signoff.rst
 r020   64f4f21   mesh    make signoff       +76.6      0         +14.1   0         0      1,909.5     r020_clean_signoff.rst
+r021   696f3a3   model   flagged windows                                                              r021_flagged_windows.rst
+r022   9385412   mesh    bench, mutants                                                               r022_bench_mutants.rst
+r023   dbb406b   tile    hold by class      +27.6      0         +11.9             0      4,483.2     r023_hold_classes.rst
+r023   dbb406b   mesh    hold by class      +113.0     0         +14.5             0      1,850.3     r023_hold_classes.rst
+r024   0667aa0   tile    GDS, ROWS 6        +2.2       0         +6.1    0         0      4,536.7     r024_layouts_rows6.rst
+r024   0667aa0   mesh    GDS, ROWS 6        +49.9      0         +14.5   0         0      2,156.8     r024_layouts_rows6.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

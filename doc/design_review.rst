@@ -14,8 +14,9 @@ The plan of the mesh was reviewed twice before design work, against the
 requirements alone, by working concrete cases through it. Every fault that a
 review could show with a failing case is listed below with its severity, the
 fix in the specification, and the test or run that covers it. Every bench
-run named in the tables passed in runs r008, r013 and r014, and the layout
-covers are from the runs named in the table (runs/README.rst).
+run named in the tables passed in runs r008, r013, r014 and, at six rows,
+r022 and r025, and the layout covers are from the runs named in the table
+(runs/README.rst).
 
 2 First review
 ==============
@@ -43,25 +44,25 @@ no.  failing case                                            severity  fix      
                                                                                                                                (r013, r015): no flop with a reset unknown
 8    A beat completes on the edge that starts a reset        medium    Stream outputs are flops that reset first (see 3.6)     bench run ``core_reset``
 9    Step caps too small for d = 29                          medium    Caps derived from the active patch, window bounded      bench run ``chain``, corner-to-corner
-                                                                       by the budget                                           cluster at d = 21
+                                                                       by the budget                                           cluster at d = 25
 10   Expansion costed with a second write bus                low       1 + 24 x 20 cycles over the one bus, counted in the     ``FIGURE latency_cycles`` of ``workload``
                                                                        latency table
 11   A fast source or a stalled sink overwrites the history  low       Rounds are held off while the history is full           bench run ``backpressure``
-12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                    IR check at both levels: tile 0.172%
-                                                                                                                               (r018), top 0.721% (r019); combined drop
-                                                                                                                               script (r019): 0.880% VDD, 1.074% VSS at
-                                                                                                                               1.25 x peak, the top read at a node and a
-                                                                                                                               band around each tile
+12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                    IR check at both levels (r025): tile
+                                                                                                                               0.231%, top 0.925%; combined drop script
+                                                                                                                               (r025): 1.038% VDD, 1.356% VSS at 1.25 x
+                                                                                                                               peak, the top read at a node and a band
+                                                                                                                               around each tile
 13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which     power and IR checks over the workload
                                                                        every active vertex grows                               markers power_start_ns and power_end_ns
-                                                                                                                               (r018, r019): 23,314 to 29,663 ns, tile
-                                                                                                                               1.80 mW, top 64.5 mW
+                                                                                                                               (r025): 582 to 7,724 ns, tile 2.11 mW,
+                                                                                                                               top 66.8 mW
 14   The SRAM flank is taller than the tile column           medium    Core height set by the flank                            top floorplan and its check script
-                                                                                                                               (r006, r014): core 229.8 x 343.2 um, 47.6%
-                                                                                                                               flat against 52%, listed as a miss
-15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin          flat insertion script (r019): 482.6 ps
-16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners     routed tile at SS, sign-off (r018): setup
-                                                                                                                               +29.3 ps; root hop flat +96.8 ps (r019)
+                                                                                                                               (r024, r025): core 241.97 x 336.69 um,
+                                                                                                                               52.0% flat at six rows
+15   The clock insertion budget has no margin                medium    A budget in derated terms with 34 ps of margin          flat insertion script (r025): 447.4 ps
+16   A tournament compare of six roots is too deep           medium    Pair compares, then a one-hot select of the winners     routed tile at SS, sign-off (r025): setup
+                                                                                                                               +27.6 ps; root hop flat +125.1 ps (r025)
 ===  ======================================================  ========  ======================================================  ==========================================
 
 3 Second review

@@ -50,13 +50,12 @@ unit is adjacent. Every stream output and ``tready`` comes from a flop.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
-and the Pauli-frame unit. The sign-off run of the six-row top gives 486.9 ps
-as the mean arrival at its port registers, from which the port budgets count
-(r025). Measured flat on the routed five-row levels the insertion was
-482.6 ps at its latest sink, 455.0 ps on average over the top's own
-registers and 431.7 ps over the tiles' registers, with 83.8 ps of skew over
-all sinks (r019). The flat measurement of the six-row levels has not been
-run, so those figures stand for them until it is.
+and the Pauli-frame unit. Measured flat on the routed six-row levels at the
+slow corner with the late derate, the insertion is 447.4 ps at its latest
+sink, 430.6 ps on average over the top's own registers, 436.5 ps over the
+tiles' registers and 364.5 ps over the SRAMs, which are clocked early, with
+94.1 ps of skew over all sinks (r025). The port budgets count from the mean
+arrival of all registers, which the tiles' registers set.
 
 5 Supply
 ========

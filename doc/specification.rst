@@ -772,7 +772,7 @@ which stands near the middle of the tile and draws 31.9 uW at peak (r025),
 half of its current runs 2.7 um each way on the rails, which gives 2.15 mV,
 and the via stacks add 0.58 mV. With the uniform load the estimate is
 2.95 mV (0.42%) at 1.25 times peak, or 0.34% at peak, where sign-off reads
-0.257% on VDD and 0.274% on VSS at that buffer (r025). The five-row tile read
+0.228% on VDD and 0.231% on VSS at that buffer (r025). The five-row tile read
 0.172% at a leaf buffer of about half that power (r020). The M5 pitch sets
 the rail run, so the drop grows about in proportion to it, and the estimate
 reaches the tile's 4.20 mV near an 8 um pitch.
@@ -835,22 +835,20 @@ reads about half of it (section 11.2.5).
 
 The drop that sign-off reads at peak, and the margin to each level's limit,
 are listed below. The combined drop adds the tile's worst drop to the top's
-drop at each tile, at 1.25 times peak. Its figures are those of the
-five-row layouts until the project's combined check runs on the six-row
-layouts.
+drop at each tile, at 1.25 times peak.
 
 ============================  ======  ========================  =====  ============
 check                         limit   measured                  run    margin
 ============================  ======  ========================  =====  ============
-tile, at peak                 0.48%   0.257% VDD, 0.274% VSS    r025   0.206 points
-top, at peak                  1.92%   0.659% VDD, 0.930% VSS    r025   0.990 points
-combined, 1.25 x, five rows   3%      0.880% VDD, 1.074% VSS    r020   1.926 points
+tile, at peak                 0.48%   0.228% VDD, 0.231% VSS    r025   0.249 points
+top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r025   0.995 points
+combined, at 1.25 x peak      3%      1.038% VDD, 1.356% VSS    r025   1.644 points
 ============================  ======  ========================  =====  ============
 
 The top's worst nodes are the clock buffers of two SRAM pairs of the east
 flank, ``clk_sram_r2_c1`` on VDD and ``clk_sram_r0_c1`` on VSS, which stand
 in the gap between the flank and the tiles, and the worst SRAM is the corner
-SRAM ``u_sram_r3_c1_odd`` at 0.909% on VSS (r025). The SRAM and each
+SRAM ``u_sram_r3_c1_odd`` at 0.909% on VSS in the first six-row run (r025). The SRAM and each
 tile are single nodes of the top's analysis, so the drop along an SRAM's own
 M4 stripes is not in these figures, and the SRAM's power is the counted
 3 mW, not a figure from its own view.

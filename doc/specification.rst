@@ -854,7 +854,8 @@ M4 stripes is not in these figures, and the SRAM's power is the counted
 3 mW, not a figure from its own view.
 
 The drop maps of both levels follow, drawn by ``make drop-maps`` from the
-voltage files of the sign-off runs of r025. Each bin of a map shows the
+voltage files of the sign-off runs of r026, which read the same figures
+as r025. Each bin of a map shows the
 worst node in it, on a scale from no drop to the level's limit at peak, and
 the circle marks the worst node. In the top's map each tile and each SRAM
 is one node of the analysis and is drawn in that node's colour.
@@ -862,12 +863,12 @@ is one node of the analysis and is drawn in that node's colour.
 .. figure:: images/tile_drop.png
    :alt: Static drop of the tile on VDD and VSS at peak load
 
-   Static drop of the six-row tile at peak load (r025)
+   Static drop of the six-row tile at peak load (r026)
 
 .. figure:: images/mesh_drop.png
    :alt: Static drop of the top on VDD and VSS at peak load
 
-   Static drop of the six-row top at peak load (r025)
+   Static drop of the six-row top at peak load (r026)
 
 11.2.6 Tracks at the link edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -186,6 +186,14 @@ signoff:
 	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || echo "simulation checks" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
+# Every hand-off view of both levels: the GDS of each (the top with the
+# tiles merged), LEF, Liberty at each corner, netlists, SPEF at each corner
+# and the SDC of each mode. The tile comes first, since the top reads its
+# views.
+handoff:
+	$(MAKE) gds-tile views-tile
+	$(MAKE) gds-mesh views-mesh
+
 # -----------------------------------------------------------------------------
 # Pictures for the documents
 # -----------------------------------------------------------------------------
@@ -231,4 +239,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state reach-check
 
-.PHONY: FORCE cases model-test growth-study flag-study synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-maps ci
+.PHONY: FORCE cases model-test growth-study flag-study handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-maps ci

@@ -75,8 +75,9 @@ derives the grid and the current of each bump.
 
 Each level is rebuilt from its RTL by the make targets below, which write
 its views into ``build/ufd_tile/`` and ``build/ufd_mesh/``. ``make
-views-tile`` and ``make views-mesh`` build every view of their level, and
-the other targets build one view and what it needs. The top's views treat
+handoff`` builds every view of both levels, the tile first. ``make
+views-tile`` and ``make views-mesh`` build the views of their level, and the
+other targets build one view and what it needs. The top's views treat
 the tiles as macros, so a chip-level run reads the tile's views beside them.
 The views of the tile are listed below.
 

@@ -332,3 +332,47 @@ test-sta-checks:
 
 .PHONY: flat-timing clock-insertion slvt-share utilization combined-drop checks-sta views-sta \
         checks-sta-views test-sta-checks hold-classes test-hold-classes hold-classes-case
+
+# -----------------------------------------------------------------------------
+# Timing reports
+# -----------------------------------------------------------------------------
+
+# The summary and the worst paths of each path group of both levels, each
+# alone with its neighbors' budgets, in both modes at SS and FF, from the
+# netlists and parasitics of the levels' sign-off runs. The flat mesh's
+# paths are those of the flat timing check, copied beside them.
+REPORT_OUT          := $(STA_OUT)/timing_reports
+REPORT_PATHS        ?= 5
+REPORT_TILE_VIEWS   ?= build/ufd_mesh/tile
+
+# $(call timing_report,LEVEL,MODE,CORNER,RUN,EXTRA_LIBERTY)
+define timing_report
+	@mkdir -p $(REPORT_OUT)/logs
+	@REPORT_TOP=$(1) REPORT_OUT=$(REPORT_OUT)/$(1)_$(2)_$(3).rpt REPORT_PATHS=$(REPORT_PATHS) \
+	  REPORT_LIBERTY="$(strip $(call sta_liberty,$(3)) $(5))" REPORT_NETLIST=$(4)/layout/final.v \
+	  REPORT_SPEF=$(4)/parasitics/$(3).spef REPORT_SDC=constraints/$(1)_$(2).sdc \
+	  timeout $(STA_TIMEOUT_S) $(STA_TIMER) scripts/timing_reports.tcl \
+	  > $(REPORT_OUT)/logs/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 20 $(REPORT_OUT)/logs/$(1)_$(2)_$(3).log; exit 1; }
+	@grep -E "WNS|TNS|failing" $(REPORT_OUT)/$(1)_$(2)_$(3).rpt | sed 's/^/$(1) $(2) $(3)  /'
+endef
+
+timing-reports:
+	@rm -rf $(REPORT_OUT)
+	$(call timing_report,ufd_tile,func,SS,$(SIGNOFF_TILE_RUN))
+	$(call timing_report,ufd_tile,func,FF,$(SIGNOFF_TILE_RUN))
+	$(call timing_report,ufd_tile,shift,SS,$(SIGNOFF_TILE_RUN))
+	$(call timing_report,ufd_tile,shift,FF,$(SIGNOFF_TILE_RUN))
+	$(call timing_report,ufd_mesh,func,SS,$(SIGNOFF_MESH_RUN),$(REPORT_TILE_VIEWS)/ufd_tile_slow.lib)
+	$(call timing_report,ufd_mesh,func,FF,$(SIGNOFF_MESH_RUN),$(REPORT_TILE_VIEWS)/ufd_tile_fast.lib)
+	$(call timing_report,ufd_mesh,shift,SS,$(SIGNOFF_MESH_RUN),$(REPORT_TILE_VIEWS)/ufd_tile_slow.lib)
+	$(call timing_report,ufd_mesh,shift,FF,$(SIGNOFF_MESH_RUN),$(REPORT_TILE_VIEWS)/ufd_tile_fast.lib)
+	@test -f $(STA_OUT)/flat_timing.rpt || { echo "no flat timing report: make flat-timing first"; exit 1; }
+	@for run in $(STA_OUT)/flat_timing/*_*; do \
+	  test -f $$run/setup_paths.rpt -a -f $$run/hold_paths.rpt || { echo "flat paths of $$run missing"; exit 1; }; \
+	  cat $$run/setup_paths.rpt $$run/hold_paths.rpt > $(REPORT_OUT)/flat_$$(basename $$run).rpt; \
+	done
+	@cp $(STA_OUT)/flat_timing.rpt $(REPORT_OUT)/flat_summary.rpt
+	@echo "timing reports in $(REPORT_OUT)"
+
+.PHONY: timing-reports

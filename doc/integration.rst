@@ -129,6 +129,18 @@ drives the ports from its own cells. ``views/ufd_mesh.sdc`` is the
 functional mode as the timer wrote it for the views. The six-row views are
 those that the sign-off runs of r025 read.
 
+``make timing-reports`` writes the timing summary and the five worst paths
+of each path group of each level, alone against its port budgets, in both
+modes at SS and FF with the 5% derates, from the netlists and parasitics of
+the levels' sign-off runs, and copies the flat mesh's paths of the flat
+timing check beside them (``build/checks_sta/timing_reports``). On the
+layouts of r026 its worst register paths match the sign-off runs (at the
+top 112.9 against 113.0 ps of setup and 47.9 against 47.8 ps of hold at
+SS, in the tile 11.9 ps of hold at FF in both). Its summary also counts
+paths that sign-off judges under other items, and on the tile's scan
+outputs it reads 8.5 ps of setup at SS where the sign-off run reads 40.0
+ps. The cause of that difference has not been traced.
+
 7 Test
 ======
 

@@ -129,6 +129,33 @@ core reset, and copied to the ring domain by the status handshake, so a read
 returns a value at most a few ring cycles old. A ring reset clears the copies
 until the next handshake.
 
+4.3 Requests that meet
+----------------------
+
+The ring and the core share the configuration and the status registers. The
+outcome where their requests meet on one register or one window is listed
+below.
+
+===========================================  ================================================================
+requests                                     outcome
+===========================================  ================================================================
+two writes to one register                   the later write's value stands, since writes take effect in
+                                             packet order
+a read after a write to one register         the read returns the written value, or its clamped value for
+                                             ``BUDGET``, or the old value if the write was ignored
+a write to ``DISTANCE`` or ``BUDGET`` while  the window being decoded keeps the values of its snapshot, and
+a window is decoded                          the write applies from the first window whose first round is
+                                             delivered after the write reached the core
+a write that reaches the core in the cycle   the order is free: that window decodes with either the old or
+of a window's first round                    the new values, whole, never a mix of the two
+a read of a status register while the core   the order is free: the read returns the count before or after
+counts                                       the event, and never a value older than a few ring cycles
+a ring reset during a window                 the window decodes with its snapshot, and the reset values apply
+                                             from the next window
+a core reset after a write                   the core waits for the second configuration set after its
+                                             reset, which holds every write made before the reset ended
+===========================================  ================================================================
+
 5 Tile ports
 ============
 

@@ -207,22 +207,44 @@ doc-images: picture-tile picture-mesh
 	convert $(MESH_DIR)/ufd_mesh_route.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/mesh_route.png
 
 # Drop maps of both levels, drawn from the voltage files of their sign-off
-# runs against each level's limit. The committed copies are 800 pixels wide
+# runs against each level's limit. The top's placement is the one that its
+# sign-off run wrote out. The committed copies are 800 pixels wide
 # and keep the generator's name in a text chunk.
-DROP_MAPS     := build/drop_maps
+DROP_MAPS     ?= build/drop_maps
 DROP_RUNS     ?= build/signoff
 DROP_SUPPLY   := 0.70
 DROP_MAP_COPY  = -resize 800x -colors 128 -strip -set comment "made by scripts/drop_map.py" -define png:include-chunk=tEXt
 
-drop-maps:
+drop-map-files:
 	python3 scripts/drop_map.py --name ufd_tile --run $(DROP_RUNS)/ufd_tile \
 	  --def $(TILE_DIR)/final.def --limits signoff/ufd_tile.limits.toml \
 	  --supply $(DROP_SUPPLY) --bin 0.54 --out $(DROP_MAPS)/ufd_tile_drop.png
 	python3 scripts/drop_map.py --name ufd_mesh --run $(DROP_RUNS)/ufd_mesh \
-	  --def $(MESH_DIR)/final.def --lef $(SRAM_LEF) --lef $(MESH_TILE_LEF) --limits signoff/ufd_mesh.limits.toml \
+	  --def $(DROP_RUNS)/ufd_mesh/layout/final.def --lef $(SRAM_LEF) --lef $(MESH_TILE_LEF) --limits signoff/ufd_mesh.limits.toml \
 	  --supply $(DROP_SUPPLY) --bin 1.08 --out $(DROP_MAPS)/ufd_mesh_drop.png
+
+drop-maps: drop-map-files
 	convert $(DROP_MAPS)/ufd_tile_drop.png $(DROP_MAP_COPY) $(DOC_IMAGES)/tile_drop.png
 	convert $(DROP_MAPS)/ufd_mesh_drop.png $(DROP_MAP_COPY) $(DOC_IMAGES)/mesh_drop.png
+
+# IR reports of the hand-off at the stated load: each level's worst drop
+# per rail and the combined drop at each tile at 1.25 times peak, with the
+# sign-off figures at peak and the drop maps of both levels.
+IR_REPORTS    := build/ir_reports
+
+ir-reports:
+	@rm -rf $(IR_REPORTS)
+	@mkdir -p $(IR_REPORTS)
+	$(MAKE) --no-print-directory combined-drop STA_OUT=$(IR_REPORTS) \
+	  SIGNOFF_TILE_RUN=$(DROP_RUNS)/ufd_tile SIGNOFF_MESH_RUN=$(DROP_RUNS)/ufd_mesh
+	$(MAKE) --no-print-directory drop-map-files DROP_MAPS=$(IR_REPORTS)
+	@for level in ufd_tile ufd_mesh; do \
+	  python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
+	    [print(sys.argv[2], item["name"], item["status"] + ":", item["text"]) for item in items]' \
+	    $(DROP_RUNS)/$$level/report.json $$level >> $(IR_REPORTS)/signoff_drop.txt || exit 1; \
+	done
+	@cat $(IR_REPORTS)/signoff_drop.txt
+	@echo "IR reports in $(IR_REPORTS)"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -239,4 +261,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state reach-check
 
-.PHONY: FORCE cases model-test growth-study flag-study handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-maps ci
+.PHONY: FORCE cases model-test growth-study flag-study handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-map-files drop-maps ir-reports ci

@@ -152,12 +152,17 @@ def combine(net, rail, args, tiles, size):
     if top_worst[1] > worst[0]:
         worst = (top_worst[1], f"{top_worst[0]} of the top")
     lines.append("")
-    lines.append(f"  tile's own worst drop    {1e3 * tile_worst[3]:8.2f} mV at {tile_worst[0]}")
-    lines.append(f"  top's own worst drop     {1e3 * top_worst[1]:8.2f} mV at {top_worst[0]}")
+    lines.append(f"  {'level':<8}{'at peak':>9}{'':>8}{'x ' + str(scale):>10}{'':>8}  worst instance")
+    lines.append(f"  {'':<8}{'(mV)':>9}{'(%)':>8}{'(mV)':>10}{'(%)':>8}")
+    levels = {}
+    for level, (where, drop) in (("tile", (tile_worst[0], tile_worst[3])), ("top", top_worst)):
+        levels[level] = scale * drop * percent
+        lines.append(f"  {level:<8}{1e3 * drop:>9.2f}{drop * percent:>8.3f}"
+                     f"{1e3 * scale * drop:>10.2f}{scale * drop * percent:>8.3f}  {where}")
     lines.append(f"  worst combined at {scale} x  {1e3 * scale * worst[0]:8.2f} mV, "
                  f"{scale * worst[0] * percent:.3f}% at {worst[1]}")
     lines.append("")
-    return scale * worst[0] * percent, lines
+    return scale * worst[0] * percent, levels, lines
 
 
 # ----------------------------------------------------------------------------
@@ -192,8 +197,10 @@ def main():
              f"A tile's cells see the top's drop at that tile plus the tile's own worst",
              f"drop. The top's drop at a tile is the worse of its node in the top's",
              f"analysis and the top's cells within {args.band_um} um of its outline. The top's",
-             f"own cells and SRAMs see the top's drop.", ""]
-    errors, misses, figures = [], [], {}
+             f"own cells and SRAMs see the top's drop. The SRAMs count at their stated",
+             f"power in the top's analysis and are scaled with the rest, so the figures",
+             f"bound the stated load from above.", ""]
+    errors, misses, figures, level_figures = [], [], {}, {}
     try:
         if not args.power_net or not args.ground_net:
             raise CheckError("no power or ground net given")
@@ -203,14 +210,18 @@ def main():
             raise CheckError(f"{args.top_def} places {len(tiles)} instances of {args.tile}, not {args.tile_count}")
         for rail, nets in (("power", args.power_net), ("ground", args.ground_net)):
             for net in nets:
-                figure, text = combine(net, rail, args, tiles, size)
+                figure, levels, text = combine(net, rail, args, tiles, size)
                 figures[net] = figure
+                level_figures[net] = levels
                 lines.extend(text)
                 if figure > args.limit_pct:
                     misses.append(f"{net} combined drop {figure:.3f}% is over {args.limit_pct:.1f}%")
     except CheckError as error:
         errors.append(str(error))
 
+    for net, levels in level_figures.items():
+        for level, figure in levels.items():
+            lines.append(f"{level}_drop_{net}_pct {figure:.3f} at {args.load_factor} x")
     for net, figure in figures.items():
         lines.append(f"combined_drop_{net}_pct {figure:.3f} (limit {args.limit_pct:.1f})")
     for error in errors:

@@ -337,24 +337,24 @@ test-sta-checks:
 # Timing reports
 # -----------------------------------------------------------------------------
 
-# The summary and the worst paths of each path group of both levels, each
-# alone with its neighbors' budgets, in both modes at SS and FF, from the
-# netlists and parasitics of the levels' sign-off runs. The flat mesh's
-# paths are those of the flat timing check, copied beside them.
+# The summary and the worst paths of each path group and clock pair of both
+# levels, each alone with its neighbors' budgets, in both modes at SS and
+# FF, from the netlists and parasitics of the levels' sign-off runs. The
+# flat mesh's paths are those of the flat timing check, copied beside them.
 REPORT_OUT          := $(STA_OUT)/timing_reports
 REPORT_PATHS        ?= 5
 REPORT_TILE_VIEWS   ?= build/ufd_mesh/tile
 
-# $(call timing_report,LEVEL,MODE,CORNER,RUN,EXTRA_LIBERTY)
+# $(call timing_report,LEVEL,MODE,CORNER,RUN,EXTRA_LIBERTY[,SDC])
 define timing_report
 	@mkdir -p $(REPORT_OUT)/logs
 	@REPORT_TOP=$(1) REPORT_OUT=$(REPORT_OUT)/$(1)_$(2)_$(3).rpt REPORT_PATHS=$(REPORT_PATHS) \
 	  REPORT_LIBERTY="$(strip $(call sta_liberty,$(3)) $(5))" REPORT_NETLIST=$(4)/layout/final.v \
-	  REPORT_SPEF=$(4)/parasitics/$(3).spef REPORT_SDC=constraints/$(1)_$(2).sdc \
+	  REPORT_SPEF=$(4)/parasitics/$(3).spef REPORT_SDC=$(or $(6),constraints/$(1)_$(2).sdc) \
 	  timeout $(STA_TIMEOUT_S) $(STA_TIMER) scripts/timing_reports.tcl \
 	  > $(REPORT_OUT)/logs/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -n 20 $(REPORT_OUT)/logs/$(1)_$(2)_$(3).log; exit 1; }
-	@grep -E "WNS|TNS|failing" $(REPORT_OUT)/$(1)_$(2)_$(3).rpt | sed 's/^/$(1) $(2) $(3)  /'
+	@grep -E "WNS|TNS|failing|^(setup|hold)  " $(REPORT_OUT)/$(1)_$(2)_$(3).rpt | sed 's/^/$(1) $(2) $(3)  /'
 endef
 
 timing-reports:
@@ -375,4 +375,22 @@ timing-reports:
 	@cp $(STA_OUT)/flat_timing.rpt $(REPORT_OUT)/flat_summary.rpt
 	@echo "timing reports in $(REPORT_OUT)"
 
-.PHONY: timing-reports
+# The reports must refuse constraints with a clock that times no path,
+# since that clock's group would be missing from every report.
+REPORT_CASE_OUT      = $(STA_CASE_OUT)/timing_reports
+
+test-timing-reports:
+	@rm -rf $(REPORT_CASE_OUT) $(STA_CASE_OUT)/missed.txt
+	@mkdir -p $(REPORT_CASE_OUT)
+	@printf 'source constraints/ufd_tile_func.sdc\ncreate_clock -name spare -period 10000\n' \
+	  > $(REPORT_CASE_OUT)/spare_clock.sdc
+	$(call expect_failure,timing_reports_spare_clock,clock spare times no path, \
+	  $(MAKE) --no-print-directory timing-report-case REPORT_OUT=$(REPORT_CASE_OUT)/spare_clock \
+	  REPORT_CASE_SDC=$(REPORT_CASE_OUT)/spare_clock.sdc)
+	@if [ -s $(STA_CASE_OUT)/missed.txt ]; then echo "checks that passed a bad input:" $$(cat $(STA_CASE_OUT)/missed.txt); exit 1; fi
+	@echo "the timing reports refused every bad input"
+
+timing-report-case:
+	$(call timing_report,ufd_tile,func,SS,$(SIGNOFF_TILE_RUN),,$(REPORT_CASE_SDC))
+
+.PHONY: timing-reports test-timing-reports timing-report-case

@@ -30,7 +30,9 @@ two flops, so a reset pulse must last at least three cycles of its clock.
 
 The syndrome source and the Pauli-frame unit see the stream handshakes fall
 on a clock edge at the start of a reset. The first frame after a core reset
-carries bit 14 of its header, and its window number starts again at 0.
+carries bit 14 of its header, and its window number starts again at 0. In
+the shift mode ``scan_mode`` passes both resets around their synchronizers,
+so the tester must hold them still while it shifts.
 
 3 Ring addressing
 =================
@@ -46,7 +48,11 @@ The port budgets of the mesh are those of the interface, section 1, counted
 from the mean clock arrival at the mesh's port registers. The syndrome
 inputs have 625 ps outside the mesh because the readout concentrator is
 across the die, and the correction outputs 450 ps because the Pauli-frame
-unit is adjacent. Every stream output and ``tready`` comes from a flop.
+unit is adjacent. Every stream output and ``tready`` comes from a flop. The
+budgets were met with every input driven by the kit's BUFx4 and with 10 fF
+on ``s_axis_syn_tready``, the ring outputs and the scan outputs and 5 fF on
+the correction outputs. The resets are asynchronous: each has 1.25 ns from
+its port to its synchronizer and no hold relation to either clock.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
@@ -54,8 +60,54 @@ and the Pauli-frame unit. Measured flat on the routed six-row levels at the
 slow corner with the late derate, the insertion is 447.4 ps at its latest
 sink, 430.6 ps on average over the top's own registers, 436.5 ps over the
 tiles' registers and 364.5 ps over the SRAMs, which are clocked early, with
-94.1 ps of skew over all sinks (r025). The port budgets count from the mean
-arrival of all registers, which the tiles' registers set.
+94.1 ps of skew over all sinks (r025). Sign-off counts the port budgets
+from the mean arrival at the port registers, and flat timing from the mean
+arrival of all registers, which the tiles' registers set. The top's
+registers are balanced to the tiles' registers, 5.9 ps ahead of them on
+average, so the two references agree.
+
+4.1 The tile within the top
+---------------------------
+
+The top is timed with the tile as a macro. Every timing stage of the top's
+flow and the top's sign-off run read the tile's Liberty view of the corner
+that they time (slow at SS, typical at TT, fast at FF) beside the kit's cells
+of that corner and the SRAM's typical view. Each tile view was written in a
+session of its own with one corner loaded, because a view written with
+several corners loaded takes the slow clock-to-output at every corner and
+hides hold misses at the top. The constraints of those sessions are copies
+of the tile's constraint files without their ``set_driving_cell`` lines
+(``build/ufd_tile/views_slow/`` and the like), because a view would
+otherwise count the driver of the clock pin into every arc, about 25 ps,
+which the top's own tree counts again. Flat timing checks the same
+boundaries from the netlists and parasitics of both levels, in both modes
+at SS and FF.
+
+The tile's port budgets (interface, section 5) count from the mean clock
+arrival at the tile's registers. They hold only where the top delivers the
+clock as the derivation in the tile's constraints and sign-off configuration
+assumes. The assumptions are listed below with the run that set or measured
+each figure.
+
+=====================================================  ===============================  ===================================
+assumption                                             figure assumed                   measured
+=====================================================  ===============================  ===================================
+clock pin to the tile's registers, late, SS            265 ps budget                    202.8 ps (r025)
+difference of mean arrival of neighboring tiles, FF    at most 5 ps                     clock pins within 1.0 ps at SS
+                                                                                        (r025)
+lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 21.3 ps ahead of the
+                                                                                        tiles' mean at SS (r025)
+lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       latest 0.9 ps behind the tiles'
+                                                                                        mean at SS (r025)
+lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       64 to 83 ps at SS (r025), 14 to
+                                                       96 ps at every corner            28 ps at FF (r023)
+skew over the tile's port registers                    62.5 ps in the functional mode   36.7 ps at SS, 18.3 ps at FF
+                                                                                        (r025)
+=====================================================  ===============================  ===================================
+
+A breach of any of these shows in flat timing, which times every path
+across a tile's edge. On the layouts of r026 those paths met hold at FF by
+40.0 ps or more, and the root hop met setup at SS by 125.1 ps.
 
 5 Supply
 ========
@@ -63,12 +115,56 @@ arrival of all registers, which the tiles' registers set.
 The mesh is fed from alternating VDD and VSS bumps at a 50 um pitch over its
 whole outline, landing on its M9 straps, three straps of each net under
 each 16 um landing. On the six-row outline of 246.29 x 341.01 um the bumps
-form a 5 x 7 array with VDD on its four corners, 18 VDD and 17 VSS bumps
-(r025). M8 and M9 carry only power, in 1.4 um straps with a VSS
-and a VDD strap every 5 um. The static drop of the mesh and its tiles
-together is held to 3% at 1.25 times the peak-load power, of which 2.4% is
-the top's share and 0.6% the tiles'. The specification, section 11.2,
-derives the grid and the current of each bump.
+form a 5 x 7 array centred on the die, with the first bump centre at
+(23.147, 20.505) um from the die's lower left corner and VDD on the four
+corners, 18 VDD and 17 VSS bumps (r025). M8 and M9 carry only power, in
+1.4 um straps with a VSS and a VDD strap every 5 um. The top's supply pins
+are its M9 straps. The specification, section 11.2, derives the grid and
+the current of each bump.
+
+5.1 Feed points
+---------------
+
+The drop analysis of each level feeds its grid at fixed points, which are
+committed beside the sign-off configurations. The grid stage of the top
+writes the bump feed points, where the three M9 straps of a bump's net
+cross its landing at the bump's height, 54 for VDD and 51 for VSS, into
+``signoff/ufd_mesh.power.toml``. ``make check-power-sources`` compares the
+committed copy with the current floorplan.
+
+The top's M7 straps land on every M6 strap of the tile, which are the
+tile's supply pins, with an array of 4 x 7 V6 cuts. ``make
+feed-points-tile`` derives those landings from the pitch and offset of the
+top's M7 straps, checks each against the vias of the top's grid and writes
+them into ``signoff/ufd_tile.power.toml``: 221 VDD and 234 VSS points for
+the tiles of the west column. The tiles of the east column are mirrored and
+have landings of their own, which no drop analysis feeds.
+
+5.2 Drop split
+--------------
+
+The static drop of the mesh and its tiles together is held to 3% at 1.25
+times the peak-load power. Static drop is linear in current, so each level
+is signed off alone at the peak-load power itself against its share divided
+by 1.25. The shares and the drop measured on the layouts of r026 are listed
+below.
+
+==========================  ================  =============  ===========================
+level                       share, 1.25 x     limit at peak  measured
+==========================  ================  =============  ===========================
+tile                        0.6%              0.48%          0.228% VDD, 0.231% VSS
+top                         2.4%              1.92%          0.641% VDD, 0.925% VSS
+both, at each tile          3%                               1.038% VDD, 1.356% VSS,
+                                                             at 1.25 x peak
+==========================  ================  =============  ===========================
+
+Both levels are analysed at 0.70 V over the power window of the workload
+run, the decode of a window in which every active vertex has a detection
+event. The top's analysis counts each SRAM at 3 mW and each tile as one
+node at about the tile's own power in that window (2.11 mW at TT, r026), so
+it cannot show the drop inside a tile. The combined figure adds the tile's
+worst drop to the top's drop at each tile, taken as the worse of the tile's
+node and the top's own cells within 2 um of its outline.
 
 6 Hand-off views
 ================
@@ -92,7 +188,8 @@ Liberty, SS, TT and FF    ``ufd_tile_{slow,typical,fast}.lib``   ``views-tile`` 
 netlist                   ``final.v``                            ``route-tile``            the routed tile, without taps and fill
 parasitics, by corner     ``ufd_tile_{slow,typical,fast}.spef``  ``views-tile``            the kit's one set of extraction rules
 constraints, by mode      ``ufd_tile_{func,shift}.sdc``          ``views-tile``            the routed tile's modes, port budgets counted
-                                                                                           from its tree's mean arrival
+                                                                                           from its tree's mean arrival, input drivers
+                                                                                           kept
 ========================  =====================================  ========================  =============================================
 
 The views of the top are listed below.
@@ -115,10 +212,8 @@ constraints, by mode    ``views/ufd_mesh_{func,shift}.sdc``           ``views-me
 The kit has one set of extraction rules, so the three parasitic files of a
 level carry the same wires. In r025 the top's three files are identical and
 the tile's differ only in the last digits of a few values. A corner's name
-marks the timing view that was written with it. The SRAM has a typical view only and an empty
-layout, so every figure that rests on it is an estimate: the top's Liberty
-views on the paths into and out of the SRAMs, the top's power, which counts
-each SRAM at 3 mW, and the top's GDS, which holds no SRAM shapes.
+marks the timing view that was written with it. Section 8 lists the
+figures that rest on the SRAM's typical view and empty layout.
 
 The Liberty views cover the functional mode. Each was written in a session
 of its own with one corner loaded, from constraints without the input
@@ -126,26 +221,115 @@ driver, so that a fast view carries fast clock-to-output delays. The top's
 mode SDCs in ``views/`` read ``ufd_mesh_common.sdc`` beside them, which is
 the project's common file without the driving cells, since a chip-level run
 drives the ports from its own cells. ``views/ufd_mesh.sdc`` is the
-functional mode as the timer wrote it for the views. The six-row views are
-those that the sign-off runs of r025 read.
+functional mode as the timer wrote it for the views. The tile's mode SDCs
+keep the input drivers of its constraints, and the copies without them that
+its Liberty sessions read stand in ``build/ufd_tile/views_slow/`` and the
+like. The top's slow view and abstract in the working build are byte for
+byte those that the clean rebuild of r026 wrote.
 
-``make timing-reports`` writes the timing summary and the five worst paths
-of each path group of each level, alone against its port budgets, in both
-modes at SS and FF with the 5% derates, from the netlists and parasitics of
-the levels' sign-off runs, and copies the flat mesh's paths of the flat
-timing check beside them (``build/checks_sta/timing_reports``). On the
-layouts of r026 its worst register paths match the sign-off runs (at the
-top 112.9 against 113.0 ps of setup and 47.9 against 47.8 ps of hold at
-SS, in the tile 11.9 ps of hold at FF in both). Its summary also counts
-paths that sign-off judges under other items, and on the tile's scan
-outputs it reads 8.5 ps of setup at SS where the sign-off run reads 40.0
-ps. The cause of that difference has not been traced.
+The top's abstract has every signal pin on its south edge between the
+flanks, on M4 and M5, with ``clk`` on M5 at the centre of the edge
+(x = 123.147 um).
+
+6.1 Reports
+-----------
+
+The timing and drop reports of the hand-off are built by the targets below.
+Each reads the sign-off runs of both levels in ``build/signoff/``, so it
+describes the layouts that those runs signed off and must follow ``make
+signoff`` or a sign-off run of each level.
+
+=========================  ===============================  ==================================================
+target                     output                           content
+=========================  ===============================  ==================================================
+``make timing-reports``    ``build/checks_sta/``            timing summary and five worst paths of each path
+                           ``timing_reports/``              group of each level alone, both modes, SS and FF,
+                                                            and the flat mesh's paths of the flat timing check
+``make ir-reports``        ``build/ir_reports/``            ``combined_drop.rpt``: each level's worst drop a
+                                                            rail at peak and at 1.25 x peak, and the combined
+                                                            drop at each tile; ``ufd_tile_drop.png`` and
+                                                            ``ufd_mesh_drop.png``: the drop maps of both
+                                                            levels; ``signoff_drop.txt``: the drop items of
+                                                            both sign-off runs
+``make checks-sta``        ``build/checks_sta/``            flat timing, clock insertion, SLVT share,
+                                                            utilization and combined drop, each judged
+``make drop-maps``         ``doc/images/``                  the committed drop maps, from the same runs
+=========================  ===============================  ==================================================
+
+``make timing-reports`` times each level alone against its port budgets
+with the 5% derates, from the netlists and parasitics of the sign-off runs,
+and copies the flat mesh's paths of the flat timing check beside them. On
+the sign-off runs of the working build, whose top is that of the third run
+of r025, before the 24 hold buffers of commit 869edd7, its worst register
+paths match those runs (at the top 112.9 against 113.0 ps of setup and 47.9
+against 47.8 ps of hold at SS, in the tile 11.9 ps of hold at FF in both).
+Its summary also counts paths that sign-off judges under other items, and
+it lists WNS, TNS and the failing endpoints of each path group and clock
+pair, with the worst paths of each pair that shares a group with another
+(the crossings and the reset bounds).
+
+Every port budget counts from a reference register within 0.1 ps of the
+mean clock arrival, and the reports and sign-off read that register on
+opposite sides of the 5% derate. Against an output budget, sign-off times
+setup from the register's late arrival and hold from its early one, while
+the reports take the early arrival for setup and the late one for hold,
+with the credit of the common clock path. On the tile's scan outputs at SS
+the reports therefore read 8.5 ps of setup in the functional mode where
+sign-off reads 40.0 ps (884.0 against 915.0 ps in the shift mode), because
+the reference reads 179.8 ps plus 5.9 ps of common path in the reports and
+217.2 ps in sign-off. The reports are the more pessimistic at every output
+port, and against the mean arrival itself (198.1 ps) the worst scan output
+keeps 21.0 ps.
+
+``make ir-reports`` scales both levels' drop by 1.25, because static drop
+is linear in current, and writes the figures of section 5.2 with the cell
+and tile of each worst point. On the sign-off runs of the working build
+its report reads the figures that r026 gives.
 
 7 Test
 ======
 
 The mesh has 16 core scan chains and one ring chain on ``scan_in[16:0]``
-and ``scan_out[16:0]``, shifted at 100 MHz with ``scan_en`` and
-``scan_mode`` at 1 (specification, section 9). Chain lengths and their
-tile order are listed there. Every scan stage inverts, so a chain's
-polarity follows its length.
+and ``scan_out[16:0]``, shifted at 100 MHz on both clocks with ``scan_en``
+and ``scan_mode`` at 1 and both resets held still. Core chain i runs from
+``scan_in[i]`` through a segment of the top's flops, the top's
+negative-level lockup latch ``scan_lockup_i``, chain i of every tile and one
+more top flop to ``scan_out[i]``. The tiles follow in the fixed order
+``u_tile_r3_c0``, ``r2_c0``, ``r1_c0``, ``r0_c0``, ``r0_c1``, ``r1_c1``,
+``r2_c1``, ``r3_c1``, up the west column and down the east one, so both
+ends of a chain lie near the south edge. Each tile's chain ends on a lockup
+latch of its own. The ring chain (chain 16) holds the flops of the ring
+domain on ``ring_clk`` alone and has no latch. The latches add no shift
+cycle, so a chain shifts in as many cycles as it has flops. The
+specification, section 9, gives the lengths.
+
+The flops of the two reset synchronizers and of the four handshake
+synchronizers, and the two handshake requests, 14 flops in all, stay off the
+chains. After the clock tree each chain keeps its flops, ports and latch,
+but its flops are regrouped by clock leaf, so the order of the flops within
+a segment is that of the final netlists. The scan shift check traces it
+there (``build/checks_sim/scan_shift_mesh/trace.json``). The kit's scan
+flops have an inverting output only, so a chain inverts when its flop count
+is odd: the core chains of 2,316 flops pass a bit unchanged, and those of
+2,325 flops and the ring chain of 145 invert it.
+
+8 Estimates
+===========
+
+The SRAM has a typical view only and an empty layout in the kit, and the
+power of both levels comes from a zero-delay simulation of the workload
+run. The figures that rest on these are estimates, and they are listed
+below.
+
+=========================================  ===================================================
+figure                                     rests on
+=========================================  ===================================================
+timing of the SRAM requests and read data  the typical view at every corner with a 10% derate,
+in the tile's budgets, the top's sign-off  which gives the same read time at every corner
+and flat timing, and the SRAM clock lead
+power of the top, drop of the top and      each SRAM counted as one node at 3 mW, the figure
+combined drop                              that the requirements give, so the drop along its
+                                           own M4 stripes is not analysed
+power and drop of both levels              zero-delay activity, which leaves out glitch power
+top's GDS, DRC and LVS                     an empty SRAM cell, so no SRAM shape is checked
+=========================================  ===================================================

@@ -39,7 +39,7 @@ flanks and the tile array set its width, so the five-row top started at 47.6%
 (r006), and 52% would need a core narrower than the flanks and the array. Six
 rows put more cells under the same flank height. A provisional six-row tile
 gave 51.0% with 1 um gaps in the flank (r003), and the six-row top with the
-flank stacked without those gaps starts at 52.0% (section 10.2). Six rows also
+flank's gaps cut to 0.096 um starts at 52.0% (section 10.2). Six rows also
 build the distance-25 patch of the requirements, where five rows stop at
 distance 21, and bring the whole mesh nearer its planned 223,000 cells.
 ``ROWS`` is therefore 6.
@@ -531,10 +531,10 @@ of one leaf and need no hold buffer (r023).
 =================  ==========================================================
 chain              path
 =================  ==========================================================
-core, i = 0 to 15  ``scan_in[i]``, 116 or 117 top flops, a lockup latch, the
+core, i = 0 to 15  ``scan_in[i]``, 115 or 116 top flops, a lockup latch, the
                    tiles in the order r3_c0, r2_c0, r1_c0, r0_c0, r0_c1,
                    r1_c1, r2_c1, r3_c1, one top flop, ``scan_out[i]``
-                   (2,316 to 2,325 stages, r025)
+                   (2,316 or 2,325 flops and 9 latches, r026)
 ring, i = 16       ``scan_in[16]``, 145 ring-domain flops, ``scan_out[16]``
 =================  ==========================================================
 
@@ -630,6 +630,24 @@ margin                              34 ps
 total                               600 ps
 ==================================  =========
 
+Measured flat at SS on the routed levels, with the late derate, the tree
+takes the figures below (r025). The timer counts the port driver into the
+arrival at the first cells of the tree, so it stands in the top's segment,
+and the tile's clock pin is read at the first cells on its clock net.
+
+==================================  ============  =========
+segment                             budget        measured
+==================================  ============  =========
+clock pin to tile clock pins        275 ps        244.6 ps
+tile clock pin to tile registers    265 ps        202.8 ps
+5% late derate on both              26 ps         included
+total, latest sink                  600 ps        447.4 ps
+==================================  ============  =========
+
+The eight tile clock pins lie between 243.6 and 244.6 ps. The skew is
+50.5 ps over the registers of both levels and 94.1 ps over all sinks, since
+the SRAMs are clocked early on purpose.
+
 The top's own registers are balanced to the tiles' registers, whose late
 arrival is the mean at the tiles' clock pins plus the tree inside the tile
 that the tile's slow view gives. The clock tree stage adds delay cells in
@@ -644,16 +662,17 @@ scan ports to their budgets in flat timing.
 
 The SRAMs are clocked early. Each row's SRAM branch leaves the trunk one
 level above the row's tap, and delay cells hold each pair's lead over the
-tiles' registers between 30 and 150 ps on the tree's estimate at SS. An
+tiles' registers between 30 and 64 ps on the tree's estimate at SS, which
+keeps the routed lead under the 96 ps that the read data's hold allows. An
 SRAM balanced to the tiles' registers needs its 50 ps of hold, with the
 10 ps of uncertainty, in buffers on every request pin (about 1,500 hold
 buffers at five rows, r023). With a lead, the tiles' clock-to-output
 and route cover part of that hold, and the read data leaves the SRAM earlier
-by the same amount. The lead is largest at SS (66 to 86 ps on the routed
+by the same amount. The lead is largest at SS (64 to 83 ps on the routed
 pairs, r025) and smallest at FF (14 to 28 ps, r023), while the SRAM's one
 typical view gives the same read time at every corner, so the read data's
 hold is least at SS: the earliest read, 196 ps after the SRAM's clock with
-its early derate, comes 110 ps after the tiles' mean arrival at the largest
+its early derate, comes 113 ps after the tiles' mean arrival at the largest
 routed lead, against the 90 ps min budget of the tile's read data inputs.
 At FF the small lead leaves the requests short of the SRAM's hold by up to
 20 ps beyond the tile's min output budget of -22 ps, and the top's hold
@@ -687,20 +706,21 @@ top    2.4%                16.80     1.92%                 13.44
 
 The peak-load power of each level is taken from its sign-off power report
 over the power window, and each SRAM counts 3 mW. The figures of the six-row
-levels, from their sign-off runs (r025), are listed below.
+levels, from their sign-off runs (r026), are listed below. The top's own
+cells are the top's total less eight tiles and sixteen SRAMs.
 
 =============================================  =============  ===========  ===============
 load                                           power at peak  1.25 x peak  current, 1.25 x
 =============================================  =============  ===========  ===============
-tile                                           2.10 mW        2.62 mW      3.75 mA
+tile                                           2.11 mW        2.64 mW      3.78 mA
 SRAM, as counted                               3.00 mW        3.75 mW      5.36 mA
-top with its tiles and SRAMs                   67.28 mW       84.10 mW     120.1 mA
-top's own cells, within the line above         2.50 mW        3.13 mW      4.47 mA
+top with its tiles and SRAMs                   66.8 mW        83.5 mW      119.3 mA
+top's own cells, within the line above         1.92 mW        2.40 mW      3.43 mA
 =============================================  =============  ===========  ===============
 
-Over its core of 6,522.7 um2 the tile draws 0.57 uA/um2 at 1.25 times peak.
+Over its core of 6,522.7 um2 the tile draws 0.58 uA/um2 at 1.25 times peak.
 An SRAM draws its 5.36 mA on 702 um2, about 13 times that density, so the
-two flanks carry 48 of the top's 67.3 mW.
+two flanks carry 48 of the top's 66.8 mW.
 
 11.2.2 Layer resistance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,15 +787,16 @@ uniform load, total                                              0.22 mV
 A uniform load takes about a twentieth of the tile's 4.20 mV. The drop of
 the tile is set instead by its clock buffers, each a point load on one pair
 of 18 nm rails. The largest is the root buffer of the tile's tree (BUFx24),
-which stands near the middle of the tile and draws 31.9 uW at peak (r025),
-57.0 uA at 1.25 times peak. It stands about midway between two M5 straps, so
-half of its current runs 2.7 um each way on the rails, which gives 2.15 mV,
-and the via stacks add 0.58 mV. With the uniform load the estimate is
-2.95 mV (0.42%) at 1.25 times peak, or 0.34% at peak, where sign-off reads
-0.228% on VDD and 0.231% on VSS at that buffer (r025). The five-row tile read
-0.172% at a leaf buffer of about half that power (r020). The M5 pitch sets
-the rail run, so the drop grows about in proportion to it, and the estimate
-reaches the tile's 4.20 mV near an 8 um pitch.
+which stands near the middle of the tile and draws 28.6 uW at peak (r025),
+51.1 uA at 1.25 times peak. Its centre lies about 1.5 um from the nearest
+pair of M5 straps, and the estimate takes the worst place, midway between
+two pairs, where half of its current runs 2.7 um each way on the rails,
+which gives 1.92 mV, and the via stacks add 0.52 mV. With the uniform load
+the estimate is 2.66 mV (0.38%) at 1.25 times peak, or 0.30% at peak, where
+sign-off reads 0.228% on VDD and 0.231% on VSS at that buffer (r026). The
+five-row tile read 0.172% at a leaf buffer of about half that power (r020).
+The M5 pitch sets the rail run, so the drop grows about in proportion to
+it, and the estimate reaches the tile's 4.20 mV near a 9 um pitch.
 
 11.2.4 Top grid
 ~~~~~~~~~~~~~~~
@@ -803,13 +824,13 @@ before each bump centre and the VDD strap a quarter pitch after it, so every
 pitch over the whole outline and alternate between the rails in both
 directions, which puts VDD on all four corners of the 5 x 7 array. The bumps
 of each rail are listed below with their mean current at 1.25 times peak
-(r025).
+(r026).
 
 =====  =====  ===========  ==================
 rail   bumps  feed points  current a bump
 =====  =====  ===========  ==================
-VDD    18     54           6.67 mA
-VSS    17     51           7.07 mA
+VDD    18     54           6.63 mA
+VSS    17     51           7.02 mA
 =====  =====  ===========  ==================
 
 The flanks set the top's drop. A flank of eight SRAMs draws 30 mW at 1.25
@@ -840,24 +861,23 @@ drop at each tile, at 1.25 times peak.
 ============================  ======  ========================  =====  ============
 check                         limit   measured                  run    margin
 ============================  ======  ========================  =====  ============
-tile, at peak                 0.48%   0.228% VDD, 0.231% VSS    r025   0.249 points
-top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r025   0.995 points
-combined, at 1.25 x peak      3%      1.038% VDD, 1.356% VSS    r025   1.644 points
+tile, at peak                 0.48%   0.228% VDD, 0.231% VSS    r026   0.249 points
+top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r026   0.995 points
+combined, at 1.25 x peak      3%      1.038% VDD, 1.356% VSS    r026   1.644 points
 ============================  ======  ========================  =====  ============
 
 The top's worst nodes are the clock buffers of two SRAM pairs of the east
 flank, ``clk_sram_r2_c1`` on VDD and ``clk_sram_r0_c1`` on VSS, which stand
 in the gap between the flank and the tiles, and the worst SRAM is the corner
-SRAM ``u_sram_r3_c1_odd`` at 0.909% on VSS in the first six-row run (r025). The SRAM and each
-tile are single nodes of the top's analysis, so the drop along an SRAM's own
-M4 stripes is not in these figures, and the SRAM's power is the counted
-3 mW, not a figure from its own view.
+SRAM ``u_sram_r3_c1_odd`` at 0.906% on VSS (r025, third run). The SRAM and
+each tile are single nodes of the top's analysis, so the drop along an
+SRAM's own M4 stripes is not in these figures, and the SRAM's power is the
+counted 3 mW, not a figure from its own view.
 
 The drop maps of both levels follow, drawn by ``make drop-maps`` from the
-voltage files of the sign-off runs of r026, which read the same figures
-as r025. Each bin of a map shows the
-worst node in it, on a scale from no drop to the level's limit at peak, and
-the circle marks the worst node. In the top's map each tile and each SRAM
+voltage files of the sign-off runs of r026, which read the same figures as
+r025. Each bin of a map shows the worst node in it, on a scale from no drop
+to the level's limit at peak, and the circle marks the worst node. In the top's map each tile and each SRAM
 is one node of the analysis and is drawn in that node's colour.
 
 .. figure:: images/tile_drop.png
@@ -892,11 +912,11 @@ positions. Each element column spans 243 or 244 M5 tracks, of which 215 to 225
 are free for its 36 link pins, and the pins are spread over them at a 0.288 um
 pitch. Over the tile the M6 straps take 14.3% of the M6 tracks, which the link
 wires share with every other net. Global routing of the six-row tile used
-37.5% of M5 and 43.1% of M6 (r025).
+37.3% of M5 and 46.2% of M6 (r026).
 
 A lighter tile grid would not help the links. A 10.8 um M5 pitch would give
 back about 63 M5 tracks across the tile, which the links do not need, and
-the estimate of section 11.2.3 puts the six-row tile at about 0.6% at peak
+the estimate of section 11.2.3 puts the six-row tile at about 0.54% at peak
 with it, over its 0.48% limit. The grid is therefore kept at 5.4 um on both
 layers.
 

@@ -170,16 +170,19 @@ early-mesh: $(MESH_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/ufd_mesh.toml --early $(MESH_SYNTH)/synth.v --out $(EARLY_OUT)/ufd_mesh
 
 # The tile is signed off first, because the top's check of levels reads
-# the tile's own run. The project's own checks run after both, and a
+# the tile's own run. The tile's drop is judged a second time with the
+# feed points of the mirrored east tiles, in a folder of its own. The project's own checks run after both, and a
 # failure is listed in a file without stopping the steps after it. Each
 # step stands on a line of its own, so that make -n only prints the runs.
 SIGNOFF_FAILED := build/signoff_failed
+TILE_EAST_DROP := -D feed=signoff/ufd_tile_east.power.toml --only ir --out build/signoff/ufd_tile_east
 
 signoff:
 	@mkdir -p build
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-tile views-tile || echo "tile layout" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ufd_tile.toml || echo "tile sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ufd_tile.toml $(TILE_EAST_DROP) || echo "tile drop, east feed points" >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-mesh views-mesh || echo "top layout" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ufd_mesh.toml || echo "top sign-off" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k checks-sta || echo "timing and area checks" >> $(SIGNOFF_FAILED)
@@ -229,7 +232,9 @@ drop-maps: drop-map-files
 
 # IR reports of the hand-off at the stated load: each level's worst drop
 # per rail and the combined drop at each tile at 1.25 times peak, with the
-# sign-off figures at peak and the drop maps of both levels.
+# sign-off figures at peak and the drop maps of both levels. The tile is
+# reported twice, fed at the landings of the west and of the mirrored east
+# column.
 IR_REPORTS    := build/ir_reports
 
 ir-reports:
@@ -238,7 +243,10 @@ ir-reports:
 	$(MAKE) --no-print-directory combined-drop STA_OUT=$(IR_REPORTS) \
 	  SIGNOFF_TILE_RUN=$(DROP_RUNS)/ufd_tile SIGNOFF_MESH_RUN=$(DROP_RUNS)/ufd_mesh
 	$(MAKE) --no-print-directory drop-map-files DROP_MAPS=$(IR_REPORTS)
-	@for level in ufd_tile ufd_mesh; do \
+	python3 scripts/drop_map.py --name ufd_tile --run $(DROP_RUNS)/ufd_tile_east \
+	  --def $(TILE_DIR)/final.def --limits signoff/ufd_tile.limits.toml \
+	  --supply $(DROP_SUPPLY) --bin 0.54 --out $(IR_REPORTS)/ufd_tile_east_drop.png
+	@for level in ufd_tile ufd_tile_east ufd_mesh; do \
 	  python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; \
 	    [print(sys.argv[2], item["name"], item["status"] + ":", item["text"]) for item in items]' \
 	    $(DROP_RUNS)/$$level/report.json $$level >> $(IR_REPORTS)/signoff_drop.txt || exit 1; \

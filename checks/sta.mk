@@ -88,6 +88,7 @@ UTIL_MESH_DB        ?= build/ufd_mesh/1_floorplan.odb
 
 DROP_TOP_IR         ?= $(SIGNOFF_MESH_RUN)/ir
 DROP_TILE_IR        ?= $(SIGNOFF_TILE_RUN)/ir
+DROP_TILE_IR_EAST   ?= $(SIGNOFF_TILE_RUN)_east/ir
 DROP_TOP_DEF        ?= $(SIGNOFF_MESH_RUN)/layout/final.def
 DROP_TILE_LEF       ?= build/ufd_tile/ufd_tile.lef
 
@@ -155,6 +156,7 @@ DROP_ARGS            = --tile $(STA_TILE) --tile-count $(STA_TILE_COUNT) --power
 
 combined-drop:
 	@python3 scripts/combined_drop.py $(DROP_ARGS) --top-ir $(DROP_TOP_IR) --tile-ir $(DROP_TILE_IR) \
+	  --tile-ir-mirrored $(DROP_TILE_IR_EAST) \
 	  --top-def $(DROP_TOP_DEF) --tile-lef $(DROP_TILE_LEF) --report $(STA_OUT)/combined_drop.rpt
 
 # Every check runs, and the target fails if any of them does.
@@ -296,6 +298,7 @@ CASE_OVERRIDES       = STA_OUT=$(STA_CASE_OUT)/$(1) STA_TILE_COUNT=2 STA_SRAM_CO
                        UTIL_MESH_DB=$(STA_CASES)/utilization/top.def \
                        STA_LEFS="$(STA_LEFS) $(STA_CASES)/utilization/tile.lef" \
                        DROP_TOP_IR=$(STA_CASES)/drop/top DROP_TILE_IR=$(STA_CASES)/drop/tile \
+                       DROP_TILE_IR_EAST=$(STA_CASES)/drop/tile \
                        DROP_TOP_DEF=$(STA_CASES)/drop/top.def DROP_TILE_LEF=$(STA_CASES)/drop/tile.lef
 
 CASE_MISSING         = FLAT_TILE_NETLIST=$(STA_CASES)/missing.v SLVT_TILE_NETLIST=$(STA_CASES)/missing.v \

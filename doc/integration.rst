@@ -138,7 +138,11 @@ feed-points-tile`` derives those landings from the pitch and offset of the
 top's M7 straps, checks each against the vias of the top's grid and writes
 them into ``signoff/ufd_tile.power.toml``: 221 VDD and 234 VSS points for
 the tiles of the west column. The tiles of the east column are mirrored and
-have landings of their own, which no drop analysis feeds.
+have landings of their own, 221 VDD and 221 VSS points in
+``signoff/ufd_tile_east.power.toml``. ``make signoff`` runs the tile's drop
+a second time on those points, with the sign-off command's IR check alone
+(``build/signoff/ufd_tile_east``), and the combined drop takes each tile's
+own drop from the run of its column.
 
 5.2 Drop split
 --------------

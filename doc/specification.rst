@@ -755,9 +755,10 @@ ohm a cut for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7 and
 The tile's grid carries the current of its cells up to its M6 straps, which
 are its supply pins. The top's M7 straps land on every M6 strap of their net,
 so the tile is fed on a lattice of 5.4 by 5.4 um for each net. Sign-off feeds
-the tile at the 221 VDD and 234 VSS landings of the west column, and the
-mirrored tiles of the east column have landings of their own (r025). The
-grid of the six-row tile is listed below, with the counts of its VSS net.
+the tile at the 221 VDD and 234 VSS landings of the west column, and a
+second run of its IR check at the 221 VDD and 221 VSS landings of the
+mirrored east column. The grid of the six-row tile is listed below, with
+the counts of its VSS net.
 
 =============  ======  =========  ==========================  =====  ===========================================
 element        layer   width      pitch                       count  connection

@@ -203,9 +203,16 @@ TILE_FEED_INSTANCE  = $(lastword $(subst ., ,$(shell python3 -c 'import json; pr
 MESH_GRID_DB       ?= build/ufd_mesh/4_grid.odb
 TILE_FEED_ENV       = MESH_DB=$(MESH_GRID_DB) MESH_SETTINGS=flow/mesh/settings.tcl FEED_INSTANCE=$(TILE_FEED_INSTANCE)
 
+# The mirrored east tiles have landings of their own, which a second run of
+# the tile's drop reads.
+TILE_FEED_POINTS_EAST   := signoff/ufd_tile_east.power.toml
+TILE_FEED_INSTANCE_EAST := u_tile_r0_c1
+
 feed-points-tile:
 	$(call tile_stage,feed_points,$(TILE_FEED_ENV) FEED_POINTS_FILE=$(TILE_FEED_POINTS))
 	@tail -n 1 $(TILE_DIR)/logs/feed_points.log
+	$(call tile_stage,feed_points,$(TILE_FEED_ENV) FEED_INSTANCE=$(TILE_FEED_INSTANCE_EAST) FEED_POINTS_FILE=$(TILE_FEED_POINTS_EAST),_east)
+	@tail -n 1 $(TILE_DIR)/logs/feed_points_east.log
 
 # Straps shifted by a tenth of a micron must miss the top's vias and be
 # refused.

@@ -100,8 +100,14 @@ def drops(rows, rail, supply):
 def combine(net, rail, args, tiles, size):
     """Worst combined drop of one net, and the lines that show it."""
     top = drops(read_voltages(os.path.join(args.top_ir, f"{net}.voltage.csv")), rail, args.supply_v)
-    tile = drops(read_voltages(os.path.join(args.tile_ir, f"{net}.voltage.csv")), rail, args.supply_v)
-    tile_worst = max(tile, key=lambda row: row[3])
+    # A mirrored tile is fed at landings of its own, analysed in a run of
+    # its own where one is given.
+    tile_worst = {}
+    for side, folder in (("placed", args.tile_ir), ("mirrored", args.tile_ir_mirrored or args.tile_ir)):
+        tile = drops(read_voltages(os.path.join(folder, f"{net}.voltage.csv")), rail, args.supply_v)
+        tile_worst[side] = max(tile, key=lambda row: row[3])
+    side_of = {name: "mirrored" if orient in ("FN", "MY", "FS", "MX") else "placed"
+               for name, (left, bottom, orient) in tiles.items()}
 
     # The top's analysis gives one node for each tile instance, which must lie
     # within the tile's outline. The grid over the rest of the outline is not
@@ -137,27 +143,31 @@ def combine(net, rail, args, tiles, size):
     scale = args.load_factor
     percent = 100.0 / args.supply_v
     lines = [f"{net} ({rail} rail)", ""]
-    lines.append(f"  {'tile instance':<16}{'node':>8}{'band rows':>11}{'band':>8}{'combined':>10}{'x ' + str(scale):>9}")
-    lines.append(f"  {'':<16}{'(mV)':>8}{'':>11}{'(mV)':>8}{'(mV)':>10}{'(%)':>9}")
+    lines.append(f"  {'tile instance':<16}{'node':>8}{'band rows':>11}{'band':>8}{'tile':>8}{'combined':>10}{'x ' + str(scale):>9}")
+    lines.append(f"  {'':<16}{'(mV)':>8}{'':>11}{'(mV)':>8}{'(mV)':>8}{'(mV)':>10}{'(%)':>9}")
     worst = (0.0, "")
     for name in sorted(at_pins):
         node_drop = max(at_pins[name])
         band_drop = max(around[name])
-        combined = max(node_drop, band_drop) + tile_worst[3]
+        own_drop = tile_worst[side_of[name]][3]
+        combined = max(node_drop, band_drop) + own_drop
         lines.append(f"  {name:<16}{1e3 * node_drop:>8.2f}{len(around[name]):>11}{1e3 * band_drop:>8.2f}"
-                     f"{1e3 * combined:>10.2f}{scale * combined * percent:>9.3f}")
+                     f"{1e3 * own_drop:>8.2f}{1e3 * combined:>10.2f}{scale * combined * percent:>9.3f}")
         if combined > worst[0]:
             worst = (combined, f"a cell of {name}")
     top_worst = max(own, key=lambda row: row[1])
     if top_worst[1] > worst[0]:
         worst = (top_worst[1], f"{top_worst[0]} of the top")
     lines.append("")
-    lines.append(f"  {'level':<8}{'at peak':>9}{'':>8}{'x ' + str(scale):>10}{'':>8}  worst instance")
-    lines.append(f"  {'':<8}{'(mV)':>9}{'(%)':>8}{'(mV)':>10}{'(%)':>8}")
+    lines.append(f"  {'level':<16}{'at peak':>9}{'':>8}{'x ' + str(scale):>10}{'':>8}  worst instance")
+    lines.append(f"  {'':<16}{'(mV)':>9}{'(%)':>8}{'(mV)':>10}{'(%)':>8}")
     levels = {}
-    for level, (where, drop) in (("tile", (tile_worst[0], tile_worst[3])), ("top", top_worst)):
+    worst_points = [("tile", (tile_worst["placed"][0], tile_worst["placed"][3]))]
+    if args.tile_ir_mirrored:
+        worst_points.append(("mirrored_tile", (tile_worst["mirrored"][0], tile_worst["mirrored"][3])))
+    for level, (where, drop) in worst_points + [("top", top_worst)]:
         levels[level] = scale * drop * percent
-        lines.append(f"  {level:<8}{1e3 * drop:>9.2f}{drop * percent:>8.3f}"
+        lines.append(f"  {level:<16}{1e3 * drop:>9.2f}{drop * percent:>8.3f}"
                      f"{1e3 * scale * drop:>10.2f}{scale * drop * percent:>8.3f}  {where}")
     lines.append(f"  worst combined at {scale} x  {1e3 * scale * worst[0]:8.2f} mV, "
                  f"{scale * worst[0] * percent:.3f}% at {worst[1]}")
@@ -173,6 +183,7 @@ def main():
     parser = argparse.ArgumentParser(description="Static drop of the top and a tile together")
     parser.add_argument("--top-ir", required=True, help="folder of the top's NET.voltage.csv")
     parser.add_argument("--tile-ir", required=True, help="folder of the tile's NET.voltage.csv")
+    parser.add_argument("--tile-ir-mirrored", help="the same, fed at the landings of a mirrored tile")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--tile", required=True, help="master of the tile")
@@ -190,14 +201,16 @@ def main():
 
     lines = ["Combined static drop of the top and the tiles", "",
              f"top drop       {args.top_ir}", f"tile drop      {args.tile_ir}",
+             f"mirrored tile  {args.tile_ir_mirrored or 'as above'}",
              f"top placement  {args.top_def}", f"tile outline   {args.tile_lef}", "",
              f"Both levels are analysed at peak-load power and fed at nominal supply",
              f"({args.supply_v} V) at their own pins, so the drops add. Static drop is",
              f"linear in current, so both are scaled by {args.load_factor} for the stated load.",
              f"A tile's cells see the top's drop at that tile plus the tile's own worst",
-             f"drop. The top's drop at a tile is the worse of its node in the top's",
-             f"analysis and the top's cells within {args.band_um} um of its outline. The top's",
-             f"own cells and SRAMs see the top's drop. The SRAMs count at their stated",
+             f"drop, from the run with its own feed points where the tile is mirrored.",
+             f"The top's drop at a tile is the worse of its node in the top's analysis",
+             f"and the top's cells within {args.band_um} um of its outline. The top's own",
+             f"cells and SRAMs see the top's drop. The SRAMs count at their stated",
              f"power in the top's analysis and are scaled with the rest, so the figures",
              f"bound the stated load from above.", ""]
     errors, misses, figures, level_figures = [], [], {}, {}

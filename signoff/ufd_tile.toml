@@ -4,11 +4,14 @@
 # =============================================================================
 
 # The feed points of the tile's drop stand in a file of their own, which
-# flow/tile/feed_points.tcl writes from the top's grid.
-include = ["signoff/ufd_tile.limits.toml", "signoff/ufd_tile.power.toml"]
+# flow/tile/feed_points.tcl writes from the top's grid. The west tiles'
+# points are the default, and the mirrored east tiles' points are judged in
+# a second run with -D feed=signoff/ufd_tile_east.power.toml.
+include = ["signoff/ufd_tile.limits.toml", "$feed"]
 design  = "designs/ufd_tile.json"
 
 [vars]
+feed   = "signoff/ufd_tile.power.toml"
 synth  = "build/synth/ufd_tile"
 layout = "build/ufd_tile"
 

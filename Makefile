@@ -186,7 +186,7 @@ signoff:
 	$(MAKE) gds-mesh views-mesh || echo "top layout" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ufd_mesh.toml || echo "top sign-off" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k checks-sta || echo "timing and area checks" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state REQUIRE_FINAL=1 || echo "simulation checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state latency-check REQUIRE_FINAL=1 || echo "simulation checks" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # Every hand-off view of both levels: the GDS of each (the top with the
@@ -267,6 +267,6 @@ ci:
 	$(MAKE) early-mesh
 	$(FLOORPLAN_CHECK)
 	$(MAKE) test-sim-checks test-sta-checks
-	$(MAKE) scan-shift-tile four-state reach-check
+	$(MAKE) scan-shift-tile four-state reach-check latency-check test-latency-check
 
 .PHONY: FORCE cases model-test growth-study flag-study handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-map-files drop-maps ir-reports ci

@@ -1,6 +1,6 @@
 # =============================================================================
 # sim.mk
-# Scan shift and four-state reset checks
+# Simulation checks of the bench and netlists
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -200,3 +200,63 @@ reach-check:
 	echo "reach_check PASS: $(words $(BENCH_TESTS)) runs" | tee $(REACH_DIR)/report.txt
 
 .PHONY: reach-check
+
+# -----------------------------------------------------------------------------
+# Latency at the end of the sweep budget
+# -----------------------------------------------------------------------------
+
+LATENCY_DIR       := $(CHECKS_SIM_DIR)/latency
+LATENCY_LIMIT     ?= 19200
+LATENCY_TEST      ?= budget_end
+LATENCY_BENCH     := tb/ufd_tb_pkg.sv tb/ufd_mesh_tb.sv
+
+# The run passes only with BENCH PASS in its log and exactly one
+# latency figure, a whole number no larger than the limit.
+latency-check:
+	@rm -rf $(LATENCY_DIR)
+	@mkdir -p $(LATENCY_DIR)
+	@log=$(LATENCY_DIR)/$(LATENCY_TEST).log; \
+	start=$$(date +%s); \
+	status=0; \
+	$(call sim_check,ufd_mesh_tb,$(MESH_RTL) $(RTL_MODELS) $(LATENCY_BENCH) +test=$(LATENCY_TEST)) > $$log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	figures=$$(sed -n 's/^FIGURE latency_cycles //p' $$log); \
+	count=$$(printf '%s' "$$figures" | awk 'END { print NR }'); \
+	if [ $$status -ne 0 ]; then \
+	  verdict="FAIL: the $(LATENCY_TEST) run exited with status $$status"; \
+	elif ! grep -q '^BENCH PASS$$' $$log; then \
+	  verdict="FAIL: no BENCH PASS in the $(LATENCY_TEST) run"; \
+	elif [ "$$count" != 1 ]; then \
+	  verdict="FAIL: $$count latency figures in the $(LATENCY_TEST) run, expected one"; \
+	elif ! [[ "$$figures" =~ ^[0-9]+$$ ]]; then \
+	  verdict="FAIL: latency figure '$$figures' is not a number of cycles"; \
+	elif [ "$$figures" -gt $(LATENCY_LIMIT) ]; then \
+	  verdict="FAIL: $$figures cycles, over the limit of $(LATENCY_LIMIT)"; \
+	else \
+	  verdict="PASS: $$figures cycles against a limit of $(LATENCY_LIMIT)"; \
+	fi; \
+	echo "latency_check $$verdict ($(LATENCY_TEST) run, $$seconds s)" | tee $(LATENCY_DIR)/report.txt; \
+	case "$$verdict" in PASS*) ;; *) exit 1 ;; esac
+
+# The default run must pass, so that each refusal below shows its own
+# fault: a limit under the measured figure, a run without the figure and
+# a run that cannot start.
+test-latency-check:
+	@$(MAKE) --no-print-directory latency-check LATENCY_DIR=$(SIM_TEST_DIR)/latency_good
+	@for refusal in "LATENCY_LIMIT=19000:over the limit" "LATENCY_TEST=budget:latency figures" \
+	                "LATENCY_TEST=no_such_case:exited with status"; do \
+	  setting=$${refusal%%:*}; \
+	  reason=$${refusal#*:}; \
+	  folder=$(SIM_TEST_DIR)/latency_$${setting##*=}; \
+	  if $(MAKE) --no-print-directory latency-check LATENCY_DIR=$$folder $$setting > /dev/null 2>&1; then \
+	    echo "test-latency-check FAIL: latency-check passed with $$setting"; exit 1; \
+	  fi; \
+	  if ! grep -q "^latency_check FAIL: .*$$reason" $$folder/report.txt; then \
+	    echo "test-latency-check FAIL: latency-check with $$setting failed for another reason"; \
+	    cat $$folder/report.txt; exit 1; \
+	  fi; \
+	  echo "refused with $$setting: $$(cat $$folder/report.txt)"; \
+	done
+	@echo "test-latency-check: the good run passed and every bad input was refused"
+
+.PHONY: latency-check test-latency-check

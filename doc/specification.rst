@@ -424,7 +424,15 @@ total                                                    19,194
 The 6 cycles left to the 19,200 of the requirements are the margin. The reset
 default of the budget is ``BUDGET_MAX``, which is also the largest value that
 the ring accepts. The workload run of the bench, whose windows all converge
-within the budget, measured 14,561 cycles at the longest (r025).
+within the budget, measured 14,561 cycles at the longest (r026).
+
+The ``budget_end`` run of the bench (``make latency-check``) decodes a window
+built so that a step at both caps starts after exactly ``BUDGET_MAX - 1``
+cycles of sweeps. It measured 19,190 cycles on the RTL (r028). That step is
+not the last of its sweep, so the sequencer ends the decode after it without
+the 4 cycles of the sweep end, and every other row of the table was met
+exactly. No case was found whose capped step at the last count also ends a
+sweep, so the 4 cycles of that row are derived only.
 
 7 Streams
 =========

@@ -228,6 +228,38 @@ def corner_path(d):
     return path
 
 
+def zigzag(top, rightward):
+    """Sites of rows top and top+1 in path order, one column at a time."""
+    columns = range(PARAMS.mesh_cols) if rightward else range(PARAMS.mesh_cols - 1, -1, -1)
+    columns = [col for col in columns if model.is_active(D_MAX, top, col)]
+    order = (top, top + 1) if (top % 2 == 0) == rightward else (top + 1, top)
+    return [(row, col) for col in columns for row in order]
+
+
+def serpentine(first_row, passes):
+    """Simple path through pairs of rows four apart, joined down alternate edge columns.
+
+    The two rows between passes keep the passes apart, so the cluster built
+    on the path has no shortcut and a root takes the whole path to cross it.
+    """
+    path = []
+    for index in range(passes):
+        top = first_row + 4 * index
+        run = zigzag(top, index % 2 == 0)
+        if path:
+            if path[-1][0] != top - 3:
+                path.pop()
+            if run[0][0] != top:
+                run.pop(0)
+            row, col = path[-1]
+            path += [(between, col) for between in range(row + 1, top)]
+        path += run
+    for first, second in zip(path, path[1:]):
+        if not any(model.neighbor(*first, code) == second for code in (model.SS, model.DGS, model.SN, model.DGN)):
+            raise RuntimeError(f"serpentine path breaks between {first} and {second}")
+    return path
+
+
 def qubit_between(d, first, second):
     common = set(model.site_qubits(d, *first)) & set(model.site_qubits(d, *second))
     (qubit,) = common
@@ -417,6 +449,25 @@ def case_budget():
     return sweep_end_budget(plans)
 
 
+def case_budget_end():
+    # An odd cluster on a long path in one layer grows down one layer every
+    # two sweeps, and each new bottom layer brings a least root that must
+    # cross the whole path, so every other sweep has a step at both caps.
+    # The two smaller paths and the defect pair lengthen earlier steps until
+    # one such step starts in the last cycle before the budget is used up.
+    geo = model.geometry(PARAMS, D_MAX)
+    events = np.zeros((LAYERS,) + geo.shape, dtype=bool)
+    for layer, first_row, passes in ((17, 6, 3), (7, 1, 5), (1, 3, 4)):
+        sites = serpentine(first_row, passes)[1::2]
+        if len(sites) % 2 == 0:
+            sites = sites[:-1]
+        for row, col in sites:
+            events[layer, row, col] = True
+    events[9, 6, 6] = True
+    events[9, 7, 6] = True
+    return [Plan(fresh=True, events=events)]
+
+
 # Written distance of the reset runs, away from the reset default
 RESET_DISTANCE = D_MAX - 4
 
@@ -476,6 +527,7 @@ CASES = {
     "chain": case_chain,
     "carry": case_carry,
     "budget": case_budget,
+    "budget_end": case_budget_end,
     "core_reset": case_core_reset,
     "ring_reset": case_ring_reset,
     "ring": case_ring,

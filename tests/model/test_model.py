@@ -192,6 +192,17 @@ def test_budget_run_ends_with_a_flag_at_a_sweep_end():
     assert full.converged and full.sweeps > 1
 
 
+def test_budget_end_takes_a_capped_step_at_the_last_count():
+    # The latency check rests on this window: its last step starts after
+    # BUDGET_MAX - 1 cycles of sweeps and runs at both caps.
+    plans = gen_cases.case_budget_end()
+    result = gen_cases.decode(plans)[-1].result
+    geo = model.geometry(gen_cases.PARAMS, gen_cases.D_MAX)
+    last_step = gen_cases.PARAMS.move_cycles + 1 + geo.cap_root + geo.cap_parity + 1
+    assert result.flagged
+    assert result.cycles == gen_cases.DEFAULT_BUDGET - 1 + last_step
+
+
 # ----------------------------------------------------------------------------
 # Growth
 # ----------------------------------------------------------------------------

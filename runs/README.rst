@@ -55,4 +55,5 @@ r025   dbb406b   tile    sign-off           +27.6      0         +11.9   0      
 r025   dbb406b   mesh    sign-off           +113.0     0         +14.5   0         0      1,850.3     r025_signoff_rows6.rst
 r026   02a5c56   tile    make signoff       +27.6      0         +11.9   0         0      4,483.2     r026_clean_signoff.rst
 r026   02a5c56   mesh    make signoff       +113.0     0         +14.5   0         0      1,852.2     r026_clean_signoff.rst
+r028   519f45d   mesh    RTL latency                                                                  r028_latency_budget_end.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -48,9 +48,9 @@ no.  failing case                                            severity  fix      
 10   Expansion costed with a second write bus                low       1 + 24 x 20 cycles over the one bus, counted in the     ``FIGURE latency_cycles`` of ``workload``
                                                                        latency table
 11   A fast source or a stalled sink overwrites the history  low       Rounds are held off while the history is full           bench run ``backpressure``
-12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                    IR check at both levels (r025): tile
-                                                                                                                               0.231%, top 0.925%; combined drop script
-                                                                                                                               (r025): 1.038% VDD, 1.356% VSS at 1.25 x
+12   An equal IR split leaves the top short                  high      2.4% to the top and 0.6% to the tile                    IR check at both levels (r027): tile
+                                                                                                                               0.233%, top 0.925%; combined drop script
+                                                                                                                               (r027): 1.038% VDD, 1.359% VSS at 1.25 x
                                                                                                                                peak, the top read at a node and a band
                                                                                                                                around each tile
 13   IR judged over an average that includes quiet phases    high      Power window set to the decode of a window in which     power and IR checks over the workload

@@ -864,15 +864,18 @@ reads about half of it (section 11.2.5).
 ~~~~~~~~~~~~~~
 
 The drop that sign-off reads at peak, and the margin to each level's limit,
-are listed below. The combined drop adds the tile's worst drop to the top's
-drop at each tile, at 1.25 times peak.
+are listed below. The tile is read once with the feed points of the west
+column and once with those of the mirrored east column. The combined drop
+adds the tile's worst drop for its column to the top's drop at each tile,
+at 1.25 times peak.
 
 ============================  ======  ========================  =====  ============
 check                         limit   measured                  run    margin
 ============================  ======  ========================  =====  ============
-tile, at peak                 0.48%   0.228% VDD, 0.231% VSS    r026   0.249 points
-top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r026   0.995 points
-combined, at 1.25 x peak      3%      1.038% VDD, 1.356% VSS    r026   1.644 points
+tile, west, at peak           0.48%   0.228% VDD, 0.231% VSS    r027   0.249 points
+tile, east, at peak           0.48%   0.224% VDD, 0.233% VSS    r027   0.247 points
+top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r027   0.995 points
+combined, at 1.25 x peak      3%      1.038% VDD, 1.359% VSS    r027   1.641 points
 ============================  ======  ========================  =====  ============
 
 The top's worst nodes are the clock buffers of two SRAM pairs of the east

@@ -12,7 +12,7 @@ files it ran and the figures it reported. A record of each stands beside
 this table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027, and r023 for the checks that it ran), where
+r017 to r020, r025 to r027 and r029, and r023 for the checks that it ran), where
 they are the sign-off command's. DRC counts the router's markers. Areas are standard-cell areas of one level, without
 taps. The sign-off command's figures of each whole run stand in
 runs/signoff.csv.
@@ -58,4 +58,6 @@ r026   02a5c56   mesh    make signoff       +113.0     0         +14.5   0      
 r027   014b847   tile    make signoff       +27.6      0         +11.9   0         0      4,483.2     r027_release_rehearsal.rst
 r027   014b847   mesh    make signoff       +113.0     0         +14.5   0         0      1,852.2     r027_release_rehearsal.rst
 r028   519f45d   mesh    RTL latency                                                                  r028_latency_budget_end.rst
+r029   c7c1371   tile    release 1.0        +27.6      0         +11.9   0         0      4,483.2     r029_release_1_0.rst
+r029   c7c1371   mesh    release 1.0        +113.0     0         +14.5   0         0      1,852.2     r029_release_1_0.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -150,7 +150,7 @@ own drop from the run of its column.
 The static drop of the mesh and its tiles together is held to 3% at 1.25
 times the peak-load power. Static drop is linear in current, so each level
 is signed off alone at the peak-load power itself against its share divided
-by 1.25. The shares and the drop measured on the layouts of r027 are listed
+by 1.25. The shares and the drop measured in the release run r029 are listed
 below.
 
 ==========================  ================  =============  ===========================
@@ -166,7 +166,7 @@ both, at each tile          3%                               1.038% VDD, 1.359% 
 Both levels are analysed at 0.70 V over the power window of the workload
 run, the decode of a window in which every active vertex has a detection
 event. The top's analysis counts each SRAM at 3 mW and each tile as one
-node at about the tile's own power in that window (2.11 mW at TT, r027), so
+node at about the tile's own power in that window (2.11 mW at TT, r029), so
 it cannot show the drop inside a tile. The combined figure adds the tile's
 worst drop, from the run of its column's feed points, to the top's drop at
 each tile, taken as the worse of the tile's
@@ -230,8 +230,8 @@ drives the ports from its own cells. ``views/ufd_mesh.sdc`` is the
 functional mode as the timer wrote it for the views. The tile's mode SDCs
 keep the input drivers of its constraints, and the copies without them that
 its Liberty sessions read stand in ``build/ufd_tile/views_slow/`` and the
-like. The clean rebuild of r027 wrote the top's slow view and abstract
-byte for byte as that of r026 did.
+like. The release run r029 wrote the top's slow view and abstract byte for
+byte as the rebuilds of r026 and r027 did.
 
 The top's abstract has every signal pin on its south edge between the
 flanks, on M4 and M5, with ``clk`` on M5 at the centre of the edge
@@ -265,7 +265,7 @@ target                     output                           content
 ``make timing-reports`` times each level alone against its port budgets
 with the 5% derates, from the netlists and parasitics of the sign-off runs,
 and copies the flat mesh's paths of the flat timing check beside them. On
-the sign-off runs of r027 its worst register paths match those runs (at the top 112.9 against 113.0 ps of setup and 47.9
+the sign-off runs of r029 its worst register paths match those runs (at the top 112.9 against 113.0 ps of setup and 47.9
 against 47.8 ps of hold at SS, in the tile 11.9 ps of hold at FF in both).
 Its summary also counts paths that sign-off judges under other items, and
 it lists WNS, TNS and the failing endpoints of each path group and clock
@@ -287,7 +287,7 @@ keeps 21.0 ps.
 
 ``make ir-reports`` scales both levels' drop by 1.25, because static drop
 is linear in current, and writes the figures of section 5.2 with the cell
-and tile of each worst point. On the sign-off runs of r027 it reads the
+and tile of each worst point. On the sign-off runs of r029 it reads the
 figures of section 5.2.
 
 7 Test

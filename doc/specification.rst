@@ -872,10 +872,10 @@ at 1.25 times peak.
 ============================  ======  ========================  =====  ============
 check                         limit   measured                  run    margin
 ============================  ======  ========================  =====  ============
-tile, west, at peak           0.48%   0.228% VDD, 0.231% VSS    r027   0.249 points
-tile, east, at peak           0.48%   0.224% VDD, 0.233% VSS    r027   0.247 points
-top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r027   0.995 points
-combined, at 1.25 x peak      3%      1.038% VDD, 1.359% VSS    r027   1.641 points
+tile, west, at peak           0.48%   0.228% VDD, 0.231% VSS    r029   0.249 points
+tile, east, at peak           0.48%   0.224% VDD, 0.233% VSS    r029   0.247 points
+top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r029   0.995 points
+combined, at 1.25 x peak      3%      1.038% VDD, 1.359% VSS    r029   1.641 points
 ============================  ======  ========================  =====  ============
 
 The top's worst nodes are the clock buffers of two SRAM pairs of the east

@@ -98,9 +98,16 @@ model-test:
 growth-study:
 	python3 model/parity_oracle.py --windows 48 --seed 11
 
-# Flagged windows of the model at d = 25 and the schedule variants (r021)
+# Flagged windows and stream failures of both growth rules at d = 25 (r030)
 flag-study:
-	python3 model/flag_study.py --windows 500 --seed 21 --workers 4 --list \
+	python3 model/flag_study.py --windows 1000 --seed 21 --workers 6 --list --rule 1.0 1.1-element 1.1 \
+	  --streams 100 --stream-length 10
+	python3 model/flag_study.py --windows 1000 --seed 21 --workers 6 --list --rule 1.1 \
+	  --variant settle --rates 0.01 0.02
+
+# Schedule variants under the release 1.0 rule (r021)
+flag-study-r021:
+	python3 model/flag_study.py --windows 500 --seed 21 --workers 4 --list --rule 1.0 \
 	  --variant default settle alternate parity-first parity-first-alternate parity-first-settle
 
 # -----------------------------------------------------------------------------
@@ -269,4 +276,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state reach-check latency-check test-latency-check
 
-.PHONY: FORCE cases model-test growth-study flag-study handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-map-files drop-maps ir-reports ci
+.PHONY: FORCE cases model-test growth-study flag-study flag-study-r021 handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-map-files drop-maps ir-reports ci

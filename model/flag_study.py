@@ -6,6 +6,7 @@
 import argparse
 import os
 import sys
+from functools import lru_cache
 from multiprocessing import Pool
 from pathlib import Path
 
@@ -33,8 +34,20 @@ VARIANTS = {
     "parity-first-settle": model.Schedule(parity_first=True, growth="settle"),
 }
 
+RULES = {
+    "1.0": model.RELEASE_1_0_RULE,
+    "1.1-element": model.Rule(parity_burst=0),
+    "1.1": model.DEFAULT_RULE,
+}
+
 PARAMS = model.Params.load()
 DISTANCE = PARAMS.d_max
+CLOSING_MAX = 3
+
+# Appended to the seed of every stream window. Without it the seed of window 0
+# of stream k would equal that of fresh window k, because a seed sequence pads
+# short entropy with zeros.
+STREAM_TAG = 1
 
 
 # ----------------------------------------------------------------------------
@@ -48,40 +61,92 @@ def draw_window(seed, rate, index):
     return plan, gen_cases.Source(PARAMS).window(plan)
 
 
+def draw_stream_plan(seed, rate, stream, window):
+    """Plan of one window of a stream, fixed by seed, rate, stream and window index."""
+    rng = np.random.default_rng([seed, round(rate * 1e6), stream, window, STREAM_TAG])
+    return gen_cases.random_plan(rng, DISTANCE, rate, fresh=window == 0)
+
+
 def window_defects(syndromes):
     geo = model.geometry(PARAMS, DISTANCE)
     previous = np.concatenate([np.zeros_like(syndromes[:1]), syndromes[:-1]])
     return (syndromes ^ previous) & geo.active[None]
 
 
-def clears_syndrome(plan, corrections, carry_out):
-    """True when the corrected data errors leave exactly the syndrome still pending.
+# ----------------------------------------------------------------------------
+# Residual errors
+# ----------------------------------------------------------------------------
 
-    Pending are the defects that the carry hands to the next window and the
-    measurement errors of the last round.
-    """
-    d = plan.distance
-    sites = model.qubit_sites(d)
-    residual = np.zeros((d, d), dtype=np.uint8)
+@lru_cache(maxsize=None)
+def site_matrix(d):
+    """Qubits measured by each site, one row a site in mesh order, one column a qubit at y * d + x."""
+    matrix = np.zeros((PARAMS.mesh_rows * PARAMS.mesh_cols, d * d), dtype=np.uint8)
+    for (x, y), sites in model.qubit_sites(d).items():
+        for row, col in sites:
+            matrix[row * PARAMS.mesh_cols + col, y * d + x] = 1
+    return matrix
+
+
+@lru_cache(maxsize=None)
+def edge_table(d):
+    """Owned edges of each correction kind as site and qubit index arrays."""
+    table = {}
+    for kind in "SDB":
+        edges = [(row, col, y, x) for (name, row, col), (x, y) in model.edge_qubits(d).items() if name == kind]
+        table[kind] = tuple(np.array(column, dtype=np.intp) for column in zip(*edges))
+    return table
+
+
+def residual_syndrome(residual):
+    """Syndrome plane of a residual error pattern indexed [y, x]."""
+    d = residual.shape[0]
+    syndrome = site_matrix(d).astype(np.int32) @ residual.ravel().astype(np.int32)
+    return (syndrome % 2).astype(np.uint8).reshape(PARAMS.mesh_rows, PARAMS.mesh_cols)
+
+
+def add_data(residual, plan):
     for _, x, y in plan.data:
         residual[y, x] ^= 1
-    for (kind, row, col), (x, y) in model.edge_qubits(d).items():
-        residual[y, x] ^= corrections[kind][row, col]
-    syndrome = np.zeros(carry_out.shape, dtype=np.uint8)
-    for y, x in zip(*np.nonzero(residual)):
-        for row, col in sites[(x, y)]:
-            syndrome[row, col] ^= 1
-    pending = carry_out.copy()
+
+
+def add_corrections(residual, corrections):
+    for kind, (rows, cols, ys, xs) in edge_table(residual.shape[0]).items():
+        np.bitwise_xor.at(residual, (ys, xs), corrections[kind][rows, cols])
+
+
+def pending_defects(plan, carry_out):
+    """Defects owed to the next window: the carry and the measurement errors of the last round."""
+    pending = carry_out.astype(np.uint8)
     for layer, row, col in plan.measure:
         if layer == PARAMS.layers - 1:
             pending[row, col] ^= 1
-    return bool((syndrome == pending).all())
+    return pending
 
 
-def step_overrun(schedule):
+def clears_syndrome(plan, corrections, carry_out):
+    """True when the corrected data errors of a fresh window leave exactly the syndrome still pending."""
+    residual = np.zeros((plan.distance, plan.distance), dtype=np.uint8)
+    add_data(residual, plan)
+    add_corrections(residual, corrections)
+    return bool((residual_syndrome(residual) == pending_defects(plan, carry_out)).all())
+
+
+def stream_outcome(residual):
+    """closed, logical or unclosed, for the residual errors at the end of a stream.
+
+    Every qubit at y = 0 is measured by exactly one site of row 0, so a residual
+    without syndrome joins the two boundaries an odd number of times exactly
+    when its parity on row y = 0 is odd.
+    """
+    if residual_syndrome(residual).any():
+        return "unclosed"
+    return "logical" if int(residual[0].sum()) % 2 else "closed"
+
+
+def step_overrun(schedule, rule=model.RELEASE_1_0_RULE):
     """Longest step plus a sweep end, the most that a decode can pass its budget by."""
     geo = model.geometry(PARAMS, DISTANCE)
-    step = PARAMS.move_cycles + 1 + geo.cap_root + geo.cap_parity + 1
+    step = PARAMS.move_cycles + rule.parity_burst + 1 + geo.cap_root + geo.cap_parity + 1
     if schedule.parity_first:
         step += geo.cap_parity
     return step + PARAMS.quiet_lag - 1
@@ -92,9 +157,9 @@ def step_overrun(schedule):
 # ----------------------------------------------------------------------------
 
 def decode(task):
-    variant, seed, rate, index, budget = task
+    rule, variant, seed, rate, index, budget = task
     plan, syndromes = draw_window(seed, rate, index)
-    mesh = model.Mesh(PARAMS, schedule=VARIANTS[variant])
+    mesh = model.Mesh(PARAMS, schedule=VARIANTS[variant], rule=RULES[rule])
     result = mesh.run(model.Window(DISTANCE, budget, syndromes, fresh=True))
     return {
         "index": index,
@@ -103,6 +168,71 @@ def decode(task):
         "cycles": result.cycles,
         "clears": clears_syndrome(plan, result.corrections, result.carry_out),
         "even": result.clusters_even,
+    }
+
+
+def run_stream(rule, schedule, seed, rate, stream, length, budget):
+    """Decode one stream of windows on one qubit state, then close it with perfect rounds.
+
+    Corrections go to the Pauli frame and never to the qubits, so the residual
+    is every data error so far with every committed correction. A window
+    clears the syndrome when it leaves the mismatch between the residual's
+    syndrome and the defects still owed as it found it.
+    """
+    d = DISTANCE
+    source = gen_cases.Source(PARAMS)
+    mesh = model.Mesh(PARAMS, schedule=schedule, rule=rule)
+    residual = np.zeros((d, d), dtype=np.uint8)
+    mismatch = np.zeros((PARAMS.mesh_rows, PARAMS.mesh_cols), dtype=np.uint8)
+    windows = []
+
+    def decode_window(plan, closing):
+        nonlocal mismatch
+        syndromes = source.window(plan)
+        result = mesh.run(model.Window(d, budget, syndromes, fresh=plan.fresh))
+        add_data(residual, plan)
+        add_corrections(residual, result.corrections)
+        after = residual_syndrome(residual) ^ pending_defects(plan, result.carry_out)
+        windows.append({
+            "closing": closing,
+            "flagged": result.flagged,
+            "cycles": result.cycles,
+            "clears": bool((after == mismatch).all()),
+        })
+        mismatch = after
+        return result
+
+    for index in range(length):
+        decode_window(draw_stream_plan(seed, rate, stream, index), closing=False)
+
+    # Closing windows
+    for _ in range(CLOSING_MAX):
+        result = decode_window(gen_cases.Plan(distance=d), closing=True)
+        if not result.carry_out.any():
+            break
+    return {"stream": stream, "windows": windows, "outcome": stream_outcome(residual)}
+
+
+def decode_stream(task):
+    rule, variant, seed, rate, stream, length, budget = task
+    return run_stream(RULES[rule], VARIANTS[variant], seed, rate, stream, length, budget)
+
+
+def summarize_streams(streams):
+    windows = [window for stream in streams for window in stream["windows"]]
+    outcomes = [stream["outcome"] for stream in streams]
+    return {
+        "streams": len(streams),
+        "windows": sum(not window["closing"] for window in windows),
+        "flagged": sum(window["flagged"] for window in windows if not window["closing"]),
+        "closing": sum(window["closing"] for window in windows),
+        "closing_flagged": sum(window["flagged"] for window in windows if window["closing"]),
+        "unclosed": outcomes.count("unclosed"),
+        "logical": outcomes.count("logical"),
+        "failed": outcomes.count("unclosed") + outcomes.count("logical"),
+        "most_cycles": max(window["cycles"] for window in windows),
+        "converged_unclear": sum(not window["clears"] for window in windows if not window["flagged"]),
+        "failed_index": [stream["stream"] for stream in streams if stream["outcome"] != "closed"],
     }
 
 
@@ -211,13 +341,13 @@ class Tracer(model.Decoder):
         self.before = after
 
 
-def trace(variant, seed, rate, index, budget):
+def trace(rule, variant, seed, rate, index, budget):
     plan, syndromes = draw_window(seed, rate, index)
     geo = model.geometry(PARAMS, DISTANCE)
-    decoder = Tracer(PARAMS, geo, window_defects(syndromes), VARIANTS[variant])
+    decoder = Tracer(PARAMS, geo, window_defects(syndromes), VARIANTS[variant], RULES[rule])
     converged, sweeps, cycles = decoder.sweeps(budget)
     state = "converged" if converged else "flagged"
-    print(f"{variant}, rate {100 * rate:g}%, window {index}: {plan.planted} errors, "
+    print(f"rule {rule}, {variant}, rate {100 * rate:g}%, window {index}: {plan.planted} errors, "
           f"{int(decoder.defect.sum())} defects, {state} after {sweeps} sweeps and {cycles} cycles")
     columns = ("root", "grow", "parity", "odd set", "odd exact", "odd roots", "grown")
     print(f"{'sweep':>5}  {'GROW':<5}" + "".join(f"{name:>11}" for name in columns))
@@ -240,47 +370,84 @@ def trace(variant, seed, rate, index, budget):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Flagged windows of the reference model by error rate")
+    parser = argparse.ArgumentParser(description="Flagged windows and stream failures of the reference model by error rate")
     parser.add_argument("--windows", type=int, default=200, help="fresh windows a rate")
     parser.add_argument("--seed", type=int, default=21)
     parser.add_argument("--rates", type=float, nargs="+", default=[0.001, 0.003, 0.005, 0.01, 0.02],
                         help="data and measurement error rates, each independent")
     parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--rule", nargs="+", default=["1.1"], choices=list(RULES),
+                        help="growth rule of the element by release")
     parser.add_argument("--variant", nargs="+", default=["default"], choices=list(VARIANTS))
     parser.add_argument("--budget", type=int, default=PARAMS.budget_max, help="sweep budget in cycles")
-    parser.add_argument("--list", action="store_true", help="print the flagged windows of each rate")
+    parser.add_argument("--streams", type=int, default=0, help="streams of windows a rate")
+    parser.add_argument("--stream-length", type=int, default=10, help="windows of a stream")
+    parser.add_argument("--list", action="store_true", help="print the flagged windows and failed streams")
     parser.add_argument("--trace", nargs=2, metavar=("RATE", "INDEX"),
                         help="print the changes of every sweep of one window instead")
     args = parser.parse_args()
 
     if args.trace:
-        for variant in args.variant:
-            trace(variant, args.seed, float(args.trace[0]), int(args.trace[1]), args.budget)
+        for rule in args.rule:
+            for variant in args.variant:
+                trace(rule, variant, args.seed, float(args.trace[0]), int(args.trace[1]), args.budget)
         return 0
 
-    print(f"d = {DISTANCE}, {args.windows} fresh windows a rate, seed {args.seed}, "
-          f"budget {args.budget} cycles, {args.workers} workers")
-    header = (f"{'variant':<24}{'rate':>6}{'flagged':>9}{'share':>8}{'mean sw':>9}{'most sw':>9}"
-              f"{'most cycles':>13}{'limit':>8}{'flagged clear':>15}{'flagged even':>14}")
-    print(header)
+    combinations = [(rule, variant) for rule in args.rule for variant in args.variant]
     failures = 0
     with Pool(args.workers) as pool:
-        for variant in args.variant:
-            limit = args.budget + step_overrun(VARIANTS[variant])
-            for rate in args.rates:
-                tasks = [(variant, args.seed, rate, index, args.budget) for index in range(args.windows)]
-                summary = summarize(pool.map(decode, tasks, chunksize=4))
-                share = 100 * summary["flagged"] / summary["windows"]
-                print(f"{variant:<24}{100 * rate:>5g}%{summary['flagged']:>9}{share:>7.1f}%"
-                      f"{summary['mean_sweeps']:>9.2f}{summary['most_sweeps']:>9}{summary['most_cycles']:>13}"
-                      f"{limit:>8}{summary['flagged_clear']:>10} of {summary['flagged']:<3}"
-                      f"{summary['flagged_even']:>9} of {summary['flagged']:<3}", flush=True)
-                if args.list and summary["flagged_index"]:
-                    print(f"{'':<24}flagged windows {summary['flagged_index']}")
-                reason = fault(summary, limit)
-                if reason:
-                    print(f"{'':<24}FAIL: {reason}")
-                    failures += 1
+
+        # Fresh windows
+        if args.windows:
+            print(f"d = {DISTANCE}, {args.windows} fresh windows a rate, seed {args.seed}, "
+                  f"budget {args.budget} cycles, {args.workers} workers")
+            print(f"{'rule':<12}{'variant':<24}{'rate':>6}{'windows':>9}{'flagged':>9}{'share':>8}{'mean sw':>9}"
+                  f"{'most sw':>9}{'most cycles':>13}{'limit':>8}{'flagged clear':>15}{'flagged even':>14}"
+                  f"{'conv unclear':>14}")
+            for rule, variant in combinations:
+                limit = args.budget + step_overrun(VARIANTS[variant], RULES[rule])
+                for rate in args.rates:
+                    tasks = [(rule, variant, args.seed, rate, index, args.budget) for index in range(args.windows)]
+                    summary = summarize(pool.map(decode, tasks, chunksize=4))
+                    share = 100 * summary["flagged"] / summary["windows"]
+                    print(f"{rule:<12}{variant:<24}{100 * rate:>5g}%{summary['windows']:>9}{summary['flagged']:>9}"
+                          f"{share:>7.1f}%{summary['mean_sweeps']:>9.2f}{summary['most_sweeps']:>9}"
+                          f"{summary['most_cycles']:>13}{limit:>8}"
+                          f"{summary['flagged_clear']:>10} of {summary['flagged']:<3}"
+                          f"{summary['flagged_even']:>9} of {summary['flagged']:<3}"
+                          f"{summary['converged_unclear']:>14}", flush=True)
+                    if args.list and summary["flagged_index"]:
+                        print(f"{'':<36}flagged windows {summary['flagged_index']}")
+                    reason = fault(summary, limit)
+                    if reason:
+                        print(f"{'':<36}FAIL: {reason}")
+                        failures += 1
+
+        # Streams
+        if args.streams:
+            print(f"d = {DISTANCE}, {args.streams} streams of {args.stream_length} windows a rate, "
+                  f"up to {CLOSING_MAX} closing windows, seed {args.seed}, budget {args.budget} cycles, "
+                  f"{args.workers} workers")
+            print(f"{'rule':<12}{'variant':<24}{'rate':>6}{'streams':>9}{'windows':>9}{'flagged':>9}{'closing':>9}"
+                  f"{'unclosed':>10}{'logical':>9}{'failed':>8}{'most cycles':>13}{'limit':>8}{'conv unclear':>14}")
+            for rule, variant in combinations:
+                limit = args.budget + step_overrun(VARIANTS[variant], RULES[rule])
+                for rate in args.rates:
+                    tasks = [(rule, variant, args.seed, rate, stream, args.stream_length, args.budget)
+                             for stream in range(args.streams)]
+                    summary = summarize_streams(pool.map(decode_stream, tasks, chunksize=1))
+                    print(f"{rule:<12}{variant:<24}{100 * rate:>5g}%{summary['streams']:>9}{summary['windows']:>9}"
+                          f"{summary['flagged']:>9}{summary['closing']:>9}{summary['unclosed']:>10}"
+                          f"{summary['logical']:>9}{summary['failed']:>8}{summary['most_cycles']:>13}{limit:>8}"
+                          f"{summary['converged_unclear']:>14}", flush=True)
+                    if summary["closing_flagged"]:
+                        print(f"{'':<36}{summary['closing_flagged']} closing windows flagged")
+                    if args.list and summary["failed_index"]:
+                        print(f"{'':<36}failed streams {summary['failed_index']}")
+                    reason = fault(summary, limit)
+                    if reason:
+                        print(f"{'':<36}FAIL: {reason}")
+                        failures += 1
     return 1 if failures else 0
 
 

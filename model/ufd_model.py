@@ -159,6 +159,11 @@ def root_id(layer, row, col):
     return ((layer + 1) << 9) | (row << 4) | col
 
 
+# Root of a vertex that holds no defect and has not yet joined a cluster: it
+# ranks above every vertex identifier, so such a vertex never offers itself.
+ROOT_NONE = (1 << _PACKAGE_CODES["ROOT_W"]) - 1
+
+
 class Geometry:
     """Masks and neighbor indices of the active patch at one distance."""
 
@@ -257,6 +262,30 @@ class Schedule:
 DEFAULT_SCHEDULE = Schedule()
 
 
+@dataclass(frozen=True)
+class Rule:
+    """Growth rule of the element, release 1.1's by default.
+
+    seed_roots: only a vertex with a defect starts with its own identifier as
+    root; every other vertex starts with ROOT_NONE and takes the root of the
+    cluster that reaches it, so growth never moves a root and only a merge
+    re-points links. o_lateral: the PARITY phase recomputes the in-layer
+    subtree parity and the cluster parity of layer O from its in-layer links
+    as it does for layer W, so a link that ROOT re-pointed in O over a time
+    edge leaves no stale parity in O. parity_burst: every step issues this
+    many PARITY rounds after the transfer and before GROW, so GROW reads odd
+    bits refreshed from the layer just left. Release 1.0 had all three off.
+    """
+
+    seed_roots: bool = True
+    o_lateral: bool = True
+    parity_burst: int = _PACKAGE_CODES["QUIET_LAG"]
+
+
+DEFAULT_RULE = Rule()
+RELEASE_1_0_RULE = Rule(seed_roots=False, o_lateral=False, parity_burst=0)
+
+
 @dataclass
 class Window:
     distance: int
@@ -290,10 +319,11 @@ class Result:
 class Decoder:
     """Vertex state of one window, stepped command by command."""
 
-    def __init__(self, params, geo, defects, schedule=DEFAULT_SCHEDULE):
+    def __init__(self, params, geo, defects, schedule=DEFAULT_SCHEDULE, rule=DEFAULT_RULE):
         self.params = params
         self.geo = geo
         self.schedule = schedule
+        self.rule = rule
         self.growing = True
         layers = params.layers
         shape = (layers,) + geo.shape
@@ -302,6 +332,8 @@ class Decoder:
         self.parent = np.zeros(shape, dtype=np.int8)
         self.grow = np.zeros(shape, dtype=np.int8)
         self.defect = (defects & geo.active[None]).astype(np.int8)
+        if rule.seed_roots:
+            self.root = np.where(self.defect == 1, self.root, ROOT_NONE).astype(np.int32)
         self.par_up = np.zeros(shape, dtype=np.int8)
         self.par_dn = np.zeros(shape, dtype=np.int8)
         self.par_lat = np.zeros(shape, dtype=np.int8)
@@ -377,9 +409,15 @@ class Decoder:
         sub_w, sub_o = self.sub(w), self.sub(o)
 
         lateral = np.zeros(geo.shape, dtype=np.int8)
+        lateral_o = self.par_lat[o].copy()
+        if self.rule.o_lateral:
+            lateral_o[:] = 0
         for code, back in LATERAL:
             pointing = geo.exists[code] & (geo.gather(parent_w, code) == back)
             lateral ^= (pointing & (geo.gather(sub_w, code) == 1)).astype(np.int8)
+            if self.rule.o_lateral:
+                pointing = geo.exists[code] & (geo.gather(parent_o, code) == back)
+                lateral_o ^= (pointing & (geo.gather(sub_o, code) == 1)).astype(np.int8)
 
         par_up_w, par_dn_w = self.par_up[w], self.par_dn[w]
         par_up_o, par_dn_o = self.par_up[o], self.par_dn[o]
@@ -411,9 +449,13 @@ class Decoder:
             new_odd_o = np.where(parent_o == UP, odd_w, new_odd_o)
         if w == o - 1:
             new_odd_o = np.where(parent_o == DN, odd_w, new_odd_o)
+        if self.rule.o_lateral:
+            for code, _ in LATERAL:
+                new_odd_o = np.where(parent_o == code, geo.gather(odd_o, code), new_odd_o)
 
         updates = (
             (self.par_lat, w, lateral),
+            (self.par_lat, o, lateral_o),
             (self.par_up, w, par_up_w),
             (self.par_dn, w, par_dn_w),
             (self.par_up, o, par_up_o),
@@ -466,6 +508,9 @@ class Decoder:
         if self.schedule.parity_first:
             rounds, changed = self.phase(self.parity_round, self.geo.cap_parity)
             cycles += rounds
+        for _ in range(self.rule.parity_burst):
+            changed |= self.parity_round()
+        cycles += self.rule.parity_burst
         if self.growing:
             changed |= self.grow_command()
             cycles += 1
@@ -563,9 +608,10 @@ class Decoder:
 class Mesh:
     """Window-to-window state of the mesh core: carry, last syndrome, window number."""
 
-    def __init__(self, params=None, rows=None, schedule=DEFAULT_SCHEDULE):
+    def __init__(self, params=None, rows=None, schedule=DEFAULT_SCHEDULE, rule=DEFAULT_RULE):
         self.params = params or Params.load(rows)
         self.schedule = schedule
+        self.rule = rule
         self.reset()
 
     def reset(self):
@@ -602,7 +648,7 @@ class Mesh:
         result.carry_in = self.carry.copy()
         result.syndrome_prev = self.last.copy()
 
-        decoder = Decoder(params, geo, defects, self.schedule)
+        decoder = Decoder(params, geo, defects, self.schedule, self.rule)
         converged, completed, count = decoder.sweeps(window.budget)
         result.converged = converged
         result.flagged = not converged

@@ -198,7 +198,8 @@ def test_budget_end_takes_a_capped_step_at_the_last_count():
     plans = gen_cases.case_budget_end()
     result = gen_cases.decode(plans)[-1].result
     geo = model.geometry(gen_cases.PARAMS, gen_cases.D_MAX)
-    last_step = gen_cases.PARAMS.move_cycles + 1 + geo.cap_root + geo.cap_parity + 1
+    last_step = (gen_cases.PARAMS.move_cycles + model.DEFAULT_RULE.parity_burst + 1
+                 + geo.cap_root + geo.cap_parity + 1)
     assert result.flagged
     assert result.cycles == gen_cases.DEFAULT_BUDGET - 1 + last_step
 

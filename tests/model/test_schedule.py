@@ -18,7 +18,9 @@ import flag_study  # noqa: E402
 PARAMS = flag_study.PARAMS
 DISTANCE = flag_study.DISTANCE
 
-# Window 0 of seed 21 at 1%, which the specified schedule flags
+# Window 0 of seed 21 at 1%, which the specified schedule flags under the
+# release 1.0 growth rule. Every check here runs that rule.
+RULE = model.RELEASE_1_0_RULE
 SEED = 21
 RATE = 0.01
 INDEX = 0
@@ -39,7 +41,7 @@ class Recorder(model.Decoder):
 
 
 def run(schedule, syndromes, budget=PARAMS.budget_max):
-    mesh = model.Mesh(PARAMS, schedule=schedule)
+    mesh = model.Mesh(PARAMS, schedule=schedule, rule=RULE)
     return mesh.run(model.Window(DISTANCE, budget, syndromes, fresh=True))
 
 
@@ -71,7 +73,7 @@ def test_parity_first_adds_one_quiet_phase_a_step():
 def test_sweeps_without_grow_do_not_grow(growth, hard_window):
     _, syndromes = hard_window
     geo = model.geometry(PARAMS, DISTANCE)
-    decoder = Recorder(PARAMS, geo, flag_study.window_defects(syndromes), model.Schedule(growth=growth))
+    decoder = Recorder(PARAMS, geo, flag_study.window_defects(syndromes), model.Schedule(growth=growth), RULE)
     converged, sweeps, _ = decoder.sweeps(PARAMS.budget_max)
     issued = [growing for growing, _ in decoder.sweep_growth]
     assert converged and len(issued) == sweeps

@@ -60,4 +60,5 @@ r027   014b847   mesh    make signoff       +113.0     0         +14.5   0      
 r028   519f45d   mesh    RTL latency                                                                  r028_latency_budget_end.rst
 r029   c7c1371   tile    release 1.0        +27.6      0         +11.9   0         0      4,483.2     r029_release_1_0.rst
 r029   c7c1371   mesh    release 1.0        +113.0     0         +14.5   0         0      1,852.2     r029_release_1_0.rst
+r030   ef3070e   model   growth rule                                                                  r030_growth_rule.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

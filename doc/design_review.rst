@@ -11,12 +11,15 @@ Design review
 =======
 
 The plan of the mesh was reviewed twice before design work, against the
-requirements alone, by working concrete cases through it. Every fault that a
-review could show with a failing case is listed below with its severity, the
-fix in the specification, and the test or run that covers it. Every bench
-run named in the tables passed in runs r008, r013, r014 and, at six rows,
-r022 and r025, and the layout covers are from the runs named in the table
-(runs/README.rst).
+requirements alone, by working concrete cases through it. Two later changes
+of the architecture and the element rule of release 1.1 were reviewed in the
+same way (sections 4 and 5). Every fault that a review could show with a
+failing case is listed below with its severity, the fix in the
+specification, and the test or run that covers it. Every bench run named in
+sections 2 to 4 passed in runs r008, r013, r014 and, at six rows, r022 and
+r025, and the layout covers are from the runs named in the table
+(runs/README.rst). The bench cases named in section 5 were added for
+release 1.1 and are not part of those runs.
 
 2 First review
 ==============
@@ -82,7 +85,9 @@ no.  failing case                                             severity  fix     
 3.3  The record has no room for boundary growth or a root     high      A two-bit growth count a vertex in place of edge      bench runs ``single`` and ``chain``
      for the boundary                                                   states, and identifier 0 reserved for the boundary
 3.4  Identical link words cannot tell a neighbor that it is   high      Outside ``ROOT`` rounds the link word carries the     bench run ``single``, diagonal cases
-     the sender's parent                                                parent code on the root wires
+     the sender's parent                                                parent code on the root wires, and from release 1.1
+                                                                        also the parent code, ``sub`` and ``odd`` of O
+                                                                        (specification, section 3.3)
 3.5  The budget leaves no time to peel                        high      Peeling is fused into every step and committed at     bench run ``budget``, ``FIGURE
                                                                         the end of each sweep, so no extra pass is needed     latency_cycles`` of ``workload``
 3.6  An asynchronous reset changes the stream handshakes      medium    Assertion is synchronized, the output flops reset     bench run core_reset; port budgets in the
@@ -115,3 +120,72 @@ no.  failing case                                             severity  fix     
      and sign-off configuration
 ===  =======================================================  ========  ====================================================  ==========================================
 
+5 Review of the element rule of release 1.1
+===========================================
+
+The element rule of release 1.1 (specification, section 5.7) was reviewed on
+the changed specification before the RTL was changed, against the
+requirements alone, with the defect lists of the two windows traced in r021
+as its only other input.
+The review worked the cases that the change must hold through simulators
+written from the specification's text alone: the two traced windows, growth
+across a tile channel, merges at layers 0 and 23, the carry into the next
+window, a core reset in mid-decode, the one-cycle root hop across a channel
+at SS, and quiet detection. It found the four faults below.
+
+===  =======================================================  ========  ====================================================  ==========================================
+no.  failing case                                             severity  fix                                                   cover
+===  =======================================================  ========  ====================================================  ==========================================
+5.1  A core reset in sweep 2 of traced window 0 of r021,      high      The RTL already clears these bits. The specification  bench run ``core_reset``: an all-zero
+     then a window with no defects. By the text the reset               now defines ``CLEAR`` (tentative and committed bits   window after the window cut by the reset.
+     kept 40 S, 26 D, 4 B and 8 C tentative bits, which that            to 0), ``LOAD`` (reads a layer into O and swaps,      Bench run ``budget``: an all-zero window
+     window's one sweep commits, so its frame carries 70                writes nothing back), ``MOVE`` and ``SWAP``, and      after a flagged window
+     corrections and 8 false carry defects enter the window             lists what a core reset clears and what the next
+     after it. A sweep abandoned at the budget leaves the               decode sets before reading it (specification,
+     same bits. The specification defined no ``CLEAR``,                 sections 5.1, 5.5 and 8.2)
+     ``LOAD`` or ``SWAP``, and its list of what a core reset
+     clears left out the corrections
+5.2  ``GROW`` reads odd bits that ``PARITY`` has not yet      medium    The parity burst. Every step issues ``QUIET_LAG``     model study r030, rule 1.1 against release
+     brought up to date, because ``odd`` is left unchanged              ``PARITY`` rounds after the transfer and before       1.0 on 1,000 windows a rate: flagged
+     where the parent is not held and ``GROW`` comes first              ``GROW``, so ``GROW`` reads ``odd`` bits brought up   windows, 0 against 4, 16, 44 and 109 at
+     in a step. Defects at layers 5 and 7 of site (10, 5)               to date from the layer just left (specification,      0.1% to 1% and 37 against 90 at 2%, and
+     form an even cluster by the end of sweep 2, yet 39                 sections 5.7 and 6.1)                                 failed streams of 100, 0 against 48 at 1%
+     needless growth increments follow in sweeps 3 to 5, and                                                                  and 62 against 74 at 2%. Bench run
+     the window takes 6 sweeps instead of 3. Windows at 1%                                                                    ``random,traced``: the two windows traced
+     and 2% are still flagged                                                                                                 in r021
+5.3  A ring budget below one sweep, such as 1,000 cycles at   medium    ``CLEAR`` as in row 5.1, so such a window drains an   bench run ``budget``: a window with a
+     d = 25, abandons sweep 1 without ``COMMIT``. By the                all-zero frame, is flagged and leaves the carry at    budget of 1,000 cycles after a window with
+     text ``DRAIN`` then sends the previous window's                    0, as the specification now states in section 6.2.    corrections
+     committed corrections and copies its C bits into the               The ring clamps the budget only above 18,400 and
+     carry again                                                        stores any lower value as written, down to 0
+5.4  The specification, section 6.3, said that the last       low       The sentence now says at least 1 cycle. The bound is  none, a text fix
+     budget check that passes leaves at least 2 cycles. A               unchanged
+     check passes while the count is below the budget, so it
+     leaves at least 1, which is what the 18,399 cycles of
+     the latency table assume
+===  =======================================================  ========  ====================================================  ==========================================
+
+The cases below were worked without a fault.
+
+- Traced windows 58 and 0 of r021 converge in 4 sweeps (4,938 and 5,181
+  cycles) with every defect paired, where release 1.0's rule flags window 58.
+- Growth across a tile channel: all 18 bits of a link word, O's fields
+  included, cross every edge and corner, and parent codes keep their meaning
+  in the mirrored tile.
+- Merges at layers 0 and 23: 3,168 decodes of two defects 1 to 3 columns
+  apart in one row converge in 3 to 8 sweeps with valid pairings.
+- Carry into the next window: a top-edge correction cancels a repeated
+  layer-0 defect or pairs with a later defect over the closed bottom.
+- Windows chained with their carry, at 0.1% to 2% at d = 25 and at 1% to 5%
+  at d = 3 to 9: no converged window is miscorrected.
+- Root hop across a channel at SS: the root still leaves through one
+  multiplexer, and the added select load and the XOR before O's ``sub`` are
+  left to flat timing.
+- Quiet detection: the change flag covers the writes of ``PARITY`` to O, and
+  no cap was reached in any decode from 0.1% to 10%.
+- Sweep end and latency: the last ``PARITY`` flag returns before the next
+  sweep, and the sums of section 6.3 (198 and 19,194 cycles) hold. These
+  sums were worked before the parity burst was added; with it they are 203
+  and 19,199 cycles (section 6.3).
+- Root order: all ones never wins a compare, and no parent cycle formed in
+  any decode.

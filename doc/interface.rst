@@ -220,7 +220,8 @@ Every port is timed on ``clk``. The reset column gives the value of an
 output while ``rst_n`` is low, and a dash marks an output that no reset
 sets. Every output is driven from a flop, except the link words and the
 scan outputs. A link word leaves the record registers through one
-multiplexer, and its ``sub`` bit through an XOR of four of them. A scan
+multiplexer, and its two ``sub`` bits, of W (bit 14) and of O (bit 6), each
+through an XOR of four of them. A scan
 output leaves the negative-level lockup latch that ends its chain, so it
 changes while ``clk`` is low.
 

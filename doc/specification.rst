@@ -150,9 +150,18 @@ frame: it becomes the carry described in section 5.6.
 --------------------
 
 A root identifier is 14 bits: ``{layer+1 [13:9], row [8:4], column [3:0]}``,
-with row and column of the mesh. The value 0 is no site. It stands for the
-boundary, both the lateral boundary and the time boundary, and is the least
-identifier.
+with row and column of the mesh. Two values are no site. The value 0 stands
+for the boundary, both the lateral boundary and the time boundary, and is the
+least identifier. The value all ones (16383) marks an unclaimed vertex, which
+holds no defect and has not joined a cluster. It ranks above every
+identifier, so an unclaimed vertex never offers itself as a root. No site
+reaches it, because ``layer+1`` is at most 24.
+
+Identifiers rise with the layer, yet a cluster that grows into a lower layer
+keeps its root. Only a vertex that holds a defect starts with its own
+identifier (section 5.1), so the only identifiers that can win a root
+compare are those of defects and the boundary's 0, and the unclaimed
+vertices that growth adds offer none.
 
 3 Vertex record and link word
 =============================
@@ -163,10 +172,11 @@ identifier.
 A vertex record is 24 bits. Eight records, one element row, fill exactly
 three SRAM words. The fields are listed below.
 
-=========  ===========  ========================================================
+=========  ===========  =================================================================
 bits       field        meaning
-=========  ===========  ========================================================
-[23:10]    ``root``     least identifier known in the vertex's cluster
+=========  ===========  =================================================================
+[23:10]    ``root``     least identifier known in the vertex's cluster, all ones while
+                        the vertex is unclaimed (2.4)
 [9:7]      ``parent``   direction of the parent in the cluster tree (3.2)
 [6:5]      ``grow``     growth count, 0 to 2
 [4]        ``defect``   detection event of this vertex
@@ -174,7 +184,7 @@ bits       field        meaning
 [2]        ``par_dn``   subtree parity received from the child in layer t-1
 [1]        ``par_lat``  subtree parity received from in-layer children
 [0]        ``odd``      the vertex's cluster is odd
-=========  ===========  ========================================================
+=========  ===========  =================================================================
 
 The subtree parity of a vertex is ``sub = defect ^ par_up ^ par_dn ^
 par_lat``. It is not stored.
@@ -192,7 +202,7 @@ the same least root, the lowest code wins.
 ====  ==========  =============================================================
 code  name        parent
 ====  ==========  =============================================================
-0     ``NONE``    none: the vertex is its cluster's root
+0     ``NONE``    none: the vertex is its cluster's root or is unclaimed
 1     ``BND``     the lateral boundary (rows 0 and d-2)
 2     ``UP``      the vertex in layer t+1, or the time boundary in layer 23
 3     ``DN``      the vertex in layer t-1
@@ -205,20 +215,29 @@ code  name        parent
 3.3 Link word
 -------------
 
-Each element drives one 18-bit link word to its four in-layer neighbors. Its
-low 14 bits carry the root during a ``ROOT`` round and the parent code at all
-other times, so that a receiver can tell whether it is the sender's parent.
-The fields are listed below. Every field but ``sub`` comes straight from a
-register through the one multiplexer.
+Each element drives one 18-bit link word to its four in-layer neighbors. The
+high four bits carry the growth count, cluster parity and subtree parity of
+the layer in work (W, section 4). The low 14 bits carry the root of W during
+a ``ROOT`` round. At all other times they carry the parent codes of both
+held layers and the subtree and cluster parity of the other held layer (O),
+so that a receiver can tell whether it is the sender's parent in either
+layer and can settle the parity of O (section 5.4). The fields are listed
+below. Every field except the two ``sub`` bits comes straight from a
+register, and bits [13:0] pass through one multiplexer.
 
-=========  ===================================================================
-bits       field
-=========  ===================================================================
-[17:16]    ``grow`` of the layer in work
-[15]       ``odd`` of the layer in work
-[14]       ``sub`` of the layer in work
-[13:0]     ``root`` during ``ROOT``, else ``{11'b0, parent}``
-=========  ===================================================================
+=========  ===============  ===================================================
+bits       carried in       field
+=========  ===============  ===================================================
+[17:16]    every cycle      ``grow`` of W
+[15]       every cycle      ``odd`` of W
+[14]       every cycle      ``sub`` of W
+[13:0]     ``ROOT`` rounds  ``root`` of W
+[13:8]     other cycles     0
+[7]        other cycles     ``odd`` of O
+[6]        other cycles     ``sub`` of O
+[5:3]      other cycles     ``parent`` of O
+[2:0]      other cycles     ``parent`` of W
+=========  ===============  ===================================================
 
 4 Element state
 ===============
@@ -247,17 +266,39 @@ every active element does in one cycle. All updates in a cycle use the values
 registered at its start. A command reports a change when any register that it
 may write takes a new value.
 
-5.1 Expansion
--------------
+5.1 Expansion and layer transfers
+---------------------------------
 
 ``EXPAND`` of layer t writes the initial record of layer t of every element to
 the SRAMs, taking the oldest round from the history. The defect is the raw
 syndrome of round t XOR that of round t-1, where round -1 is the last syndrome
-register. For t = 0 the carry is XORed in as well. The initial record is
-``root`` = own identifier at layer t, ``parent`` = ``NONE``, ``grow`` = 0,
-``defect``, the three parity bits 0, and ``odd`` = ``defect``. Inactive
-elements write a zero defect. Expansion runs for t = 0 to 23 and empties the
-history.
+register. For t = 0 the carry is XORed in as well. The initial record has
+``parent`` = ``NONE``, ``grow`` = 0, ``defect``, the three parity bits 0 and
+``odd`` = ``defect``. Its ``root`` is the vertex's own identifier at layer t
+where ``defect`` is 1, and all ones (unclaimed) where ``defect`` is 0.
+Inactive elements write a zero defect. Expansion runs for t = 0 to 23 and
+empties the history.
+
+The tile keeps the layer numbers of W and O and moves records between the
+elements and the SRAMs with the commands below. ``LOAD`` and ``MOVE`` take
+``MOVE_CYCLES`` each. They read the entering layer into O row by row, and W
+is unchanged until the swap in their last cycle.
+
+==============  ==============================================================
+command         action
+==============  ==============================================================
+``SWAP``        exchanges the records of W and O and their layer numbers
+``LOAD`` of t   reads layer t into O, then swaps W and O. The record that O
+                held is dropped, and nothing is written to the SRAMs.
+``MOVE`` of t   writes the record of O to the words of its own layer, reads
+                layer t into O, then swaps W and O
+==============  ==============================================================
+
+After ``LOAD`` or ``MOVE`` of layer t, W holds layer t and O the layer that W
+held before. Only ``MOVE`` writes a record back, so the two ``LOAD``
+commands that start every decode (section 6.2) replace both held records
+with layers that ``EXPAND`` has just written, whatever the elements held
+before.
 
 5.2 Growth
 ----------
@@ -289,26 +330,39 @@ At the same time each O vertex compares the root of W at its site, where their
 time edge is fully grown. If that root is below its own, O takes it and points
 its parent to W (``UP`` where W is above, else ``DN``).
 
-Roots only decrease, and a parent changes only when its root decreases, so
-the parent links always form a forest.
+Roots only decrease (the first root of an unclaimed vertex is a decrease
+from all ones), and a parent changes only when its root decreases, so the
+parent links always form a forest.
+
+Only a vertex that holds a defect starts with an identifier, so the root
+that a cluster settles to is the least identifier among its defects, or 0
+once the cluster reaches the lateral boundary or the top edge. An unclaimed
+vertex takes the root of the first cluster that reaches it over a fully
+grown edge, and it offers nothing lower, so growth never moves a root.
+Parent links are re-pointed only where two clusters merge or a cluster
+reaches the boundary.
 
 5.4 Parity convergence
 ----------------------
 
 ``PARITY`` updates the parity and ``odd`` fields of both held layers:
 
-- W ``par_lat`` becomes the XOR of ``sub`` over the in-layer neighbors whose
-  parent is this vertex (a straight-north neighbor with parent ``SS``, a
-  diagonal-north neighbor with ``DGS``, a straight-south neighbor with ``SN``,
-  a diagonal-south neighbor with ``DGN``).
+- W ``par_lat`` becomes the XOR of ``sub`` of W over the in-layer neighbors
+  whose W parent is this vertex (a straight-north neighbor with parent
+  ``SS``, a diagonal-north neighbor with ``DGS``, a straight-south neighbor
+  with ``SN``, a diagonal-south neighbor with ``DGN``).
+- O ``par_lat`` becomes the XOR of ``sub`` of O over the in-layer neighbors
+  whose O parent is this vertex, with the same pairs of codes, read from the
+  O fields of the link words.
 - Where O is above W, W ``par_up`` becomes ``sub`` of O if O's parent is
   ``DN``, else 0, and O ``par_dn`` becomes ``sub`` of W if W's parent is
   ``UP``, else 0. Where O is below, ``par_dn`` of W and ``par_up`` of O are
   updated the same way.
 - ``odd`` of a vertex becomes ``sub`` if its parent is ``NONE``, 0 if its
   parent is ``BND`` or is ``UP`` in layer 23, and the ``odd`` of its parent
-  where the parent is held (the link word's ``odd`` for an in-layer parent, the
-  other held vertex for a time parent). Otherwise it is unchanged.
+  where the parent is held. For an in-layer parent this is the link word's
+  ``odd`` of W (bit 15) in W and its ``odd`` of O (bit 7) in O. For a time
+  parent it is the other held vertex. Otherwise it is unchanged.
 
 5.5 Fused peeling
 -----------------
@@ -328,6 +382,10 @@ a sweep, so a sweep that changes nothing leaves the committed bits equal to
 the peeling of the final forest. A cluster whose root is still odd leaves its
 parity unmatched, which only happens in a flagged window.
 
+``CLEAR``, the first command of every decode, sets the tentative and
+committed bits of every element to 0. It leaves the carry, which
+``EXPAND`` of layer 0 still reads.
+
 5.6 Carry and window edges
 --------------------------
 
@@ -335,6 +393,62 @@ parity unmatched, which only happens in a flagged window.
 defect of the next window at the same site. A core reset clears the carry and
 the last syndrome register, so the first window after a reset has no carry and
 compares its round 0 with zero.
+
+5.7 Changes in release 1.1
+--------------------------
+
+Release 1.0 gave every vertex its own identifier as its initial root. Its
+``PARITY`` rounds read the in-layer parent links of W alone, so ``par_lat``
+and the ``odd`` bit taken from an in-layer parent were recomputed only in W.
+Run r021 (Flagged windows of the model at d = 25) decoded 500 windows at
+each of five error rates from 0.1% to 2% and found that the model flagged
+between 0.4% and 11.0% of them. Root identifiers rise with the layer, so a
+cluster that grew one layer down took its new bottom vertex as root. Parent
+links were re-pointed as that identifier spread, while the subtree parity of
+the re-pointed vertices still described the old links. Where the new
+identifier entered a layer held as O over a time edge, the in-layer parity
+of that layer was not recomputed, and the stale odd bit kept the cluster
+growing. In window 58 at 0.1% the root moved down one layer every two
+sweeps until the sweep budget ran out.
+
+Release 1.1 changes the element in two parts and the step in a third. Each
+is listed below with the part of the cause that it removes.
+
+==============  =====================================  ===========================================
+part            change                                 part of the cause removed
+==============  =====================================  ===========================================
+root identity   Only a vertex that holds a defect      A cluster that grows one layer down no
+                starts with its own identifier as      longer takes its new bottom vertex as
+                root, and every other vertex starts    root, so growth re-points no link.
+                unclaimed (sections 2.4 and 5.1).
+O parity        ``PARITY`` also recomputes             A link that a merge or the boundary
+                ``par_lat`` and ``odd`` of O from      re-points in O over a time edge no longer
+                the in-layer parent links of O,        leaves stale in-layer parity in O until O
+                which the link word carries outside    is W again.
+                ``ROOT`` (sections 3.3 and 5.4).
+parity burst    Every step issues ``QUIET_LAG``        ``GROW`` no longer reads ``odd`` bits of W
+                ``PARITY`` rounds after the transfer   that were last set a sweep earlier, while
+                and before ``GROW`` (section 6.1).     the layer just left already holds the new
+                                                       parity of the cluster.
+==============  =====================================  ===========================================
+
+The vertex record stays 24 bits and the link word 18 bits, and no wire is
+added between elements. The caps and the sweep budget stay as they were.
+
+The two element parts alone left ``odd`` bits stale when ``GROW`` read them.
+``odd`` is left unchanged where the parent is not held, and ``GROW`` came
+before ``ROOT`` and ``PARITY`` in a step, so a cluster that spans layers went
+on growing for a sweep or two after it had become even. Two defects two
+layers apart at one site show it (design review, row 5.2), and in the model
+one window in 1,000 at 0.5% stayed flagged (run r030). The burst removes
+that case. It has a fixed length, so it adds exactly ``QUIET_LAG`` cycles to
+every step and 5 cycles to the latency bound of section 6.3, which stays
+within 19,200 cycles. A full ``PARITY`` phase before ``GROW`` (the
+parity-first schedule of run r021) would add up to ``cap_parity`` cycles and
+need a smaller budget. Growing only after a quiet sweep (the settle schedule
+of run r021) flagged more windows at 1% and 2% under both rules (run r030).
+Run r030 (Growth rule of release 1.1 in the model) gives the figures of the
+three parts against release 1.0 on the same windows.
 
 6 Window schedule
 =================
@@ -350,8 +464,8 @@ same pair as the last step of the previous one, the second step only swaps W
 and O, and the other 22 steps move one layer. A step issues, in this order:
 
 #. the transfer: nothing in the first step, ``SWAP`` in the second, ``MOVE``
-   of the entering layer in the others, which stores O, loads the entering
-   layer into O and swaps W and O;
+   of the entering layer in the others (section 5.1);
+#. a burst of exactly ``QUIET_LAG`` ``PARITY`` rounds;
 #. one ``GROW``;
 #. ``ROOT`` rounds until quiet or the cap;
 #. ``PARITY`` rounds until quiet or the cap;
@@ -395,6 +509,15 @@ flagged.
 The decode ends with ``DRAIN``, which moves the committed corrections to the
 correction packer once its frame buffer is free.
 
+Only ``COMMIT`` sets committed bits after ``CLEAR``, so a window whose budget
+is used up before the last step of its first sweep drains an all-zero frame,
+is flagged and leaves the carry at 0. The ring sets no lower limit on the
+budget and stores every value from 0 to ``BUDGET_MAX`` as written
+(interface, section 4.2). A budget
+of 0 ends the decode before its first step, and a budget of 1,000 cycles at
+d = 25 ends it before the last step of the first sweep even in a window
+without defects, whose steps before the last take 1,274 cycles.
+
 6.3 Latency
 -----------
 
@@ -402,11 +525,12 @@ The worst case at the largest budget is derived below for ROWS = 6 and
 d = 25, counted from the edge that transfers a window's last syndrome beat to
 the edge that transfers its last correction beat, with the correction sink
 ready. The budget is checked only before a step and at the end of a sweep,
-and the last check that passes leaves at least 2 cycles of it, so at most
+and the last check that passes leaves at least 1 cycle of it, so at most
 ``BUDGET_MAX - 1`` cycles of sweeps precede the last step. That step can be a
-full one at the caps of d = 25, ``MOVE_CYCLES + 1 + cap_root + cap_parity +
-1`` = 42 + 1 + 53 + 101 + 1 = 198 cycles, and where it is the last step of a
-sweep the sweep end follows.
+full one at the caps of d = 25, ``MOVE_CYCLES + QUIET_LAG + 1 + cap_root +
+cap_parity + 1`` = 42 + 5 + 1 + 53 + 101 + 1 = 203 cycles with its burst of
+``PARITY`` rounds, and where it is the last step of a sweep the sweep end
+follows.
 
 =======================================================  =========
 phase                                                    cycles
@@ -415,24 +539,34 @@ round buffer, delivery and window start                  3
 ``CLEAR`` and expansion, 1 + 24 x 20                     481
 two ``LOAD`` commands, 2 x 42                            84
 sweeps while the budget holds, ``BUDGET_MAX - 1``        18,399
-last step at the caps                                    198
+last step at the caps, 42 + 5 + 1 + 53 + 101 + 1         203
 sweep end, ``COMMIT`` and 3 ``NOP``                      4
 drain of 6 element rows and a frame of 14 beats          25
-total                                                    19,194
+total                                                    19,199
 =======================================================  =========
 
-The 6 cycles left to the 19,200 of the requirements are the margin. The reset
+The 1 cycle left to the 19,200 of the requirements is the margin. The reset
 default of the budget is ``BUDGET_MAX``, which is also the largest value that
 the ring accepts. The workload run of the bench, whose windows all converge
 within the budget, measured 14,561 cycles at the longest (r026).
 
 The ``budget_end`` run of the bench (``make latency-check``) decodes a window
 built so that a step at both caps starts after exactly ``BUDGET_MAX - 1``
-cycles of sweeps. It measured 19,190 cycles on the RTL (r028). That step is
-not the last of its sweep, so the sequencer ends the decode after it without
-the 4 cycles of the sweep end, and every other row of the table was met
-exactly. No case was found whose capped step at the last count also ends a
-sweep, so the 4 cycles of that row are derived only.
+cycles of sweeps. Detection events on every other site of a long path in one
+layer join into an even cluster, which stops growing. A lone event seven
+layers below grows up into the path in the thirteenth sweep, and the root of
+the joined cluster needs more than ``cap_root`` rounds to cross the path. On
+the next visit of that layer, in the fourteenth sweep, the root is still
+crossing and the new odd parity runs along the whole path, so that step
+reaches both caps. Two small groups of events lengthen earlier steps so that
+it starts at count 18,399. The window measured 19,195 cycles on the RTL. That
+step is not the last of its sweep, so the sequencer ends the decode after it
+without the 4 cycles of the sweep end, and the figure is the bound less those
+4 cycles. The phases of the release 1.0 window, which measured 19,190 cycles
+against the 198-cycle last step of that release, were split by the
+sequencer's state and met every other row of the table exactly (r028). No
+case yet has its capped step at the last count end a sweep, so the 4 cycles
+of that row are derived only.
 
 7 Streams
 =========
@@ -503,13 +637,36 @@ been released. A beat that completes on the edge at which they fall is taken
 by the logic behind the port and then lost in the reset. No port accepts a
 transfer while the logic behind it is in reset.
 
-A core reset alone discards the window being collected, the window being
-decoded and any frame not yet sent, clears the carry, the last syndrome
-registers, the window number and the status counters, and forgets the
-configuration. ``tready`` stays low until the ring domain's next
-configuration set arrives. A ring reset alone returns the register file to its
-reset values, drops any ring packet in flight, and the reset values reach the
-core with the next handshake, so they apply from the next window.
+A core reset alone sets the core's state as listed below.
+
+=====================================  =================================================
+state                                  after a core reset
+=====================================  =================================================
+round being assembled in the ingress   discarded
+syndrome history, last syndrome        0 in every element, so the window being
+                                       collected is discarded
+window schedule                        idle with no round counted, so the window being
+                                       decoded is discarded
+tentative and committed S D B C        0 in every element
+carry                                  0
+change flags                           0
+frame not yet sent                     discarded
+window number, status counters         0
+first-window bit of the frame header   set for the next frame
+configuration                          forgotten (section 8.1)
+records of W and O                     not cleared
+layer numbers of W and O               not cleared
+SRAM contents                          not cleared
+=====================================  =================================================
+
+What the reset does not clear is set again before it is read. The next
+decode writes all 24 layers with ``EXPAND``, and its two ``LOAD`` commands
+replace both held records and set both layer numbers (section 5.1).
+``tready`` stays low until the ring domain's next configuration set arrives.
+
+A ring reset alone returns the register file to its reset values, drops any
+ring packet in flight, and the reset values reach the core with the next
+handshake, so they apply from the next window.
 
 9 Clocks, modes and test
 ========================

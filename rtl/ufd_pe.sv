@@ -104,6 +104,11 @@ module ufd_pe
   localparam int LINK_ODD  = 15;
   localparam int LINK_SUB  = 14;
 
+  // Fields of layer O in the root field while the link carries parents
+  localparam int LINK_O_ODD    = 7;
+  localparam int LINK_O_SUB    = 6;
+  localparam int LINK_O_PARENT = 3;
+
   function automatic logic fully_grown(logic [1:0] grow_a, logic [1:0] grow_b);
     return grow_a[1] | grow_b[1] | (grow_a[0] & grow_b[0]);
   endfunction
@@ -123,8 +128,11 @@ module ufd_pe
     link_root <= root_ahead;
   end
 
+  // Outside ROOT the root field carries the parents of both layers and the
+  // subtree and cluster parity of O, so PARITY can also settle layer O.
   assign link_out = {w_grow, w_odd, w_sub,
-                     link_root ? w_root : {{(ROOT_W-3){1'b0}}, w_parent}};
+                     link_root ? w_root
+                               : {{(ROOT_W-8){1'b0}}, o_odd, o_sub, o_parent, w_parent}};
 
   assign o_record = {o_root, o_parent, o_grow, o_defect,
                      o_par_up, o_par_dn, o_par_lat, o_odd};
@@ -227,6 +235,7 @@ module ufd_pe
   // --------------------------------------------------------------------------
 
   logic w_par_lat_next;
+  logic o_par_lat_next;
   logic w_par_up_next;
   logic w_par_dn_next;
   logic o_par_up_next;
@@ -240,6 +249,12 @@ module ufd_pe
                         ^ (edge_dgn & (link_dgn[2:0] == PAR_DGS) & link_dgn[LINK_SUB])
                         ^ (edge_ss  & (link_ss[2:0]  == PAR_SN)  & link_ss[LINK_SUB])
                         ^ (edge_dgs & (link_dgs[2:0] == PAR_DGN) & link_dgs[LINK_SUB]);
+
+  // In-layer children in O
+  assign o_par_lat_next = (edge_sn  & (link_sn[LINK_O_PARENT+:3]  == PAR_SS)  & link_sn[LINK_O_SUB])
+                        ^ (edge_dgn & (link_dgn[LINK_O_PARENT+:3] == PAR_DGS) & link_dgn[LINK_O_SUB])
+                        ^ (edge_ss  & (link_ss[LINK_O_PARENT+:3]  == PAR_SN)  & link_ss[LINK_O_SUB])
+                        ^ (edge_dgs & (link_dgs[LINK_O_PARENT+:3] == PAR_DGN) & link_dgs[LINK_O_SUB]);
 
   // Time children
   always_comb begin
@@ -276,11 +291,15 @@ module ufd_pe
       PAR_BND:  o_odd_next = 1'b0;
       PAR_UP:   o_odd_next = o_top ? 1'b0 : (o_above ? o_odd : w_odd);
       PAR_DN:   o_odd_next = o_above ? w_odd : o_odd;
-      default:  o_odd_next = o_odd;
+      PAR_SN:   o_odd_next = link_sn[LINK_O_ODD];
+      PAR_DGN:  o_odd_next = link_dgn[LINK_O_ODD];
+      PAR_SS:   o_odd_next = link_ss[LINK_O_ODD];
+      default:  o_odd_next = link_dgs[LINK_O_ODD];
     endcase
   end
 
   assign parity_change = (w_par_lat_next != w_par_lat)
+                       | (o_par_lat_next != o_par_lat)
                        | (w_par_up_next  != w_par_up)
                        | (w_par_dn_next  != w_par_dn)
                        | (o_par_up_next  != o_par_up)
@@ -355,6 +374,7 @@ module ufd_pe
     end else begin
       o_par_up  <= o_par_up_next;
       o_par_dn  <= o_par_dn_next;
+      o_par_lat <= o_par_lat_next;
       o_odd     <= o_odd_next;
     end
   end

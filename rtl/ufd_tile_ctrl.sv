@@ -291,8 +291,11 @@ module ufd_tile_ctrl
 
   always_comb begin
     for (int k = 0; k < TILE_COLS; k++) begin
-      expand_row[REC_W*k +: REC_W] = {layer_hold + 5'd1, mesh_row,
-                                      4'(k) ^ {4{tile_col}},
+      // Only a defect offers its own identifier as root; every other vertex
+      // starts unclaimed (all ones) and takes the root of the cluster that
+      // reaches it.
+      expand_row[REC_W*k +: REC_W] = {{layer_hold + 5'd1, mesh_row, 4'(k) ^ {4{tile_col}}}
+                                        | {ROOT_W{~row_defect[k]}},
                                       PAR_NONE, 2'd0, row_defect[k],
                                       3'd0, row_defect[k]};
     end

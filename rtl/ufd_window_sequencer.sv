@@ -43,6 +43,7 @@ module ufd_window_sequencer
     ST_EXPAND,
     ST_LOAD,
     ST_TRANSFER,
+    ST_BURST,
     ST_GROW,
     ST_ROOT,
     ST_PARITY,
@@ -246,8 +247,21 @@ module ufd_window_sequencer
         if (wait_q != 6'd0) begin
           wait_d = wait_q - 6'd1;
         end else begin
+          state_d = ST_BURST;
+          op_d    = CMD_PARITY;
+          round_d = 7'd0;
+        end
+      end
+
+      // A fixed burst of QUIET_LAG parity rounds refreshes the odd bits of W
+      // from the layer just left before GROW reads them.
+      ST_BURST: begin
+        if (round_q == 7'(QUIET_LAG - 1)) begin
           state_d = ST_GROW;
           op_d    = CMD_GROW;
+        end else begin
+          op_d    = CMD_PARITY;
+          round_d = round_q + 7'd1;
         end
       end
 
@@ -342,8 +356,9 @@ module ufd_window_sequencer
         if (step_index != 5'd0)
           layer_d = step_upward ? layer_q + 5'd1 : layer_q - 5'd1;
         if (step_index == 5'd0) begin
-          state_d = ST_GROW;
-          op_d    = CMD_GROW;
+          state_d = ST_BURST;
+          op_d    = CMD_PARITY;
+          round_d = 7'd0;
         end else if (step_index == 5'd1) begin
           state_d = ST_TRANSFER;
           op_d    = CMD_SWAP;
@@ -360,7 +375,8 @@ module ufd_window_sequencer
       state_d = ST_DRAIN_WAIT;
   end
 
-  assign in_sweeps = state_q == ST_TRANSFER || state_q == ST_GROW || state_q == ST_ROOT
+  assign in_sweeps = state_q == ST_TRANSFER || state_q == ST_BURST || state_q == ST_GROW
+                  || state_q == ST_ROOT
                   || state_q == ST_PARITY || state_q == ST_SAMPLE || state_q == ST_COMMIT
                   || state_q == ST_SWEEP_END;
 

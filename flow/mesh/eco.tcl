@@ -72,6 +72,54 @@ if {$output_lead > 0} {
   set_mode func
 }
 
+# Clock leaf slew
+# The ingress slices sit beside their tile rows, so a leaf of their gated
+# clock can span over 100 um with a few sinks, and its edge is slow at the
+# far ones (62.8 and 66.3 ps at TT in the first tops of release 1.1, against
+# 60). Such a leaf gets the largest tree cell, and a sink that is still slow
+# gets a repeater halfway from the leaf.
+proc leaf_sinks {inst} {
+  set sinks {}
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      set name "[string map {[ \\[ ] \\]} [[$term getInst] getName]]/[[$term getMTerm] getName]"
+      lappend sinks [list $term $name [get_property [get_pins $name] slew_max]]
+    }
+  }
+  return $sinks
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach inst $leaves {
+  set worst [tcl::mathfunc::max 0.0 {*}[lmap sink [leaf_sinks $inst] {lindex $sink 2}]]
+  if {$worst > $CLOCK_LEAF_SLEW_PS && [[$inst getMaster] getName] ne $CLOCK_LEAF_CELL} {
+    puts [format "%s %s, sink slew %.1f ps, to %s" [$inst getName] [[$inst getMaster] getName] $worst $CLOCK_LEAF_CELL]
+    replace_cell [$inst getName] $CLOCK_LEAF_CELL
+  }
+}
+set repeaters 0
+foreach inst $leaves {
+  lassign [$inst getLocation] leaf_x leaf_y
+  foreach sink [leaf_sinks $inst] {
+    lassign $sink term name slew
+    if {$slew <= $CLOCK_LEAF_SLEW_PS} {
+      continue
+    }
+    lassign [[$term getInst] getLocation] sink_x sink_y
+    set x [ord::dbu_to_microns [expr {($leaf_x + $sink_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($leaf_y + $sink_y) / 2}]]
+    puts [format "%s, sink slew %.1f ps, repeater at %.1f %.1f um" $name $slew $x $y]
+    insert_buffer -buffer_cell $CLOCK_REPEATER_CELL -load_pins [list $name] -location [list $x $y] \
+      -buffer_name clk_leaf_repeater_$repeaters -net_name clk_leaf_repeater_$repeaters
+    incr repeaters
+  }
+}
+
 # Repair
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN

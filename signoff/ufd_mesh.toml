@@ -108,4 +108,4 @@ macro_mw.fakeram_256x64 = 0.71
 [[coverage.exclude]]
 module = "ufd_window_sequencer"
 text   = ["default: ;"]
-reason = "state_q resets to ST_IDLE and every assignment of state_d names one of the thirteen states, so the codes 13 to 15 of its four bits never occur"
+reason = "state_q resets to ST_IDLE and every assignment of state_d names one of the fourteen states, so the codes 14 and 15 of its four bits never occur"

@@ -42,7 +42,7 @@
       "+test=ring",
       "+test=backpressure",
       "+test=small",
-      "+test=random"
+      "+test=random,traced"
     ]
   },
   "spec": "doc/specification.rst",

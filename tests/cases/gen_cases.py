@@ -441,30 +441,40 @@ def case_budget():
     # Errors stay below round 16, so the cut-short window leaves no carry.
     data = [error for error in data if error[0] < 16]
     measure = [error for error in measure if error[0] < 16]
+    committing = sparse_plan(rng, D_MAX, 8)
+    last = sparse_plan(rng, D_MAX, 8)
+
+    # The empty window after the flagged one and the short window after a
+    # committed frame must both send zero frames, because CLEAR drops the
+    # tentative and committed bits that the window before left.
+    short = sparse_plan(rng, D_MAX, 4, budget=1000)
     plans = [
         Plan(fresh=True, budget=3000, data=data, measure=measure),
-        sparse_plan(rng, D_MAX, 8),
-        sparse_plan(rng, D_MAX, 8),
+        Plan(),
+        committing,
+        short,
+        last,
     ]
     return sweep_end_budget(plans)
 
 
 def case_budget_end():
-    # An odd cluster on a long path in one layer grows down one layer every
-    # two sweeps, and each new bottom layer brings a least root that must
-    # cross the whole path, so every other sweep has a step at both caps.
-    # The two smaller paths and the defect pair lengthen earlier steps until
-    # one such step starts in the last cycle before the budget is used up.
+    # Events on every other site of a serpentine path in layer 15 join into
+    # one even cluster that stops growing. The lone event seven layers below,
+    # under the gap between the fourth and fifth passes, grows up into the
+    # start of the fifth pass in sweep 13, and its lower root needs more than
+    # one ROOT cap to cross the path. On the next visit of layer 15, in the
+    # downward sweep 14, that root is still crossing and the new odd parity
+    # runs along the whole path, so the step is at both caps. The event in
+    # layer 21 and the pair in layer 19 lengthen earlier steps so that it
+    # starts at count BUDGET_MAX - 1.
     geo = model.geometry(PARAMS, D_MAX)
     events = np.zeros((LAYERS,) + geo.shape, dtype=bool)
-    for layer, first_row, passes in ((17, 6, 3), (7, 1, 5), (1, 3, 4)):
-        sites = serpentine(first_row, passes)[1::2]
-        if len(sites) % 2 == 0:
-            sites = sites[:-1]
-        for row, col in sites:
-            events[layer, row, col] = True
-    events[9, 6, 6] = True
-    events[9, 7, 6] = True
+    for row, col in serpentine(1, 6)[1::2]:
+        events[15, row, col] = True
+    events[8, 16, 2] = True
+    events[19, 8:10, 4] = True
+    events[21, 8, 3] = True
     return [Plan(fresh=True, events=events)]
 
 
@@ -474,9 +484,12 @@ RESET_DISTANCE = D_MAX - 4
 
 def case_core_reset():
     rng = np.random.default_rng(2007)
+
+    # The empty window after the cut must send a zero frame.
     return [
         sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
         sparse_plan(rng, RESET_DISTANCE, 6, cut=True),
+        Plan(fresh=True, distance=RESET_DISTANCE),
         sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
     ]
 
@@ -520,6 +533,18 @@ def case_random():
     return [random_plan(rng, D_MAX, rates, fresh=True)]
 
 
+def study_window(seed, rate, index):
+    """Fresh window of the flagged-window study (model/flag_study.py), same seed and draw."""
+    rng = np.random.default_rng([seed, round(rate * 1e6), index])
+    return random_plan(rng, D_MAX, rate, fresh=True)
+
+
+def case_traced():
+    # The two windows whose traces showed roots moving down with growth.
+    # Release 1.0's rule ran both out of the budget.
+    return [study_window(21, 0.001, 58), study_window(21, 0.01, 0)]
+
+
 CASES = {
     "workload": case_workload,
     "single": case_single,
@@ -534,6 +559,7 @@ CASES = {
     "backpressure": case_backpressure,
     "small": case_small,
     "random": case_random,
+    "traced": case_traced,
 }
 
 

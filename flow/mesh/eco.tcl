@@ -77,7 +77,9 @@ if {$output_lead > 0} {
 # clock can span over 100 um with a few sinks, and its edge is slow at the
 # far ones (62.8 and 66.3 ps at TT in the first tops of release 1.1, against
 # 60). Such a leaf gets the largest tree cell, and a sink that is still slow
-# gets a repeater halfway from the leaf.
+# gets a repeater beside it. A repeater halfway along the leaf landed in a
+# channel next to the leaf, since the tiles lie between, and left the sink
+# slower. Sign-off judges the edge at register clock pins only.
 proc leaf_sinks {inst} {
   set sinks {}
   foreach term [[[$inst findITerm Y] getNet] getITerms] {
@@ -104,15 +106,14 @@ foreach inst $leaves {
 }
 set repeaters 0
 foreach inst $leaves {
-  lassign [$inst getLocation] leaf_x leaf_y
   foreach sink [leaf_sinks $inst] {
     lassign $sink term name slew
     if {$slew <= $CLOCK_LEAF_SLEW_PS} {
       continue
     }
     lassign [[$term getInst] getLocation] sink_x sink_y
-    set x [ord::dbu_to_microns [expr {($leaf_x + $sink_x) / 2}]]
-    set y [ord::dbu_to_microns [expr {($leaf_y + $sink_y) / 2}]]
+    set x [ord::dbu_to_microns $sink_x]
+    set y [ord::dbu_to_microns $sink_y]
     puts [format "%s, sink slew %.1f ps, repeater at %.1f %.1f um" $name $slew $x $y]
     insert_buffer -buffer_cell $CLOCK_REPEATER_CELL -load_pins [list $name] -location [list $x $y] \
       -buffer_name clk_leaf_repeater_$repeaters -net_name clk_leaf_repeater_$repeaters

@@ -235,7 +235,7 @@ set ECO_HOLD_MARGIN                     5
 
 # A clock leaf with a sink slew at the slow corner above this gets the
 # largest tree cell in the ECO, and a sink still above it after that gets a
-# repeater halfway from the leaf. Sign-off failed the 60 ps limit at TT on
+# repeater beside it. Sign-off failed the 60 ps limit at TT on
 # sinks of long ingress leaves that read 60.7 to 91.8 ps here, and passed
 # the next worst, at 51.9 ps.
 set CLOCK_LEAF_SLEW_PS                  55

@@ -72,6 +72,81 @@ if {$output_lead > 0} {
   set_mode func
 }
 
+# Input hold against the tiles' registers
+# Flat timing counts the mesh's inputs from the mean of all registers, which
+# the tiles' registers set, and the top's registers arrive after them (87 ps
+# at SS in the first top of release 1.1, where flat timing missed hold on
+# syndrome and scan inputs by 4.9 ps at FF). The core clock's inputs are held
+# for the larger lag of the two corners.
+set input_lag 0.0
+foreach scene {func_slow func_fast} corner {slow fast} {
+  set tile_mean [expr {[scene_arrival $tile_pins $scene] + [tile_tree [mean_slew $tile_pins] $corner]}]
+  set input_lag [expr {max($input_lag, [scene_arrival [register_clock_pins] $scene] - $tile_mean)}]
+}
+puts [format "top's registers %+.1f ps after the tiles' registers, worst corner" $input_lag]
+if {$input_lag > 0} {
+  set core_inputs [get_ports {s_axis_syn_tdata* s_axis_syn_tvalid s_axis_syn_tlast s_axis_syn_tuser m_axis_cor_tready scan_en scan_mode}]
+  for {set chain 0} {$chain < $CORE_CHAINS} {incr chain} {
+    lappend core_inputs [get_ports "$SCAN_IN_PORT\[$chain\]"]
+  }
+  foreach mode [dict keys $MODE_SDC] {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival $CORE_CLOCK_PORT] -min [expr {-$input_lag}] $core_inputs
+  }
+  set_mode func
+}
+
+# Clock tree detours
+# The branch points of the ingress slices' gated clocks fall on the tiles,
+# so their buffers are legalized into the strips, and a leaf that stands
+# beside its grandparent can hang from a parent at the other end of the die
+# (a slice 1 leaf at 77.6, 172.3 um from a buffer at 23.8, 8.4 um, 428 um of
+# wire, set the flat insertion of the first top of release 1.1 at 609.9 ps).
+# A clock buffer whose path through its parent is longer than the straight
+# one from its grandparent by over CLOCK_DETOUR_UM is driven by the
+# grandparent, where the parent keeps another load.
+proc driver_of {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  return [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
+set detours {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set parent [driver_of $inst]
+  if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
+    continue
+  }
+  set grandparent [driver_of $parent]
+  if {$grandparent eq ""} {
+    continue
+  }
+  set detour [expr {[distance $grandparent $parent] + [distance $parent $inst] - [distance $grandparent $inst]}]
+  set parent_net [[$inst findITerm A] getNet]
+  if {$detour > $CLOCK_DETOUR_UM && [llength [$parent_net getITerms]] > 2} {
+    lappend detours [list $inst $parent $grandparent $detour]
+  }
+}
+foreach detour $detours {
+  lassign $detour inst parent grandparent length
+  set input [$inst findITerm A]
+  set target [[$parent findITerm A] getNet]
+  puts [format "%s from %s to %s, %.1f um of detour" [$inst getName] [$parent getName] [$grandparent getName] $length]
+  $input disconnect
+  $input connect $target
+}
+
 # Clock leaf slew
 # The ingress slices sit beside their tile rows, so a leaf of their gated
 # clock can span over 100 um with a few sinks, and its edge is slow at the

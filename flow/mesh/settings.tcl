@@ -242,6 +242,10 @@ set CLOCK_LEAF_SLEW_PS                  55
 set CLOCK_LEAF_CELL                     BUFx12f_ASAP7_75t_R
 set CLOCK_REPEATER_CELL                 BUFx4_ASAP7_75t_R
 
+# Detour through a clock buffer's parent, over the straight wire from its
+# grandparent, above which the ECO drives it from the grandparent
+set CLOCK_DETOUR_UM                     200
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -191,6 +191,7 @@ signoff:
 	$(SIGNOFF) run signoff/ufd_tile.toml || echo "tile sign-off" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ufd_tile.toml $(TILE_EAST_DROP) || echo "tile drop, east feed points" >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-mesh views-mesh || echo "top layout" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-power-sources check-feed-points-tile || echo "feed points" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ufd_mesh.toml || echo "top sign-off" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k checks-sta || echo "timing and area checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k scan-shift-tile scan-shift-mesh four-state latency-check REQUIRE_FINAL=1 || echo "simulation checks" >> $(SIGNOFF_FAILED)

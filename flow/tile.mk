@@ -214,6 +214,33 @@ feed-points-tile:
 	$(call tile_stage,feed_points,$(TILE_FEED_ENV) FEED_INSTANCE=$(TILE_FEED_INSTANCE_EAST) FEED_POINTS_FILE=$(TILE_FEED_POINTS_EAST),_east)
 	@tail -n 1 $(TILE_DIR)/logs/feed_points_east.log
 
+# The committed feed points must equal those that the current grids give,
+# since the tile's drop passes with stale points that still lie on its own
+# straps. Comment lines are left out of the comparison.
+TILE_FEED_CHECK     := $(TILE_DIR)/feed_check
+TILE_STALE_FEED     := tests/cases/feed_points/stale.toml
+
+check-feed-points-tile: $(MESH_GRID_DB)
+	@mkdir -p $(TILE_FEED_CHECK)
+	$(call tile_stage,feed_points,$(TILE_FEED_ENV) FEED_POINTS_FILE=$(TILE_FEED_CHECK)/west.toml,_check)
+	$(call tile_stage,feed_points,$(TILE_FEED_ENV) FEED_INSTANCE=$(TILE_FEED_INSTANCE_EAST) FEED_POINTS_FILE=$(TILE_FEED_CHECK)/east.toml,_check_east)
+	@for pair in $(TILE_FEED_POINTS):west $(TILE_FEED_POINTS_EAST):east; do \
+	  committed=$${pair%:*}; current=$(TILE_FEED_CHECK)/$${pair##*:}.toml; \
+	  test -s $$committed && test -s $$current || { echo "$$committed or $$current is missing"; exit 1; }; \
+	  diff <(grep -v '^#' $$committed) <(grep -v '^#' $$current) > /dev/null || \
+	    { echo "$$committed differs from the grids' feed points; make feed-points-tile renews it"; exit 1; }; \
+	  echo "$$committed equals the grids' feed points"; \
+	done
+
+# The check must refuse a copy with one feed point moved.
+$(TILE_STALE_FEED): $(TILE_FEED_POINTS) tests/cases/feed_points/gen_stale.py
+	python3 tests/cases/feed_points/gen_stale.py $< $@
+
+test-check-feed-points-tile: $(TILE_STALE_FEED)
+	@if $(MAKE) --no-print-directory check-feed-points-tile TILE_FEED_POINTS=$(TILE_STALE_FEED); then \
+	  echo "the feed point check passed a stale copy"; exit 1; fi
+	@echo "the feed point check refused the stale copy, as it must"
+
 # Straps shifted by a tenth of a micron must miss the top's vias and be
 # refused.
 test-feed-points-tile:
@@ -297,4 +324,4 @@ FLOORPLAN_CHECK      = python3 scripts/check_floorplan.py --def $(TILE_PLACED_DE
 
 .PHONY: floorplan-tile place-tile place-tile-ci picture-tile test-check-floorplan tile-ci-checks-bad \
         cts-tile route-tile eco-tile gds-tile views-tile abstract-tile \
-        feed-points-tile test-feed-points-tile tile-feed-points-bad test-route-gate-tile tile-route-gate-bad
+        feed-points-tile check-feed-points-tile test-check-feed-points-tile test-feed-points-tile tile-feed-points-bad test-route-gate-tile tile-route-gate-bad

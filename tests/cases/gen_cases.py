@@ -353,6 +353,26 @@ def case_measure():
         measure.append((layer, row - 1, col))
     data.append(edge("B", 0, col, 14))
     plans.append(Plan(data=data, measure=measure))
+
+    # Three groups, apart in columns or layers, each aimed at one element of
+    # the north-west tile. In layer 0 the diagonal-north neighbor of (3, 0)
+    # offers root 547 while its straight-north neighbor offers 560. The two
+    # agree above bit 4, where only 560 has a 1, and only the diagonal-north
+    # link gives the expected tree.
+    data = [edge("S", 2, 3, 0), edge("D", 3, 0, 0), edge("D", 1, 2, 1), edge("D", 2, 2, 1)]
+    measure = [(0, 3, 1)]
+
+    # Layers 6 to 12 hold an odd cluster in which O of (1, 1) has the parent
+    # DGS, while its diagonal-north neighbor (0, 2) is unclaimed and even.
+    data += [edge("S", 0, 1, 11), edge("D", 2, 1, 11), edge("S", 4, 0, 11)]
+    measure += [(6, 6, 0), (8, 5, 0), (9, 5, 0), (10, 2, 2), (11, 3, 2)]
+
+    # Layers 7 to 10 hold a cluster in which O of (4, 7) lies above W with
+    # the parent DN, so it must take the parity of W in a downward sweep.
+    data += [edge("S", 2, 8, 8), edge("D", 2, 9, 8), edge("D", 3, 7, 8),
+             edge("B", 0, 9, 10), edge("S", 0, 9, 10)]
+    measure += [(7, 4, 7)]
+    plans.append(Plan(data=data, measure=measure))
     return plans
 
 

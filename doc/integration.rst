@@ -56,15 +56,26 @@ its port to its synchronizer and no hold relation to either clock.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
-and the Pauli-frame unit. Measured flat on the routed six-row levels at the
-slow corner with the late derate, the insertion is 447.4 ps at its latest
-sink, 430.6 ps on average over the top's own registers, 436.5 ps over the
-tiles' registers and 364.5 ps over the SRAMs, which are clocked early, with
-94.1 ps of skew over all sinks (r025). Sign-off counts the port budgets
-from the mean arrival at the port registers, and flat timing from the mean
-arrival of all registers, which the tiles' registers set. The top's
-registers are balanced to the tiles' registers, 5.9 ps ahead of them on
-average, so the two references agree.
+and the Pauli-frame unit. Measured flat on the routed levels of release 1.1
+at the slow corner with the late derate, the insertion is 588.5 ps at its
+latest sink, a register of the top. It averages 522.4 ps over the top's own
+registers, 436.2 ps over the tiles' registers and 365.9 ps over the SRAMs,
+which are clocked early, with 230.6 ps of skew over all sinks (run r032,
+Layouts and sign-off of release 1.1 in the working build).
+
+Sign-off counts the port budgets from the mean arrival at the port
+registers, and flat timing from the mean arrival of all registers, which the
+tiles' registers set. In release 1.0 the top's registers were balanced to
+the tiles' registers, 5.9 ps ahead of them on average (r025), so the two
+references agreed. In release 1.1 they are not balanced. The top's
+registers arrive 86.2 ps after the tiles' registers on average, and the
+top's port registers average 484.5 ps at SS in the top's own sign-off run
+(r032). For its repair only, the top's ECO sets a negative min input delay
+equal to that lag on the inputs of the core clock (-74.2 ps on its
+extracted wires, r032), so that the hold repair covers the lag, and flat
+timing meets hold by 11.6 ps at FF and 24.0 ps at SS. The constraints of
+the hand-off views keep the budgets of the interface as written, counted
+from the mean arrival at the port registers.
 
 4.1 The tile within the top
 ---------------------------
@@ -89,35 +100,55 @@ clock as the derivation in the tile's constraints and sign-off configuration
 assumes. The assumptions are listed below with the run that set or measured
 each figure.
 
-=====================================================  ===============================  ===================================
-assumption                                             figure assumed                   measured
-=====================================================  ===============================  ===================================
-clock pin to the tile's registers, late, SS            265 ps budget                    202.8 ps (r025)
-difference of mean arrival of neighboring tiles, FF    at most 5 ps                     clock pins within 1.0 ps at SS
-                                                                                        (r025)
-lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 21.3 ps ahead of the
-                                                                                        tiles' mean at SS (r025)
-lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       latest 0.9 ps behind the tiles'
-                                                                                        mean at SS (r025)
-lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       64 to 83 ps at SS (r025), 14 to
-                                                       96 ps at every corner            28 ps at FF (r023)
-skew over the tile's port registers                    62.5 ps in the functional mode   36.7 ps at SS, 18.3 ps at FF
-                                                                                        (r025)
-=====================================================  ===============================  ===================================
+=====================================================  ===============================  =======================================
+assumption                                             figure assumed                   measured (r032)
+=====================================================  ===============================  =======================================
+clock pin to the tile's registers, late, SS            265 ps budget                    207.6 ps
+difference of mean arrival of neighboring tiles, FF    at most 5 ps                     register means within 2.6 ps at FF,
+                                                                                        clock pins within 2.4 ps at FF and
+                                                                                        3.5 ps at SS
+lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 44.7 ps ahead of the tiles'
+                                                                                        mean at FF and 28.9 ps at SS, the next
+                                                                                        2.5 ps ahead at FF
+lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       latest 34.7 ps behind the tiles' mean
+                                                                                        at FF and 88.7 ps at SS
+lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       66 to 77 ps at SS, 37 to 44 ps at FF
+                                                       96 ps at every corner
+skew over the tile's port registers                    62.5 ps in the functional mode   24.1 ps at SS, 12.8 ps at FF
+=====================================================  ===============================  =======================================
 
-A breach of any of these shows in flat timing, which times every path
-across a tile's edge. On the layouts of r026 those paths met hold at FF by
-40.0 ps or more, and the root hop met setup at SS by 125.1 ps.
+Every arrival in the table is the late arrival with the 5% derate, read
+flat on the layouts of r032. The tiles' mean is the mean over all 35,392
+tile registers, and the SRAM lead is taken against the registers of each
+SRAM's own tile. The skew over the port registers is sign-off's figure, the
+largest distance of a port register's clock from their mean.
+
+Two assumptions do not hold in release 1.1. The top's registers are no
+longer balanced to the tiles' registers (section 4), and those that take
+the correction and status outputs lag the tiles' registers by up to
+34.7 ps at FF, against the 10 ps that the tile's min output budget of 0
+assumes. Two registers of ingress slice 1 that drive tile inputs lead them
+by 44.7 ps at FF, against the 32 ps that the min input budget of 20 ps
+assumes, and every other driver is within 2.5 ps of the mean or behind it.
+Flat timing, which times every path across a tile's edge, shows that the
+path delays cover both. On the layouts of r032 the paths into a tile meet
+hold at FF by 54.1 ps and the paths out of a tile by 40.0 ps, and the paths
+through the command, syndrome, correction and status ports alone keep
+80.7 ps into the tiles and 77.1 ps out of them. The late clock of most
+drivers costs setup into the tiles instead. The paths into a tile meet
+setup at SS by 88.2 ps, on the path from the sequencer's distance register,
+whose clock arrives at 520.5 ps. The root hop meets setup at SS by 121.6 ps
+and hold at FF by 54.1 ps.
 
 5 Supply
 ========
 
 The mesh is fed from alternating VDD and VSS bumps at a 50 um pitch over its
 whole outline, landing on its M9 straps, three straps of each net under
-each 16 um landing. On the six-row outline of 246.29 x 341.01 um the bumps
-form a 5 x 7 array centred on the die, with the first bump centre at
-(23.147, 20.505) um from the die's lower left corner and VDD on the four
-corners, 18 VDD and 17 VSS bumps (r025). M8 and M9 carry only power, in
+each 16 um landing. On the outline of release 1.1, 252.558 x 341.010 um,
+the bumps form a 5 x 7 array centred on the die, with the first bump centre
+at (26.279, 20.505) um from the die's lower left corner and VDD on the four
+corners, 18 VDD and 17 VSS bumps (r032). M8 and M9 carry only power, in
 1.4 um straps with a VSS and a VDD strap every 5 um. The top's supply pins
 are its M9 straps. The specification, section 11.2, derives the grid and
 the current of each bump.
@@ -136,13 +167,13 @@ The top's M7 straps land on every M6 strap of the tile, which are the
 tile's supply pins, with an array of 4 x 7 V6 cuts. ``make
 feed-points-tile`` derives those landings from the pitch and offset of the
 top's M7 straps, checks each against the vias of the top's grid and writes
-them into ``signoff/ufd_tile.power.toml``: 221 VDD and 234 VSS points for
-the tiles of the west column. The tiles of the east column are mirrored and
-have landings of their own, 221 VDD and 221 VSS points in
-``signoff/ufd_tile_east.power.toml``. ``make signoff`` runs the tile's drop
-a second time on those points, with the sign-off command's IR check alone
-(``build/signoff/ufd_tile_east``), and the combined drop takes each tile's
-own drop from the run of its column.
+them into ``signoff/ufd_tile.power.toml``: 234 VDD and 238 VSS points for
+the tiles of the west column on the outline of release 1.1 (r032). The
+tiles of the east column are mirrored and have landings of their own, 221
+VDD and 252 VSS points in ``signoff/ufd_tile_east.power.toml``. ``make
+signoff`` runs the tile's drop a second time on those points, with the
+sign-off command's IR check alone (``build/signoff/ufd_tile_east``), and the
+combined drop takes each tile's own drop from the run of its column.
 
 5.2 Drop split
 --------------
@@ -150,23 +181,23 @@ own drop from the run of its column.
 The static drop of the mesh and its tiles together is held to 3% at 1.25
 times the peak-load power. Static drop is linear in current, so each level
 is signed off alone at the peak-load power itself against its share divided
-by 1.25. The shares and the drop measured in the release run r029 are listed
-below.
+by 1.25. The shares and the drop measured on the layouts of release 1.1
+(r032) are listed below.
 
 ==========================  ================  =============  ===========================
 level                       share, 1.25 x     limit at peak  measured
 ==========================  ================  =============  ===========================
-tile, west feed points      0.6%              0.48%          0.228% VDD, 0.231% VSS
-tile, east feed points      0.6%              0.48%          0.224% VDD, 0.233% VSS
-top                         2.4%              1.92%          0.641% VDD, 0.925% VSS
-both, at each tile          3%                               1.038% VDD, 1.359% VSS,
+tile, west feed points      0.6%              0.48%          0.195% VDD, 0.196% VSS
+tile, east feed points      0.6%              0.48%          0.194% VDD, 0.199% VSS
+top                         2.4%              1.92%          0.623% VDD, 0.943% VSS
+both, at each tile          3%                               1.022% VDD, 1.374% VSS,
                                                              at 1.25 x peak
 ==========================  ================  =============  ===========================
 
 Both levels are analysed at 0.70 V over the power window of the workload
 run, the decode of a window in which every active vertex has a detection
 event. The top's analysis counts each SRAM at 3 mW and each tile as one
-node at about the tile's own power in that window (2.11 mW at TT, r029), so
+node at the tile's own power in that window (2.28 mW at TT, r032), so
 it cannot show the drop inside a tile. The combined figure adds the tile's
 worst drop, from the run of its column's feed points, to the top's drop at
 each tile, taken as the worse of the tile's
@@ -216,8 +247,8 @@ constraints, by mode    ``views/ufd_mesh_{func,shift}.sdc``           ``views-me
 ======================  ============================================  ==============  =============================================
 
 The kit has one set of extraction rules, so the three parasitic files of a
-level carry the same wires. In r025 the top's three files are identical and
-the tile's differ only in the last digits of a few values. A corner's name
+level carry the same wires. In r032 the three files of each level differ
+only in the last digits of a few values. A corner's name
 marks the timing view that was written with it. Section 8 lists the
 figures that rest on the SRAM's typical view and empty layout.
 
@@ -230,12 +261,12 @@ drives the ports from its own cells. ``views/ufd_mesh.sdc`` is the
 functional mode as the timer wrote it for the views. The tile's mode SDCs
 keep the input drivers of its constraints, and the copies without them that
 its Liberty sessions read stand in ``build/ufd_tile/views_slow/`` and the
-like. The release run r029 wrote the top's slow view and abstract byte for
-byte as the rebuilds of r026 and r027 did.
+like. In release 1.0 the release run r029 wrote the top's slow view and
+abstract byte for byte as the rebuilds of r026 and r027 did.
 
 The top's abstract has every signal pin on its south edge between the
 flanks, on M4 and M5, with ``clk`` on M5 at the centre of the edge
-(x = 123.147 um).
+(x = 126.300 um in release 1.1, r032).
 
 6.1 Reports
 -----------
@@ -265,8 +296,10 @@ target                     output                           content
 ``make timing-reports`` times each level alone against its port budgets
 with the 5% derates, from the netlists and parasitics of the sign-off runs,
 and copies the flat mesh's paths of the flat timing check beside them. On
-the sign-off runs of r029 its worst register paths match those runs (at the top 112.9 against 113.0 ps of setup and 47.9
-against 47.8 ps of hold at SS, in the tile 11.9 ps of hold at FF in both).
+the sign-off runs of release 1.0 (r029) its worst register paths matched
+those runs (at the top 112.9 against 113.0 ps of setup and 47.9 against
+47.8 ps of hold at SS, in the tile 11.9 ps of hold at FF in both). It has
+not been run on the layouts of release 1.1.
 Its summary also counts paths that sign-off judges under other items, and
 it lists WNS, TNS and the failing endpoints of each path group and clock
 pair, with the worst paths of each pair that shares a group with another
@@ -278,17 +311,18 @@ opposite sides of the 5% derate. Against an output budget, sign-off times
 setup from the register's late arrival and hold from its early one, while
 the reports take the early arrival for setup and the late one for hold,
 with the credit of the common clock path. On the tile's scan outputs at SS
-the reports therefore read 8.5 ps of setup in the functional mode where
-sign-off reads 40.0 ps (884.0 against 915.0 ps in the shift mode), because
-the reference reads 179.8 ps plus 5.9 ps of common path in the reports and
-217.2 ps in sign-off. The reports are the more pessimistic at every output
-port, and against the mean arrival itself (198.1 ps) the worst scan output
-keeps 21.0 ps.
+in release 1.0 the reports therefore read 8.5 ps of setup in the functional
+mode where sign-off read 40.0 ps (884.0 against 915.0 ps in the shift
+mode), because the reference read 179.8 ps plus 5.9 ps of common path in
+the reports and 217.2 ps in sign-off. The reports are the more pessimistic
+at every output port, and against the mean arrival itself (198.1 ps) the
+worst scan output kept 21.0 ps.
 
 ``make ir-reports`` scales both levels' drop by 1.25, because static drop
 is linear in current, and writes the figures of section 5.2 with the cell
-and tile of each worst point. On the sign-off runs of r029 it reads the
-figures of section 5.2.
+and tile of each worst point. On the sign-off runs of release 1.0 (r029) it
+read the figures of that release. It has not been run on the layouts of
+release 1.1.
 
 7 Test
 ======

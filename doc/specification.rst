@@ -30,15 +30,16 @@ window at most 19,200 cycles after the window's last syndrome beat.
 1.1 Rows per tile
 -----------------
 
-The requirements accept 5 to 7 rows per tile after trial synthesis. The tile
-synthesized to 24,429, 29,061 and 33,645 cells at five, six and seven rows
-(r001). Five rows came nearest the tile's planned 26,000 cells and were built
-first, but no outline of the five-row top reaches its planned 52% flat
-utilization. The flank of eight SRAMs sets the top's core height, and the two
-flanks and the tile array set its width, so the five-row top started at 47.6%
-(r006), and 52% would need a core narrower than the flanks and the array. Six
-rows put more cells under the same flank height. A provisional six-row tile
-gave 51.0% with 1 um gaps in the flank (r003), and the six-row top with the
+The requirements accept 5 to 7 rows per tile after trial synthesis. The
+trials were made with the element of release 1.0. The tile synthesized to
+24,429, 29,061 and 33,645 cells at five, six and seven rows (r001). Five
+rows came nearest the tile's planned 26,000 cells and were built first, but
+no outline of the five-row top reaches its planned 52% flat utilization.
+The flank of eight SRAMs sets the top's core height, and the two flanks and
+the tile array set its width, so the five-row top started at 47.6% (r006),
+and 52% would need a core narrower than the flanks and the array. Six rows
+put more cells under the same flank height. A provisional six-row tile gave
+51.0% with 1 um gaps in the flank (r003), and the six-row top with the
 flank's gaps cut to 0.096 um starts at 52.0% (section 10.2). Six rows also
 build the distance-25 patch of the requirements, where five rows stop at
 distance 21, and bring the whole mesh nearer its planned 223,000 cells.
@@ -58,12 +59,18 @@ ceiling of 30,000 cells stands. The planned and synthesized sizes are listed
 below.
 
 =========================  ==========  ======================  =====================
-level                      planned     synthesized, five rows  synthesized, six rows
+level                      planned     five rows, release 1.0  six rows, release 1.1
 =========================  ==========  ======================  =====================
-tile                       26,000      24,429 (r001)           29,061 (r001, r025)
-top's own logic            15,000      4,548 (r019)            5,051 (r025)
-mesh, eight tiles and top  223,000     199,980                 237,539
+tile                       26,000      24,429 (r001)           30,350 (r032)
+top's own logic            15,000      4,548 (r019)            5,011 (r032)
+mesh, eight tiles and top  223,000     199,980                 247,811
 =========================  ==========  ======================  =====================
+
+The six-row tile of release 1.0 synthesized to 29,061 cells (r001, r025).
+The element of release 1.1 adds the parity logic of O, the wider
+multiplexer of the link word and the unclaimed roots of the expansion
+records, which bring the tile to 30,350 cells, about 4% more (run r032,
+Layouts and sign-off of release 1.1 in the working build).
 
 1.3 Parameters
 --------------
@@ -548,7 +555,7 @@ total                                                    19,199
 The 1 cycle left to the 19,200 of the requirements is the margin. The reset
 default of the budget is ``BUDGET_MAX``, which is also the largest value that
 the ring accepts. The workload run of the bench, whose windows all converge
-within the budget, measured 14,561 cycles at the longest (r026).
+within the budget, measured 15,515 cycles at the longest (r031).
 
 The ``budget_end`` run of the bench (``make latency-check``) decodes a window
 built so that a step at both caps starts after exactly ``BUDGET_MAX - 1``
@@ -684,7 +691,7 @@ clock         port          func      shift     relation
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 and mode ``shift``
 holds both at 1. The design has full scan with mux-D flops and clock gates
 whose test enable is ``scan_en``. A tile has 16 chains of 275 or 276 flops
-(r025), each ended by a negative-level lockup latch. The mesh has 16 core
+(r032), each ended by a negative-level lockup latch. The mesh has 16 core
 chains and one chain in the ring domain, listed below. The scan flops have an
 inverting output only, so every stage inverts and a chain's polarity follows
 its length. Chains are stitched by location after global placement and
@@ -699,7 +706,7 @@ chain              path
 core, i = 0 to 15  ``scan_in[i]``, 115 or 116 top flops, a lockup latch, the
                    tiles in the order r3_c0, r2_c0, r1_c0, r0_c0, r0_c1,
                    r1_c1, r2_c1, r3_c1, one top flop, ``scan_out[i]``
-                   (2,316 or 2,325 flops and 9 latches, r026)
+                   (2,316 or 2,325 flops and 9 latches, r032)
 ring, i = 16       ``scan_in[16]``, 145 ring-domain flops, ``scan_out[16]``
 =================  ==========================================================
 
@@ -721,10 +728,11 @@ chain ends on a synchronizer's first stage.
 ---------
 
 The tile is a 4:3 rectangle whose core holds the synthesized cell area at
-58%. At six rows the synthesized tile is 3,782.8 um2, so the core is
-6,522.7 um2 (93.636 x 69.660 um) and the die 95.796 x 71.820 um (r025). The
-tile routes on M2 to M6. It has 1,158 signal pins (interface, section 5),
-placed as below, so that abutted tiles face each other across the channels.
+58%. The synthesized tile of release 1.1 is 3,919.8 um2, so the core is
+6,768.0 um2 (95.310 x 71.010 um) and the die 97.470 x 73.170 um, or
+7,131.9 um2 (r032). The floorplan starts at 57.93% (r032). The tile routes
+on M2 to M6. It has 1,158 signal pins (interface, section 5), placed as
+below, so that abutted tiles face each other across the channels.
 
 ==================================  =========  ==========================================
 pins                                layer      place
@@ -743,35 +751,48 @@ correction, status, straps, scan,                flops of their chain
 reset
 ==================================  =========  ==========================================
 
+The outline of release 1.0 (95.796 x 71.820 um, 6,880.1 um2) is locked as a
+goal on the die area, at most 6,881 um2. Release 1.1 misses it by 250.9 um2
+at the same 58%, because the element of release 1.1 adds 137.0 um2 of cells
+to the tile, so the goal stands open.
+
 10.2 Top
 --------
 
-The tiles abut in 2 columns by 4 rows with 9.972 um channels between rows and
-an 8.640 um channel between the columns, the east column mirrored (MY). Each
+The tiles abut in 2 columns by 4 rows with 9.966 um channels between rows and
+an 8.604 um channel between the columns, the east column mirrored (MY). Each
 flank holds a column of eight SRAMs, 4.0 um from the tiles, stacked at a
 42.096 um pitch that leaves 0.096 um between neighbors. The west flank is
 mirrored (MY) and the east flank unmirrored, with their pins toward the array.
 The flank is 336.7 um tall and sets the core height. The flanks and the array
-need a width of 2 x (16.72 + 4.0) + 2 x 95.796 + 8.64 = 241.67 um, just under
-the 241.97 um that 52% asks for, so the core is 241.97 x 336.69 um and the die
-246.29 x 341.01 um (r025). The top routes to M7, and M8 and M9 carry only
-power.
+need a width of 2 x (16.72 + 4.0) + 2 x 97.470 + 8.604 = 244.98 um, under
+the 248.24 um that 52% asks for, so the core is 248.238 x 336.690 um and the
+die 252.558 x 341.010 um, or 86,124.8 um2 (r032). The top routes to M7, and
+M8 and M9 carry only power.
 
-The array of six-row tiles is 4 x 71.82 + 3 x 9.972 = 317.2 um tall, which
-leaves a strip of 17.2 um under it for the ingress, sequencer, packer and
-ring node. The stream, ring, scan and reset ports are on the south edge, with
-``clk`` at its centre. The flat utilization at the floorplan counts the cells
-of both levels and the SRAMs over the core and is listed below (r025).
+The array of six-row tiles is 4 x 73.170 + 3 x 9.966 = 322.6 um tall. Its
+top edge stands 2.16 um below the core's, which leaves a strip of 11.86 um
+under the array for the ingress, sequencer, packer and ring node, against
+17.2 um in release 1.0. The stream, ring, scan and reset ports are on the
+south edge, with ``clk`` at its centre. The flat utilization at the
+floorplan counts the cells of both levels and the SRAMs over the core and is
+listed below (r032).
 
 ==============================  ============
 item                            area (um2)
 ==============================  ============
-top cells (5,051)               865.1
-tile cells, 8 x 3,782.8         30,262.1
+top cells (5,011)               865.0
+tile cells, 8 x 3,920.5         31,364.4
 SRAMs, 16 x 16.72 x 42          11,235.8
-core, 241.97 x 336.69           81,468.9
+core, 248.24 x 336.69           83,579.3
 flat utilization                52.0%
 ==============================  ============
+
+The outline of release 1.0 (246.29 x 341.01 um) is locked as a goal on the
+die area, at most 83,989 um2. Release 1.1 misses it by 2,135.8 um2 at the
+same 52%, because the eight tiles' cells grew by 1,102.3 um2 and the core
+widened from 241.97 to 248.24 um to keep the flat utilization, so the goal
+stands open.
 
 11 Clock tree and power grid
 ============================
@@ -796,34 +817,70 @@ total                               600 ps
 ==================================  =========
 
 Measured flat at SS on the routed levels, with the late derate, the tree
-takes the figures below (r025). The timer counts the port driver into the
+takes the figures below (r032). The timer counts the port driver into the
 arrival at the first cells of the tree, so it stands in the top's segment,
 and the tile's clock pin is read at the first cells on its clock net.
 
 ==================================  ============  =========
 segment                             budget        measured
 ==================================  ============  =========
-clock pin to tile clock pins        275 ps        244.6 ps
-tile clock pin to tile registers    265 ps        202.8 ps
+clock pin to tile clock pins        275 ps        243.1 ps
+tile clock pin to tile registers    265 ps        207.6 ps
 5% late derate on both              26 ps         included
-total, latest sink                  600 ps        447.4 ps
+total, latest sink                  600 ps        588.5 ps
 ==================================  ============  =========
 
-The eight tile clock pins lie between 243.6 and 244.6 ps. The skew is
-50.5 ps over the registers of both levels and 94.1 ps over all sinks, since
-the SRAMs are clocked early on purpose.
+The latest sink is a register of the top. The latest tile register is
+reached at 450.6 ps. The eight tile clock pins lie between 239.6 and
+243.1 ps. The skew is 191.0 ps over the registers of both levels and
+230.6 ps over all sinks (r032).
 
-The top's own registers are balanced to the tiles' registers, whose late
-arrival is the mean at the tiles' clock pins plus the tree inside the tile
-that the tile's slow view gives. The clock tree stage adds delay cells in
-front of the top's branch on placement estimates. These read the top's tree,
-which runs through the crowded south strip, faster than the routed wires, so
-the route stage removes the last delay cell of a branch that arrives more
-than 8 ps late on global-route wires, and the ECO stage puts one back where
-the top's registers lead by more than half a cell on extracted wires. The
-port budgets of the top count from the mean arrival of all registers, which
-the tiles' registers set, so this balance is what holds the stream, ring and
-scan ports to their budgets in flat timing.
+In release 1.1 the top's own registers are no longer balanced to the tiles'
+registers. The sinks of each group are listed below, flat at SS with the
+late derate (r032).
+
+=======================  =======  ========  ========  ========
+group                    sinks    least     mean      largest
+=======================  =======  ========  ========  ========
+top's registers          1,887    407.3 ps  522.4 ps  588.5 ps
+tiles' registers         35,392   397.5 ps  436.2 ps  450.6 ps
+SRAMs                    16       357.9 ps  365.9 ps  369.9 ps
+=======================  =======  ========  ========  ========
+
+The tiles' late arrival is the mean at their clock pins plus the tree
+inside the tile that the tile's slow view gives. The clock tree stage adds
+delay cells in front of the top's branch on placement estimates, the route
+stage removes the last delay cell of a branch that arrives more than 8 ps
+late on global-route wires, and the ECO stage puts one back where the top's
+registers lead by more than half a cell on extracted wires. In release 1.1
+the top's branch is late from the tree on. After the tree the top's
+registers averaged 566.2 ps against a target of 463.5 ps with no delay cell
+in front of the top's branch, so neither later stage had a cell to move,
+and on extracted wires before the ECO they stood 74.2 ps after the tiles'
+registers (r032). The ECO also reconnects a clock buffer whose path through
+its parent is more than 200 um longer than the straight one from its
+grandparent. In the first top of release 1.1 a leaf of the ingress slices
+hung from a buffer 428 um of wire away, which set the insertion at
+609.9 ps, over the 600 ps cap (r032).
+
+The top's sign-off counts its port budgets from the mean arrival at the
+top's own port registers (484.5 ps at SS, r032), so it does not see the
+lag. Flat timing counts the mesh's port budgets from the mean arrival of
+all registers, which the tiles' registers set. Against that reference the
+top's input registers capture late, which costs hold at the inputs. The ECO
+therefore sets, for its repair only, a negative minimum input delay equal
+to the lag, the larger of SS and FF (-74.2 ps, r032), on the core clock's
+inputs, and the repair holds those inputs for it. The constraints of the
+hand-off views keep the budgets as written. Flat timing meets hold by
+11.6 ps at FF and 24.0 ps at SS and setup by 28.6 ps at SS, all three on
+paths inside a tile (r032).
+
+Most of the top's registers that drive tile inputs also launch late, which
+costs setup into the tiles. The paths into a tile meet setup at SS by
+88.2 ps, set by the sequencer's ``decode_distance_q[4]``, whose clock
+arrives at 520.5 ps, into the distance input of ``u_tile_r0_c1`` (r032).
+The integration notes, section 4.1, list the effect on the assumptions of
+the tile's port budgets.
 
 The SRAMs are clocked early. Each row's SRAM branch leaves the trunk one
 level above the row's tap, and delay cells hold each pair's lead over the
@@ -831,20 +888,23 @@ tiles' registers between 30 and 64 ps on the tree's estimate at SS, which
 keeps the routed lead under the 96 ps that the read data's hold allows. An
 SRAM balanced to the tiles' registers needs its 50 ps of hold, with the
 10 ps of uncertainty, in buffers on every request pin (about 1,500 hold
-buffers at five rows, r023). With a lead, the tiles' clock-to-output
-and route cover part of that hold, and the read data leaves the SRAM earlier
-by the same amount. The lead is largest at SS (64 to 83 ps on the routed
-pairs, r025) and smallest at FF (14 to 28 ps, r023), while the SRAM's one
-typical view gives the same read time at every corner, so the read data's
-hold is least at SS: the earliest read, 196 ps after the SRAM's clock with
-its early derate, comes 113 ps after the tiles' mean arrival at the largest
-routed lead, against the 90 ps min budget of the tile's read data inputs.
-At FF the small lead leaves the requests short of the SRAM's hold by up to
-20 ps beyond the tile's min output budget of -22 ps, and the top's hold
-repair buffers that remainder in the flank gaps. The lead costs the request
-paths far less than the 353 ps of setup slack that they held at SS before.
-Flat timing checks both sides at SS and FF across every tile's edge. The
-flank SRAMs' timing rests on their typical view and is an estimate.
+buffers in the five-row top of release 1.0, r023). With a lead, the tiles'
+clock-to-output and route cover part of that hold, and the read data leaves
+the SRAM earlier by the same amount. Measured against the mean arrival at
+the registers of each SRAM's own tile, the lead is largest at SS (66 to
+77 ps) and smallest at FF (37 to 44 ps) on the routed SRAMs (r032). The
+SRAM's one typical view gives the same read time at every corner, so the
+read data's hold is least at SS: the earliest read, 196 ps after the
+SRAM's clock with its early derate, comes 119 ps after the tile's mean
+arrival at the largest routed lead, against the 90 ps min budget of the
+tile's read data inputs. At FF the lead is well above the 13 ps that the
+tile's min output budget of -22 ps assumes. Flat timing checks both sides
+at SS and FF across every tile's edge. The requests meet the SRAM's hold
+by 40.0 ps at FF and setup by 479.9 ps at SS, and the read data meets hold
+by 160.4 ps at SS (r032). In release 1.0 the lead at FF was 14 to 28 ps
+(r023), and the top's hold repair buffered up to 20 ps of the requests'
+hold in the flank gaps. The flank SRAMs' timing rests on their typical view
+and is an estimate.
 
 11.2 Power grid
 ---------------
@@ -870,22 +930,22 @@ top    2.4%                16.80     1.92%                 13.44
 ~~~~~~~~~~~
 
 The peak-load power of each level is taken from its sign-off power report
-over the power window, and each SRAM counts 3 mW. The figures of the six-row
-levels, from their sign-off runs (r026), are listed below. The top's own
-cells are the top's total less eight tiles and sixteen SRAMs.
+over the power window, and each SRAM counts 3 mW. The figures of the levels
+of release 1.1, from their sign-off runs (r032), are listed below. The top's
+own cells are the top's total less eight tiles and sixteen SRAMs.
 
 =============================================  =============  ===========  ===============
 load                                           power at peak  1.25 x peak  current, 1.25 x
 =============================================  =============  ===========  ===============
-tile                                           2.11 mW        2.64 mW      3.78 mA
+tile                                           2.28 mW        2.85 mW      4.07 mA
 SRAM, as counted                               3.00 mW        3.75 mW      5.36 mA
-top with its tiles and SRAMs                   66.8 mW        83.5 mW      119.3 mA
-top's own cells, within the line above         1.92 mW        2.40 mW      3.43 mA
+top with its tiles and SRAMs                   68.5 mW        85.6 mW      122.3 mA
+top's own cells, within the line above         2.24 mW        2.80 mW      4.00 mA
 =============================================  =============  ===========  ===============
 
-Over its core of 6,522.7 um2 the tile draws 0.58 uA/um2 at 1.25 times peak.
+Over its core of 6,768.0 um2 the tile draws 0.60 uA/um2 at 1.25 times peak.
 An SRAM draws its 5.36 mA on 702 um2, about 13 times that density, so the
-two flanks carry 48 of the top's 66.8 mW.
+two flanks carry 48 of the top's 68.5 mW.
 
 11.2.2 Layer resistance
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -919,48 +979,50 @@ ohm a cut for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7 and
 
 The tile's grid carries the current of its cells up to its M6 straps, which
 are its supply pins. The top's M7 straps land on every M6 strap of their net,
-so the tile is fed on a lattice of 5.4 by 5.4 um for each net. Sign-off feeds
-the tile at the 221 VDD and 234 VSS landings of the west column, and a
-second run of its IR check at the 221 VDD and 221 VSS landings of the
-mirrored east column. The grid of the six-row tile is listed below, with
-the counts of its VSS net.
+so the tile is fed on a lattice of 5.4 by 5.4 um for each net. On the top of
+release 1.1, sign-off feeds the tile at the 234 VDD and 238 VSS landings of
+the west column, and a second run of its IR check at the 221 VDD and 252
+VSS landings of the mirrored east column (r032). The grid of the tile of
+release 1.1 is listed below, with the counts of its VSS net (r032).
 
 =============  ======  =========  ==========================  =====  ===========================================
 element        layer   width      pitch                       count  connection
 =============  ======  =========  ==========================  =====  ===========================================
-rails          M1, M2  0.018 um   0.54 um, one a row pair     130    V1 every 0.036 um along the rail
+rails          M1, M2  0.018 um   0.54 um, one a row pair     132    V1 every 0.036 um along the rail
 straps         M5      0.120 um   5.4 um, pairs 0.072 apart   18     V2, V3 and V4 stack of 3, 2 and 2 cuts at
                                                                      every rail, 20.2 ohm
-straps, pins   M6      0.288 um   5.4 um, pairs 0.096 apart   13     two wide V5 cuts at every M5 strap, 5.9 ohm
+straps, pins   M6      0.288 um   5.4 um, pairs 0.096 apart   14     two wide V5 cuts at every M5 strap, 5.9 ohm
 top's landing  M7      0.544 um   5.4 um                             4 x 7 V6 cuts on every M6 strap, 0.29 ohm
 =============  ======  =========  ==========================  =====  ===========================================
 
 Under a uniform load the worst point of each run lies midway between its
 feeds, 2.7 um away. The drop that the derivation gives at 1.25 times peak,
-with the six-row current density, is listed below.
+with the current density of the tile of release 1.1 (0.60 uA/um2, r032), is
+listed below.
 
 ==================================================  ===========  ========
 run                                                 current      drop
 ==================================================  ===========  ========
-rails to an M5 strap, M1 and M2 at 27.9 ohm/um      0.31 uA/um   0.032 mV
-V2 to V4 stack at a crossing                        1.7 uA       0.034 mV
-M5 strap to an M6 strap, 3.9 ohm/um                 3.1 uA/um    0.044 mV
-V5 pair at a crossing                               17 uA        0.099 mV
-M6 strap to an M7 landing, 1.3 ohm/um               3.1 uA/um    0.015 mV
-uniform load, total                                              0.22 mV
+rails to an M5 strap, M1 and M2 at 27.9 ohm/um      0.32 uA/um   0.033 mV
+V2 to V4 stack at a crossing                        1.8 uA       0.035 mV
+M5 strap to an M6 strap, 3.9 ohm/um                 3.2 uA/um    0.046 mV
+V5 pair at a crossing                               18 uA        0.103 mV
+M6 strap to an M7 landing, 1.3 ohm/um               3.2 uA/um    0.016 mV
+uniform load, total                                              0.23 mV
 ==================================================  ===========  ========
 
 A uniform load takes about a twentieth of the tile's 4.20 mV. The drop of
 the tile is set instead by its clock buffers, each a point load on one pair
 of 18 nm rails. The largest is the root buffer of the tile's tree (BUFx24),
-which stands near the middle of the tile and draws 28.6 uW at peak (r025),
-51.1 uA at 1.25 times peak. Its centre lies about 1.5 um from the nearest
-pair of M5 straps, and the estimate takes the worst place, midway between
-two pairs, where half of its current runs 2.7 um each way on the rails,
-which gives 1.92 mV, and the via stacks add 0.52 mV. With the uniform load
-the estimate is 2.66 mV (0.38%) at 1.25 times peak, or 0.30% at peak, where
-sign-off reads 0.228% on VDD and 0.231% on VSS at that buffer (r026). The
-five-row tile read 0.172% at a leaf buffer of about half that power (r020).
+which stands near the middle of the tile and draws 27.8 uW at peak (r032),
+49.6 uA at 1.25 times peak. The estimate takes the worst place for it,
+midway between two pairs of M5 straps, where half of its current runs
+2.7 um each way on the rails, which gives 1.86 mV, and the via stacks add
+0.50 mV. With the uniform load the estimate is 2.59 mV (0.37%) at 1.25
+times peak, or 0.30% at peak, where sign-off reads 0.195% on VDD and 0.196%
+on VSS at that buffer with the west column's feed points (r032). The
+five-row tile of release 1.0 read 0.172% at a leaf buffer of about half
+that power (r020).
 The M5 pitch sets the rail run, so the drop grows about in proportion to
 it, and the estimate reaches the tile's 4.20 mV near a 9 um pitch.
 
@@ -990,13 +1052,13 @@ before each bump centre and the VDD strap a quarter pitch after it, so every
 pitch over the whole outline and alternate between the rails in both
 directions, which puts VDD on all four corners of the 5 x 7 array. The bumps
 of each rail are listed below with their mean current at 1.25 times peak
-(r026).
+(r032).
 
 =====  =====  ===========  ==================
 rail   bumps  feed points  current a bump
 =====  =====  ===========  ==================
-VDD    18     54           6.63 mA
-VSS    17     51           7.02 mA
+VDD    18     54           6.79 mA
+VSS    17     51           7.19 mA
 =====  =====  ===========  ==================
 
 The flanks set the top's drop. A flank of eight SRAMs draws 30 mW at 1.25
@@ -1012,10 +1074,10 @@ over the flank. Straps of 1.4 um every 5 um put three straps, 4.2 um, of each
 net over a flank, which gives 15.2 mV (2.2%). The earlier grid of 1.6 um
 straps in pairs every 10 um put one or two of each net over a flank, for which
 the bound exceeds the share. With the flank clock buffers held in place, the
-flow's own analysis read 1.155% at peak on VSS with the earlier grid and
-0.664% with the present one (r019). The bound leaves out the M8 straps, which
-spread the flank's current into the M9 straps over the tile array, so sign-off
-reads about half of it (section 11.2.5).
+flow's own analysis of release 1.0 read 1.155% at peak on VSS with the
+earlier grid and 0.664% with the present one (r019). The bound leaves out
+the M8 straps, which spread the flank's current into the M9 straps over the
+tile array, so sign-off reads about half of it (section 11.2.5).
 
 11.2.5 Margins
 ~~~~~~~~~~~~~~
@@ -1029,24 +1091,25 @@ at 1.25 times peak.
 ============================  ======  ========================  =====  ============
 check                         limit   measured                  run    margin
 ============================  ======  ========================  =====  ============
-tile, west, at peak           0.48%   0.228% VDD, 0.231% VSS    r029   0.249 points
-tile, east, at peak           0.48%   0.224% VDD, 0.233% VSS    r029   0.247 points
-top, at peak                  1.92%   0.641% VDD, 0.925% VSS    r029   0.995 points
-combined, at 1.25 x peak      3%      1.038% VDD, 1.359% VSS    r029   1.641 points
+tile, west, at peak           0.48%   0.195% VDD, 0.196% VSS    r032   0.284 points
+tile, east, at peak           0.48%   0.194% VDD, 0.199% VSS    r032   0.281 points
+top, at peak                  1.92%   0.623% VDD, 0.943% VSS    r032   0.977 points
+combined, at 1.25 x peak      3%      1.022% VDD, 1.374% VSS    r032   1.626 points
 ============================  ======  ========================  =====  ============
 
-The top's worst nodes are the clock buffers of two SRAM pairs of the east
-flank, ``clk_sram_r2_c1`` on VDD and ``clk_sram_r0_c1`` on VSS, which stand
-in the gap between the flank and the tiles, and the worst SRAM is the corner
-SRAM ``u_sram_r3_c1_odd`` at 0.906% on VSS (r025, third run). The SRAM and
-each tile are single nodes of the top's analysis, so the drop along an
-SRAM's own M4 stripes is not in these figures, and the SRAM's power is the
-counted 3 mW, not a figure from its own view.
+The top's worst node on VDD is the clock buffer of the SRAM pair of tile
+row 2 on the west flank, ``clk_sram_r2_c0``, which stands in the gap
+between the flank and the tiles. On VSS it is the corner SRAM
+``u_sram_r3_c1_odd`` of the east flank (r032). The SRAM and each tile are
+single nodes of the top's analysis, so the drop along an SRAM's own M4
+stripes is not in these figures, and the SRAM's power is the counted 3 mW,
+not a figure from its own view.
 
 The drop maps of both levels follow, drawn by ``make drop-maps`` from the
-voltage files of the sign-off runs of r026, which read the same figures as
-r025. Each bin of a map shows the worst node in it, on a scale from no drop
-to the level's limit at peak, and the circle marks the worst node. In the top's map each tile and each SRAM
+voltage files of the sign-off runs of r026. They show the layouts of
+release 1.0, which read the figures of r025. Each bin of a map shows the
+worst node in it, on a scale from no drop to the level's limit at peak, and
+the circle marks the worst node. In the top's map each tile and each SRAM
 is one node of the analysis and is drawn in that node's colour.
 
 .. figure:: images/tile_drop.png
@@ -1064,8 +1127,9 @@ is one node of the analysis and is drawn in that node's colour.
 
 The tile's M5 straps cross its north and south edges, where the 288 link
 pins of each edge stand on M5. The M6 straps run parallel to those edges and
-take no pin position on them. The figures of the six-row tile are listed
-below (r025).
+take no pin position on them. The figures of the six-row tile of release
+1.0 are listed below (r025). They were not derived again for the tile of
+release 1.1, whose core is 1.674 um wider and 1.350 um taller.
 
 =======================================  =====  =====
 item                                     M5     M6
@@ -1077,16 +1141,17 @@ link pins on one north or south edge     288
 =======================================  =====  =====
 
 A pin keeps 0.072 um from a strap, so a strap pair takes 9 or 10 M5 pin
-positions. Each element column spans 243 or 244 M5 tracks, of which 215 to 225
-are free for its 36 link pins, and the pins are spread over them at a 0.288 um
-pitch. Over the tile the M6 straps take 14.3% of the M6 tracks, which the link
-wires share with every other net. Global routing of the six-row tile used
-37.3% of M5 and 46.2% of M6 (r026).
+positions. In the tile of release 1.0 each element column spans 243 or 244
+M5 tracks, of which 215 to 225 are free for its 36 link pins, and the pins
+are spread over them at a 0.288 um pitch. Over that tile the M6 straps take
+14.3% of the M6 tracks, which the link wires share with every other net. Global routing of the tile of release 1.1
+used 37.9% of M5 and 45.9% of M6 (r032), against 37.3% and 46.2% in
+release 1.0 (r026).
 
 A lighter tile grid would not help the links. A 10.8 um M5 pitch would give
 back about 63 M5 tracks across the tile, which the links do not need, and
-the estimate of section 11.2.3 puts the six-row tile at about 0.54% at peak
-with it, over its 0.48% limit. The grid is therefore kept at 5.4 um on both
+the estimate of section 11.2.3 puts the tile at about 0.54% at peak with it,
+over its 0.48% limit. The grid is therefore kept at 5.4 um on both
 layers.
 
 11.3 Tile port budgets

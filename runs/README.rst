@@ -7,15 +7,19 @@
 Runs
 ====
 
-Every run that decided something is listed below with the commit whose
-files it ran and the figures it reported. A record of each stands beside
-this table. Hold, overflow and DRC columns stay empty until a run reaches the
+Every run that decided something is listed below with the commit whose files
+it ran and the figures it reported. A record of each stands beside this
+table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027 and r029, and r023 for the checks that it ran), where
-they are the sign-off command's. DRC counts the router's markers. Areas are standard-cell areas of one level, without
-taps. The sign-off command's figures of each whole run stand in
-runs/signoff.csv.
+r017 to r020, r025 to r027, r029 and r032, and r023 for the checks that it
+ran), where they are the sign-off command's. DRC counts the router's
+markers. Areas are standard-cell areas of one level, without taps. The
+sign-off command's figures of each whole run stand in runs/signoff.csv. Run
+r031 ran on the working tree that was then committed as 36a005b (bench and
+cases) on top of the RTL of 9721746. The tile of r032 was built from 9721746,
+and its tops from the same RTL with the ECOs of f378c50 and b5a7f78. The
+overflow of the f378c50 top was not read.
 
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================
 run    commit    level   stage reached      WNS (ps)   TNS (ps)  hold    overflow  DRC    area (um2)  record
@@ -61,4 +65,8 @@ r028   519f45d   mesh    RTL latency                                            
 r029   c7c1371   tile    release 1.0        +27.6      0         +11.9   0         0      4,483.2     r029_release_1_0.rst
 r029   c7c1371   mesh    release 1.0        +113.0     0         +14.5   0         0      1,852.2     r029_release_1_0.rst
 r030   ef3070e   model   growth rule                                                                  r030_growth_rule.rst
+r031   36a005b   mesh    bench, mutants                                                               r031_bench_mutants.rst
+r032   9721746   tile    sign-off           +39.1      0         +11.6   0         0      4,668.0     r032_layouts_1_1.rst
+r032   f378c50   mesh    sign-off, partial  +77.3      0         +14.8             0      2,003.9     r032_layouts_1_1.rst
+r032   b5a7f78   mesh    sign-off           +68.5      0         +14.9   0         0      2,044.6     r032_layouts_1_1.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

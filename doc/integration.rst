@@ -298,8 +298,11 @@ with the 5% derates, from the netlists and parasitics of the sign-off runs,
 and copies the flat mesh's paths of the flat timing check beside them. On
 the sign-off runs of release 1.0 (r029) its worst register paths matched
 those runs (at the top 112.9 against 113.0 ps of setup and 47.9 against
-47.8 ps of hold at SS, in the tile 11.9 ps of hold at FF in both). It has
-not been run on the layouts of release 1.1.
+47.8 ps of hold at SS, in the tile 11.9 ps of hold at FF in both). On the
+release run of release 1.1 (r033) it read hold at FF equal to sign-off's at
+both levels (11.6 ps in the tile, 14.9 ps at the top), 71.9 ps of setup at
+SS at the top against sign-off's 68.5 ps, and 10.7 ps of setup at SS in the
+tile against 39.1 ps, on an output port, for the reason below.
 Its summary also counts paths that sign-off judges under other items, and
 it lists WNS, TNS and the failing endpoints of each path group and clock
 pair, with the worst paths of each pair that shares a group with another
@@ -320,9 +323,9 @@ worst scan output kept 21.0 ps.
 
 ``make ir-reports`` scales both levels' drop by 1.25, because static drop
 is linear in current, and writes the figures of section 5.2 with the cell
-and tile of each worst point. On the sign-off runs of release 1.0 (r029) it
-read the figures of that release. It has not been run on the layouts of
-release 1.1.
+and tile of each worst point. On the release run of release 1.1 (r033) it
+read the figures of section 5.2, with the worst combined point at a cell of
+``u_tile_r2_c0`` on VDD and of ``u_tile_r0_c0`` on VSS.
 
 7 Test
 ======

@@ -1106,8 +1106,9 @@ stripes is not in these figures, and the SRAM's power is the counted 3 mW,
 not a figure from its own view.
 
 The drop maps of both levels follow, drawn by ``make drop-maps`` from the
-voltage files of the sign-off runs of r026. They show the layouts of
-release 1.0, which read the figures of r025. Each bin of a map shows the
+voltage files of the sign-off runs of the release run r033, whose layouts
+are those of r032. The tile's map is that of the west column's feed points.
+Each bin of a map shows the
 worst node in it, on a scale from no drop to the level's limit at peak, and
 the circle marks the worst node. In the top's map each tile and each SRAM
 is one node of the analysis and is drawn in that node's colour.
@@ -1115,12 +1116,12 @@ is one node of the analysis and is drawn in that node's colour.
 .. figure:: images/tile_drop.png
    :alt: Static drop of the tile on VDD and VSS at peak load
 
-   Static drop of the six-row tile at peak load (r026)
+   Static drop of the tile of release 1.1 at peak load (r033)
 
 .. figure:: images/mesh_drop.png
    :alt: Static drop of the top on VDD and VSS at peak load
 
-   Static drop of the six-row top at peak load (r026)
+   Static drop of the top of release 1.1 at peak load (r033)
 
 11.2.6 Tracks at the link edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

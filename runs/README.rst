@@ -12,7 +12,7 @@ it ran and the figures it reported. A record of each stands beside this
 table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027, r029 and r032, and r023 for the checks that it
+r017 to r020, r025 to r027, r029, r032 and r033, and r023 for the checks that it
 ran), where they are the sign-off command's. DRC counts the router's
 markers. Areas are standard-cell areas of one level, without taps. The
 sign-off command's figures of each whole run stand in runs/signoff.csv. Run
@@ -69,4 +69,6 @@ r031   36a005b   mesh    bench, mutants                                         
 r032   9721746   tile    sign-off           +39.1      0         +11.6   0         0      4,668.0     r032_layouts_1_1.rst
 r032   f378c50   mesh    sign-off, partial  +77.3      0         +14.8             0      2,003.9     r032_layouts_1_1.rst
 r032   b5a7f78   mesh    sign-off           +68.5      0         +14.9   0         0      2,044.6     r032_layouts_1_1.rst
+r033   345bcf9   tile    release 1.1        +39.1      0         +11.6   0         0      4,668.0     r033_release_1_1.rst
+r033   345bcf9   mesh    release 1.1        +68.5      0         +14.9   0         0      2,044.6     r033_release_1_1.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

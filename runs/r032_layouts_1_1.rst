@@ -321,8 +321,11 @@ survivor  draw      mutation                                                   s
 Each mutation was applied by hand to a copy of the RTL and run in the
 simulator with the new case, which failed on each and passed on the
 unchanged RTL. Each hand mutant passed the twelve runs with the earlier case
-files, as the sign-off command had found. The sign-off command's own draw
-with the new case is in the release run.
+files, as the sign-off command had found. The sign-off command then ran its
+lock, design, bench and mutant checks with the new case (commit d3c0ce4).
+The tile's draws caught 30 of 30 and 20 of 20. The top's draws, whose
+mutants fall in other elements, stayed at 24 of 30 and 16 of 20 with the
+survivors of r031.
 
 Not run
 -------

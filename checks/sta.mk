@@ -44,6 +44,26 @@ DROP_SUPPLY_V       := 0.70
 # the first 2 um around a tile's outline stand in for the grid that feeds it.
 DROP_BAND_UM        := 2.0
 
+CLOCK_CORNERS       := SS FF
+
+# The tile's port budgets assume these clock figures (integration notes,
+# section 4.1): a lead of the drivers of tile inputs and a lag of the
+# takers of tile outputs at FF, and an SRAM lead on its tile's registers
+# of at least the least at FF and under the bound at every corner.
+CLOCK_LEAD_LIMIT_PS             := 32
+CLOCK_LAG_LIMIT_PS              := 10
+CLOCK_SRAM_LEAD_LEAST_PS        := 13
+CLOCK_SRAM_LEAD_BOUND_PS        := 96
+
+# The tree's design targets at SS. Each fails the check only where its
+# limit is set.
+CLOCK_BALANCE_TARGET_PS         := 10
+CLOCK_SKEW_TARGET_PS            := 100
+CLOCK_INSERTION_TARGET_PS       := 480
+CLOCK_BALANCE_LIMIT_PS          ?=
+CLOCK_SKEW_LIMIT_PS             ?=
+CLOCK_INSERTION_TARGET_LIMIT_PS ?=
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -79,6 +99,7 @@ FLAT_TILE_SPEF_SS   ?= $(SIGNOFF_TILE_RUN)/parasitics/SS.spef
 FLAT_TILE_SPEF_FF   ?= $(SIGNOFF_TILE_RUN)/parasitics/FF.spef
 FLAT_CLOCKS         ?= propagated
 FLAT_LINK_PINS      ?= north_out* south_out* inner_out*
+CLOCK_SKIP_PINS     ?= north_* south_* inner_* corner_* scan_in* scan_out*
 
 SLVT_TOP_NETLIST    ?= $(FLAT_TOP_NETLIST)
 SLVT_TILE_NETLIST   ?= $(FLAT_TILE_NETLIST)
@@ -112,26 +133,65 @@ flat-timing:
 	  --out $(STA_OUT)/flat_timing --report $(STA_OUT)/flat_timing.rpt
 
 # Insertion is measured on the functional constraints, whose derates and
-# port driver it takes, at the slow corner.
-CLOCK_ENV            = FLAT_TOP=$(STA_TOP) FLAT_TILE_CELL=$(STA_TILE) FLAT_TILE_COUNT=$(STA_TILE_COUNT) \
-                       FLAT_CLOCKS=propagated FLAT_LIBERTY="$(strip $(call sta_liberty,SS))" \
-                       FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-                       FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_SS) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_SS) \
-                       FLAT_SDC=$(STA_FUNC_SDC) CLOCK_NAME=clk CLOCK_TILE_PIN=clk \
-                       CLOCK_SRAM_CELL=$(STA_SRAM) CLOCK_SRAM_PIN=clk CLOCK_SRAM_COUNT=$(STA_SRAM_COUNT) \
-                       CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS)
+# port driver it takes. Each corner is timed in a session of its own with
+# only its libraries loaded, and each session checks the limits given to it.
+CLOCK_OUT            = $(STA_OUT)/clock_insertion
 
+CLOCK_SS_LIMITS      = CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) CLOCK_SRAM_LEAD_BOUND_PS=$(CLOCK_SRAM_LEAD_BOUND_PS) \
+                       CLOCK_BALANCE_TARGET_PS=$(CLOCK_BALANCE_TARGET_PS) CLOCK_BALANCE_LIMIT_PS=$(CLOCK_BALANCE_LIMIT_PS) \
+                       CLOCK_SKEW_TARGET_PS=$(CLOCK_SKEW_TARGET_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+                       CLOCK_INSERTION_TARGET_PS=$(CLOCK_INSERTION_TARGET_PS) \
+                       CLOCK_INSERTION_TARGET_LIMIT_PS=$(CLOCK_INSERTION_TARGET_LIMIT_PS)
+CLOCK_FF_LIMITS      = CLOCK_LEAD_LIMIT_PS=$(CLOCK_LEAD_LIMIT_PS) CLOCK_LAG_LIMIT_PS=$(CLOCK_LAG_LIMIT_PS) \
+                       CLOCK_SRAM_LEAD_LEAST_PS=$(CLOCK_SRAM_LEAD_LEAST_PS) \
+                       CLOCK_SRAM_LEAD_BOUND_PS=$(CLOCK_SRAM_LEAD_BOUND_PS)
+
+# A limit given on the command line reaches every session through the
+# environment, so each one is cleared before the corner's own are set.
+CLOCK_LIMIT_NAMES    = $(sort $(foreach limit,$(CLOCK_SS_LIMITS) $(CLOCK_FF_LIMITS),$(firstword $(subst =, ,$(limit)))))
+
+# $(call clock_env,CORNER)
+clock_env            = FLAT_TOP=$(STA_TOP) FLAT_TILE_CELL=$(STA_TILE) FLAT_TILE_COUNT=$(STA_TILE_COUNT) \
+                       FLAT_CLOCKS=propagated FLAT_LIBERTY="$(strip $(call sta_liberty,$(1)))" \
+                       FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+                       FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(1)) \
+                       FLAT_SDC=$(STA_FUNC_SDC) CLOCK_NAME=clk CLOCK_TILE_PIN=clk CLOCK_SKIP_PINS="$(CLOCK_SKIP_PINS)" \
+                       CLOCK_SRAM_CELL=$(STA_SRAM) CLOCK_SRAM_PIN=clk CLOCK_SRAM_COUNT=$(STA_SRAM_COUNT) \
+                       CLOCK_CORNER=$(1) $(addsuffix =,$(CLOCK_LIMIT_NAMES)) $(CLOCK_$(1)_LIMITS) \
+                       FLAT_OUT=$(CLOCK_OUT)/$(1) CLOCK_REPORT=$(CLOCK_OUT)/$(1).rpt
+
+# $(call clock_session,CORNER) leaves the session's exit status beside its
+# report.
+clock_session        = { code=0; $(call clock_env,$(1)) timeout $(STA_TIMEOUT_S) $(STA_TIMER) scripts/clock_insertion.tcl \
+                         > $(CLOCK_OUT)/$(1).log 2>&1 || code=$$?; echo $$code > $(CLOCK_OUT)/$(1).status; }
+
+# A corner passes only where its session ended cleanly and its report
+# closes with a pass.
 clock-insertion:
-	@mkdir -p $(STA_OUT)/clock_insertion
-	@rm -f $(STA_OUT)/clock_insertion.rpt
+	@rm -rf $(CLOCK_OUT) $(STA_OUT)/clock_insertion.rpt
+	@mkdir -p $(CLOCK_OUT)
 	@echo "clock insertion on $(FLAT_TOP_NETLIST) and $(FLAT_TILE_NETLIST)"
-	@status=0; \
-	$(CLOCK_ENV) FLAT_OUT=$(STA_OUT)/clock_insertion CLOCK_REPORT=$(STA_OUT)/clock_insertion.rpt \
-	  timeout $(STA_TIMEOUT_S) $(STA_TIMER) scripts/clock_insertion.tcl \
-	  > $(STA_OUT)/clock_insertion/session.log 2>&1 || status=$$?; \
-	if [ -f $(STA_OUT)/clock_insertion.rpt ]; then cat $(STA_OUT)/clock_insertion.rpt; \
-	else tail -n 20 $(STA_OUT)/clock_insertion/session.log; echo "clock_insertion: FAIL"; fi; \
-	exit $$status
+	@$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(corner)) &) wait
+	@report=$(STA_OUT)/clock_insertion.rpt; verdict=PASS; \
+	for corner in $(CLOCK_CORNERS); do \
+	  section=$(CLOCK_OUT)/$$corner.rpt; \
+	  code=$$(cat $(CLOCK_OUT)/$$corner.status 2>/dev/null || echo none); \
+	  if grep -q -x -E "clock_insertion $$corner: (PASS|FAIL)" $$section 2>/dev/null; then \
+	    cat $$section >> $$report; \
+	  else \
+	    tail -n 20 $(CLOCK_OUT)/$$corner.log >> $$report; \
+	    echo "MISS  the $$corner session wrote no report" >> $$report; \
+	  fi; \
+	  if ! grep -q -x "clock_insertion $$corner: PASS" $$section 2>/dev/null; then \
+	    verdict=FAIL; \
+	  elif [ "$$code" != 0 ]; then \
+	    echo "MISS  the $$corner session ended with status $$code" >> $$report; verdict=FAIL; \
+	  fi; \
+	  echo >> $$report; \
+	done; \
+	echo "clock_insertion: $$verdict" >> $$report; \
+	cat $$report; \
+	[ $$verdict = PASS ]
 
 SLVT_ARGS            = --top $(STA_TOP) --tile $(STA_TILE) --tile-count $(STA_TILE_COUNT) \
                        --macro $(STA_SRAM) --limit-pct $(SLVT_LIMIT_PCT)
@@ -301,6 +361,16 @@ CASE_OVERRIDES       = STA_OUT=$(STA_CASE_OUT)/$(1) STA_TILE_COUNT=2 STA_SRAM_CO
                        DROP_TILE_IR_EAST=$(STA_CASES)/drop/tile \
                        DROP_TOP_DEF=$(STA_CASES)/drop/top.def DROP_TILE_LEF=$(STA_CASES)/drop/tile.lef
 
+# The clock balance case holds one tile and its pair of SRAMs.
+CASE_BALANCE         = STA_TILE_COUNT=1 STA_SRAM_COUNT=2 \
+                       FLAT_TOP_NETLIST=$(STA_CASES)/clock_balance/top.v \
+                       FLAT_TILE_NETLIST=$(STA_CASES)/clock_balance/tile.v \
+                       FLAT_TOP_SPEF_SS=$(STA_CASES)/clock_balance/top.spef \
+                       FLAT_TOP_SPEF_FF=$(STA_CASES)/clock_balance/top.spef \
+                       FLAT_TILE_SPEF_SS=$(STA_CASES)/clock_balance/tile.spef \
+                       FLAT_TILE_SPEF_FF=$(STA_CASES)/clock_balance/tile.spef \
+                       STA_FUNC_SDC=$(STA_CASES)/clock_balance/top.sdc
+
 CASE_MISSING         = FLAT_TILE_NETLIST=$(STA_CASES)/missing.v SLVT_TILE_NETLIST=$(STA_CASES)/missing.v \
                        UTIL_TILE_DB=$(STA_CASES)/missing.def DROP_TILE_IR=$(STA_CASES)/missing
 
@@ -311,6 +381,26 @@ test-sta-checks:
 	  $(MAKE) --no-print-directory flat-timing $(call CASE_OVERRIDES,flat_timing))
 	$(call expect_failure,clock_insertion,^MISS  insertion, \
 	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion))
+	$(call expect_failure,clock_insertion_lead,^MISS  lead, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_lead) $(CASE_BALANCE))
+	$(call expect_failure,clock_insertion_lag,^MISS  lag, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_lag) $(CASE_BALANCE))
+	$(call expect_failure,clock_insertion_sram_late,^MISS  SRAM lead .* is under, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_sram_late) $(CASE_BALANCE))
+	$(call expect_failure,clock_insertion_sram_early,^MISS  SRAM lead .* is not under, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_sram_early) $(CASE_BALANCE))
+	$(call expect_failure,clock_insertion_balance,^MISS  balance, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_balance) \
+	  CLOCK_BALANCE_LIMIT_PS=$(CLOCK_BALANCE_TARGET_PS))
+	$(call expect_failure,clock_insertion_skew,^MISS  skew, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_skew) \
+	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_TARGET_PS))
+	$(call expect_failure,clock_insertion_target,^MISS  insertion .* limit of, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_target) \
+	  CLOCK_INSERTION_TARGET_LIMIT_PS=$(CLOCK_INSERTION_TARGET_PS))
+	$(call expect_failure,clock_insertion_unfaced,no tile input pin is left, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_unfaced) \
+	  CLOCK_SKIP_PINS="d_in q_out")
 	$(call expect_failure,slvt_share,^MISS  SLVT share, \
 	  $(MAKE) --no-print-directory slvt-share $(call CASE_OVERRIDES,slvt_share))
 	$(call expect_failure,utilization,^MISS  tile utilization, \

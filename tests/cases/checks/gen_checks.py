@@ -89,36 +89,20 @@ def spef(design, ports, instances):
 # Late tile clock
 # ----------------------------------------------------------------------------
 
-# Fifty buffers stand between the clock port and both tiles, while the
-# top's flops take the port directly. The insertion to the tiles' flops
-# passes 600 ps, and the top's flop that feeds the first tile breaks hold.
-def late_clock():
-    chain = 50
-    tile_ports = [("clk", "input"), ("d_in", "input"), ("q_out", "output")]
-    tile_cells = [
-        ("r_in", FLOP, {"CLK": "clk", "D": "d_in", "QN": "n_in"}),
-        ("r_out", FLOP, {"CLK": "clk", "D": "n_in", "QN": "n_out"}),
-        ("b_out", BUFFER, {"A": "n_out", "Y": "q_out"}),
-    ]
-    top_ports = [("clk", "input"), ("din", "input"), ("dout", "output")]
-    top_cells = []
-    previous = "clk"
-    for index in range(chain):
-        net = "clk_tiles" if index == chain - 1 else f"clk_{index}"
-        top_cells.append((f"c_{index}", BUFFER, {"A": previous, "Y": net}))
-        previous = net
-    top_cells += [
-        ("r_launch", FLOP, {"CLK": "clk", "D": "din", "QN": "to_first"}),
-        ("u_tile_a", "ufd_tile", {"clk": "clk_tiles", "d_in": "to_first", "q_out": "hop"}),
-        ("u_tile_b", "ufd_tile", {"clk": "clk_tiles", "d_in": "hop", "q_out": "from_last"}),
-        ("r_capture", FLOP, {"CLK": "clk", "D": "from_last", "QN": "dout"}),
-        ("u_sram", SRAM, {"clk": "clk"}),
-    ]
-    write("late_clock/tile.v", verilog("ufd_tile", tile_ports, tile_cells))
-    write("late_clock/top.v", verilog("ufd_mesh", top_ports, top_cells))
-    write("late_clock/tile.spef", spef("ufd_tile", tile_ports, tile_cells))
-    write("late_clock/top.spef", spef("ufd_mesh", top_ports, top_cells))
-    write("late_clock/top.sdc", f"""# {BANNER}
+TILE_PORTS = [("clk", "input"), ("d_in", "input"), ("q_out", "output")]
+TILE_CELLS = [
+    ("r_in", FLOP, {"CLK": "clk", "D": "d_in", "QN": "n_in"}),
+    ("r_out", FLOP, {"CLK": "clk", "D": "n_in", "QN": "n_out"}),
+    ("b_out", BUFFER, {"A": "n_out", "Y": "q_out"}),
+]
+
+# Both levels of a case with its constraints
+def write_case(folder, top_ports, top_cells):
+    write(f"{folder}/tile.v", verilog("ufd_tile", TILE_PORTS, TILE_CELLS))
+    write(f"{folder}/top.v", verilog("ufd_mesh", top_ports, top_cells))
+    write(f"{folder}/tile.spef", spef("ufd_tile", TILE_PORTS, TILE_CELLS))
+    write(f"{folder}/top.spef", spef("ufd_mesh", top_ports, top_cells))
+    write(f"{folder}/top.sdc", f"""# {BANNER}
 create_clock -name clk -period 1250 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
@@ -132,6 +116,56 @@ set_input_delay  -clock clk -min 0   [get_ports din]
 set_output_delay -clock clk -max 100 [get_ports dout]
 set_output_delay -clock clk -min 0   [get_ports dout]
 """)
+
+
+# Fifty buffers stand between the clock port and both tiles, while the
+# top's flops take the port directly. The insertion to the tiles' flops
+# passes 600 ps, and the top's flop that feeds the first tile breaks hold.
+def late_clock():
+    chain = 50
+    top_ports = [("clk", "input"), ("din", "input"), ("dout", "output")]
+    top_cells = []
+    previous = "clk"
+    for index in range(chain):
+        net = "clk_tiles" if index == chain - 1 else f"clk_{index}"
+        top_cells.append((f"c_{index}", BUFFER, {"A": previous, "Y": net}))
+        previous = net
+    top_cells += [
+        ("r_launch", FLOP, {"CLK": "clk", "D": "din", "QN": "to_first"}),
+        ("u_tile_r0_c0", "ufd_tile", {"clk": "clk_tiles", "d_in": "to_first", "q_out": "hop"}),
+        ("u_tile_r0_c1", "ufd_tile", {"clk": "clk_tiles", "d_in": "hop", "q_out": "from_last"}),
+        ("r_capture", FLOP, {"CLK": "clk", "D": "from_last", "QN": "dout"}),
+        ("u_sram_r0_c0_even", SRAM, {"clk": "clk"}),
+    ]
+    write_case("late_clock", top_ports, top_cells)
+
+
+# ----------------------------------------------------------------------------
+# Unbalanced top registers and SRAMs
+# ----------------------------------------------------------------------------
+
+# One tile sits behind three buffers. The register that drives the tile
+# and the even SRAM take the clock port itself, so they lead the tile's
+# registers by the chain, about 58 ps at FF and 128 ps at SS. The register
+# that takes the tile's output and the odd SRAM sit one more buffer down,
+# whose load of the SRAM's clock pin makes them lag by about 53 ps at FF.
+def clock_balance():
+    chain = 3
+    top_ports = [("clk", "input"), ("din", "input"), ("dout", "output")]
+    top_cells = []
+    previous = "clk"
+    for index in range(chain + 1):
+        net = {chain - 1: "clk_tile", chain: "clk_late"}.get(index, f"clk_{index}")
+        top_cells.append((f"c_{index}", BUFFER, {"A": previous, "Y": net}))
+        previous = net
+    top_cells += [
+        ("r_launch", FLOP, {"CLK": "clk", "D": "din", "QN": "to_tile"}),
+        ("u_tile_r0_c0", "ufd_tile", {"clk": "clk_tile", "d_in": "to_tile", "q_out": "from_tile"}),
+        ("r_capture", FLOP, {"CLK": "clk_late", "D": "from_tile", "QN": "dout"}),
+        ("u_sram_r0_c0_even", SRAM, {"clk": "clk"}),
+        ("u_sram_r0_c0_odd", SRAM, {"clk": "clk_late"}),
+    ]
+    write_case("clock_balance", top_ports, top_cells)
 
 
 # ----------------------------------------------------------------------------
@@ -250,6 +284,7 @@ def drop():
 
 if __name__ == "__main__":
     late_clock()
+    clock_balance()
     slvt()
     utilization()
     drop()

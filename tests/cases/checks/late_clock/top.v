@@ -107,8 +107,8 @@ module ufd_mesh (clk, din, dout);
   BUFx2_ASAP7_75t_R c_48 (.A(clk_47), .Y(clk_48));
   BUFx2_ASAP7_75t_R c_49 (.A(clk_48), .Y(clk_tiles));
   DFFHQNx1_ASAP7_75t_R r_launch (.CLK(clk), .D(din), .QN(to_first));
-  ufd_tile u_tile_a (.clk(clk_tiles), .d_in(to_first), .q_out(hop));
-  ufd_tile u_tile_b (.clk(clk_tiles), .d_in(hop), .q_out(from_last));
+  ufd_tile u_tile_r0_c0 (.clk(clk_tiles), .d_in(to_first), .q_out(hop));
+  ufd_tile u_tile_r0_c1 (.clk(clk_tiles), .d_in(hop), .q_out(from_last));
   DFFHQNx1_ASAP7_75t_R r_capture (.CLK(clk), .D(from_last), .QN(dout));
-  fakeram_256x64 u_sram (.clk(clk));
+  fakeram_256x64 u_sram_r0_c0_even (.clk(clk));
 endmodule

@@ -84,35 +84,45 @@ module ufd_correction_packer
   end
 
   // Local row j of every tile is written in the same cycle, so mesh rows
-  // j, j+ROWS, j+2*ROWS and j+3*ROWS share one gated group.
+  // j, j+ROWS, j+2*ROWS and j+3*ROWS share one gated group. Columns 0 to 7
+  // come from the west tiles and columns 8 to 15 from the east tiles, and
+  // each half of a group has a clock gate of its own on its side.
   logic [MESH_ROWS-1:0][15:0] s_q;
   logic [MESH_ROWS-1:0][15:0] d_q;
 
   for (genvar j = 0; j < ROWS; j++) begin : g_group
-    logic             clk_group;
-    logic [3:0][15:0] s_group_q;
-    logic [3:0][15:0] d_group_q;
+    logic group_enable;
 
-    ufd_clock_gate u_gate_group (
-      .clk         (clk),
-      .enable      ((row_live && row_q == 3'(j)) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (clk_group)
-    );
+    assign group_enable = (row_live && row_q == 3'(j)) || !rst_n;
 
-    always_ff @(posedge clk_group) begin
-      if (!rst_n) begin
-        s_group_q <= '0;
-        d_group_q <= '0;
-      end else begin
-        s_group_q <= row_s;
-        d_group_q <= row_d;
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      logic            clk_half;
+      logic [3:0][7:0] s_half_q;
+      logic [3:0][7:0] d_half_q;
+
+      ufd_clock_gate u_gate_half (
+        .clk         (clk),
+        .enable      (group_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_half)
+      );
+
+      always_ff @(posedge clk_half) begin
+        if (!rst_n) begin
+          s_half_q <= '0;
+          d_half_q <= '0;
+        end else begin
+          for (int tile_row = 0; tile_row < 4; tile_row++) begin
+            s_half_q[tile_row] <= row_s[tile_row][8*side +: 8];
+            d_half_q[tile_row] <= row_d[tile_row][8*side +: 8];
+          end
+        end
       end
-    end
 
-    for (genvar tile_row = 0; tile_row < 4; tile_row++) begin : g_tile_row
-      assign s_q[ROWS*tile_row + j] = s_group_q[tile_row];
-      assign d_q[ROWS*tile_row + j] = d_group_q[tile_row];
+      for (genvar tile_row = 0; tile_row < 4; tile_row++) begin : g_tile_row
+        assign s_q[ROWS*tile_row + j][8*side +: 8] = s_half_q[tile_row];
+        assign d_q[ROWS*tile_row + j][8*side +: 8] = d_half_q[tile_row];
+      end
     end
   end
 

@@ -95,28 +95,41 @@ module ufd_syndrome_ingress
   // Round buffer
   // ==========================================================================
 
-  // One gated slice a beat, beat k holding mesh rows 4k to 4k+3
+  // One gated slice a beat, beat k holding mesh rows 4k to 4k+3. Columns 0
+  // to 7 of each row go to the west tiles and columns 8 to 15 to the east
+  // tiles, so each half of a slice has a clock gate of its own and sits on
+  // its own side of the die.
   logic [ROUND_BITS-1:0] round_q;
 
   for (genvar k = 0; k < ROWS; k++) begin : g_slice
-    logic        clk_slice;
-    logic [63:0] slice_q;
+    logic slice_enable;
 
-    ufd_clock_gate u_gate_slice (
-      .clk         (clk),
-      .enable      ((load_q && load_beat_q == 3'(k)) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (clk_slice)
-    );
+    assign slice_enable = (load_q && load_beat_q == 3'(k)) || !rst_n;
 
-    always_ff @(posedge clk_slice) begin
-      if (!rst_n)
-        slice_q <= 64'd0;
-      else
-        slice_q <= data_q;
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      logic             clk_half;
+      logic [3:0][7:0]  half_q;
+
+      ufd_clock_gate u_gate_half (
+        .clk         (clk),
+        .enable      (slice_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_half)
+      );
+
+      always_ff @(posedge clk_half) begin
+        if (!rst_n) begin
+          half_q <= '0;
+        end else begin
+          for (int row = 0; row < 4; row++)
+            half_q[row] <= data_q[16*row + 8*side +: 8];
+        end
+      end
+
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        assign round_q[64*k + 16*row + 8*side +: 8] = half_q[row];
+      end
     end
-
-    assign round_q[64*k +: 64] = slice_q;
   end
 
   // ==========================================================================

@@ -216,6 +216,8 @@ DOC_IMAGES := doc/images
 doc-images: picture-tile picture-mesh
 	convert $(TILE_DIR)/final.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/tile_route.png
 	convert $(MESH_DIR)/ufd_mesh_route.png -resize 640x -colors 128 -strip $(DOC_IMAGES)/mesh_route.png
+	convert $(MESH_DIR)/ufd_mesh_clock.png -resize 1000x -colors 128 -strip $(DOC_IMAGES)/mesh_clock.png
+	convert $(MESH_DIR)/ufd_mesh_clock_strip.png -resize 1600x -colors 128 -strip $(DOC_IMAGES)/mesh_clock_strip.png
 
 # Drop maps of both levels, drawn from the voltage files of their sign-off
 # runs against each level's limit. The top's placement is the one that its

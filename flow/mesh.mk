@@ -64,7 +64,7 @@ floorplan-mesh: $(MESH_DIR)/4_grid.odb
 cts-mesh: $(MESH_DIR)/6_cts.odb
 route-mesh: $(MESH_DIR)/final.odb
 place-mesh: $(MESH_DIR)/reports/place.rpt $(MESH_DIR)/reports/grid_drop.rpt
-picture-mesh: $(MESH_DIR)/ufd_mesh_place.png $(MESH_DIR)/ufd_mesh_route.png
+picture-mesh: $(MESH_DIR)/ufd_mesh_place.png $(MESH_DIR)/ufd_mesh_route.png $(MESH_DIR)/ufd_mesh_clock.png
 
 $(MESH_DIR)/tile_area.tcl: $(MESH_TILE_NETLIST) $(MESH_SCRIPTS)/tile_area.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,tile_area,$(MESH_DIR)/logs/0_tile_area.log)
@@ -198,7 +198,8 @@ $(MESH_DIR)/ufd_mesh_place.png: $(MESH_DIR)/5_2_detail.odb $(MESH_SCRIPTS)/pictu
 	  $(OPENROAD) -no_init -exit $(MESH_SCRIPTS)/picture.tcl \
 	  > $(MESH_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(MESH_DIR)/logs/picture.log; exit 1; }
 
-$(MESH_DIR)/ufd_mesh_route.png: $(MESH_DIR)/final.def $(MESH_SCRIPTS)/picture.tcl $(MESH_SETTINGS)
+# The routed picture's session also draws the clock tree.
+$(MESH_DIR)/ufd_mesh_route.png $(MESH_DIR)/ufd_mesh_clock.png $(MESH_DIR)/ufd_mesh_clock_strip.png &: $(MESH_DIR)/final.def $(MESH_SCRIPTS)/picture.tcl $(MESH_SETTINGS)
 	$(MESH_ENV) DEF_FILE=$(MESH_DIR)/final.def PICTURE_STAGE=route QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit $(MESH_SCRIPTS)/picture.tcl \
 	  > $(MESH_DIR)/logs/picture_route.log 2>&1 || { tail -n 30 $(MESH_DIR)/logs/picture_route.log; exit 1; }

@@ -142,31 +142,6 @@ foreach iterm [concat [dict values $tiles] {*}[dict values $srams]] {
 }
 
 # ----------------------------------------------------------------------------
-# Register trees
-# ----------------------------------------------------------------------------
-
-# The top's registers and the ring clock get the tree builder's own trees,
-# which balance the branches behind the clock gates. The skew bound and the
-# copies of clock gates go through the tool's own options.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis \
-  -buf_list $CLOCK_TREE_CELLS \
-  -root_buf $CLOCK_ROOT_CELL \
-  {*}[tree_options $CLOCK_MAX_SKEW $CLOCK_COPY_GATES]
-
-# The core tree's first cells, which the trunk takes over below
-set clock_net [[$block findBTerm $CORE_CLOCK_PORT] getNet]
-set tree_roots [$clock_net getITerms]
-
-# The top's chain segments are regrouped along the leaves of their tree.
-source [file join [file dirname [info script]] .. scan_order.tcl]
-set lockups {}
-for {set c 0} {$c < $CORE_CHAINS} {incr c} {
-  lappend lockups "scan_lockup_$c"
-}
-lassign [regroup_chains $lockups] links_before links_after
-
-# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 
@@ -208,6 +183,12 @@ for {set row 0} {$row < $TILE_ROWS} {incr row} {
 set centre_y [expr {([tcl::mathfunc::max {*}$row_y] + [tcl::mathfunc::min {*}$row_y]) / 2}]
 set spine_y [expr {$centre_y - $TRUNK_SEGMENT}]
 
+# The root drives the spine alone; the top's own sinks are taken off it
+# below.
+set top_sinks [$clock_net getITerms]
+foreach iterm $top_sinks {
+  $iterm disconnect
+}
 set root_net [trunk_buffer clk_trunk_root $TRUNK_CELL $pin_x $root_y $clock_net]
 set spine_net [trunk_run clk_trunk_spine $spine_x $root_y $spine_y $root_net]
 set tap_nets [dict create]
@@ -236,16 +217,155 @@ dict for {row tap} $tap_nets {
   }
 }
 
-# Top registers
-# The top's tree leaves the spine below the H, early enough that delay
-# cells can bring it to the tiles' registers, and shares the root and the
-# spine with them.
-set top_net [trunk_buffer clk_top_start $BRANCH_CELL $spine_x [expr {$spine_y - 2.0}] $spine_net]
-set top_input [[lindex $trunk_cells end] findITerm A]
-foreach iterm $tree_roots {
-  $iterm disconnect
-  $iterm connect $top_net
+# ----------------------------------------------------------------------------
+# Strip branch
+# ----------------------------------------------------------------------------
+
+# Every register and clock gate of the top stands in the south strip. The
+# strip's branch leaves the spine at the H's input, the last point that
+# all eight tiles share, drops down the central channel to the strip and
+# splits there into a west and an east side. On each side one cell drives
+# the ungated registers, whose leaves are left to the tree builder, and
+# another drives the clock gates, each of which drives its own registers
+# through one leaf buffer beside them. The four branches are balanced
+# apart, because a gate and its leaf take less delay than the ungated
+# registers' tree.
+set array_bottom [tcl::mathfunc::min {*}[lmap iterm [dict values $tiles] {[[$iterm getInst] getBBox] yMin}]]
+set strip_y [microns [expr {([[$block getCoreArea] yMin] + $array_bottom) / 2}]]
+
+# Sinks by side, and the clock gates with the registers of each
+set gates {}
+set gate_sinks [dict create]
+set side_sinks [dict create west {} east {}]
+set side_gates [dict create west {} east {}]
+foreach iterm $top_sinks {
+  set inst [$iterm getInst]
+  if {![string match $CLOCK_GATE_MASTERS [[$inst getMaster] getName]]} {
+    lassign [pin_center $iterm] x y
+    dict lappend side_sinks [expr {$x < $spine_x ? "west" : "east"}] $iterm
+    continue
+  }
+
+  # Each gate stands at the centre of its registers.
+  set gated {}
+  foreach load [[[$inst findITerm $CLOCK_GATE_OUTPUT] getNet] getITerms] {
+    if {[$load getInst] ne $inst} {
+      lappend gated $load
+    }
+  }
+  set xs [lmap load $gated {lindex [pin_center $load] 0}]
+  set ys [lmap load $gated {lindex [pin_center $load] 1}]
+  set gate_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set gate_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  $inst setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
+  set side [expr {$gate_x < $spine_x ? "west" : "east"}]
+  lappend gates $inst
+  dict set gate_sinks [$inst getName] $gated
+  dict lappend side_gates $side $iterm
+  puts [format "%s at %.1f %.1f um, %d registers, %s side" [$inst getName] $gate_x $gate_y [llength $gated] $side]
 }
+
+# Strip tap and branch cells
+# The strip tap hangs on the H's centre node, whose net feeds both halves
+# of the H, so that its load slows every tile row alike; hung on the
+# southern half's node, it put the southern rows 6 to 8 ps after the
+# northern ones (r036). It stands on the spine just below the southern
+# node and drives six branch cells in the strip: on each side one for the
+# side's ungated registers and a gates cell for each unit's gates there,
+# each at the middle of what it drives. A strip cell and side cells
+# between them made the branches later and no closer (r037).
+set centre_net [[[$block findInst clk_trunk_node] findITerm Y] getNet]
+set node_y {}
+foreach iterm [$centre_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend node_y [lindex [pin_center $iterm] 1]
+  }
+}
+set strip_tap_y [expr {[tcl::mathfunc::min {*}$node_y] - 2.0}]
+set strip_net [trunk_buffer clk_strip_tap $TRUNK_CELL $spine_x $strip_tap_y $centre_net]
+set strip_branches [dict create]
+foreach side {west east} {
+  set sinks [dict get $side_sinks $side]
+  set units [dict create]
+  foreach iterm [dict get $side_gates $side] {
+    dict lappend units [lindex [split [[$iterm getInst] getName] .] 0] $iterm
+  }
+  set xs [lmap iterm $sinks {lindex [pin_center $iterm] 0}]
+  set registers_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set net [trunk_buffer clk_strip_${side}_registers $BRANCH_CELL $registers_x $strip_y $strip_net]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  dict set strip_branches strip_${side}_registers [list [[lindex $trunk_cells end] findITerm A] $net $sinks]
+  puts [format "strip %s side, ungated registers cell at %.1f um: %d sinks" $side $registers_x [llength $sinks]]
+
+  # Gates of each unit on this side
+  dict for {unit clock_pins} $units {
+    set gates_x [expr {([tcl::mathop::+ {*}[lmap iterm $clock_pins {lindex [pin_center $iterm] 0}]]) / [llength $clock_pins]}]
+    set name [string map {u_ {}} $unit]
+    set net [trunk_buffer clk_strip_${side}_$name $BRANCH_CELL $gates_x $strip_y $strip_net]
+    set gated {}
+    foreach iterm $clock_pins {
+      $iterm connect $net
+      lappend gated {*}[dict get $gate_sinks [[$iterm getInst] getName]]
+    }
+    dict set strip_branches strip_${side}_$name [list [[lindex $trunk_cells end] findITerm A] $net $gated]
+    puts [format "strip %s %s gates cell at %.1f um: %d gates, %d registers" $side $name $gates_x [llength $clock_pins] [llength $gated]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+
+# Ungated leaves
+# The strip is a band 12 um tall, so each side's ungated registers are
+# taken in order of x, in even runs of at most CLOCK_LEAF_SINKS, and each
+# run gets one leaf buffer at its centre, driven by the side cell.
+set leaf_count 0
+foreach side {west east} {
+  set sinks [lindex [dict get $strip_branches strip_${side}_registers] 2]
+  set ordered [lsort -real -index 1 [lmap iterm $sinks {list $iterm {*}[pin_center $iterm]}]]
+  set runs [expr {int(ceil([llength $ordered] / double($CLOCK_LEAF_SINKS)))}]
+  set size [expr {int(ceil([llength $ordered] / double($runs)))}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set run [lrange $ordered $first [expr {$first + $size - 1}]]
+    set x [expr {([tcl::mathop::+ {*}[lmap entry $run {lindex $entry 1}]]) / [llength $run]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap entry $run {lindex $entry 2}]]) / [llength $run]}]
+    set loads [lmap entry $run {expr {"[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]"}}]
+    lappend trunk_cells [insert_buffer -buffer_cell $CLOCK_LEAF_CELL -load_pins $loads -location [list $x $y] \
+      -buffer_name clk_leaf_$leaf_count -net_name clk_leaf_$leaf_count]
+    incr leaf_count
+  }
+}
+puts "ungated leaves: $leaf_count"
+
+# Gate leaves
+# Each gate drives its registers through one leaf buffer beside it, since
+# a gate's own output misses the clock slew limit on 32 registers.
+foreach inst $gates {
+  lassign [$inst getLocation] x y
+  set loads [lmap iterm [dict get $gate_sinks [$inst getName]] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  lappend trunk_cells [insert_buffer -buffer_cell $CLOCK_LEAF_CELL -load_pins $loads \
+    -location [list [microns $x] [microns $y]] -buffer_name clk_leaf_$leaf_count -net_name clk_leaf_$leaf_count]
+  incr leaf_count
+}
+
+# The tree builder buffers the ring clock alone.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -clk_nets [list [[[$block findBTerm $RING_CLOCK_PORT] getNet] getName]] \
+  -buf_list $CLOCK_TREE_CELLS \
+  -root_buf $CLOCK_ROOT_CELL \
+  {*}[tree_options $CLOCK_MAX_SKEW 0]
+
+# The top's chain segments are regrouped along the leaves of their tree.
+source [file join [file dirname [info script]] .. scan_order.tcl]
+set lockups {}
+for {set c 0} {$c < $CORE_CHAINS} {incr c} {
+  lappend lockups "scan_lockup_$c"
+}
+lassign [regroup_chains $lockups] links_before links_after
 
 # Macros on the trunk
 dict for {key iterm} $tiles {
@@ -271,7 +391,11 @@ estimate_parasitics -placement
 set tile_slew [mean_slew [dict values $tiles]]
 set tile_tree [tile_tree $tile_slew]
 set tile_pin [arrival [dict values $tiles]]
-set target [expr {$tile_pin + $tile_tree}]
+set target [expr {$tile_pin + $tile_tree - $TILE_MEAN_BELOW_LATEST + $STRIP_ESTIMATE_MARGIN}]
+
+# The SRAM pairs' lead window counts from the tile's latest register, as
+# the view gives it.
+set sram_target [expr {$tile_pin + $tile_tree}]
 puts [format "tile clock pins %.1f ps at %.1f ps slew, tile tree %.1f ps, target %.1f ps" $tile_pin $tile_slew $tile_tree $target]
 
 # Delay cells go in front of a branch's cell until its sinks lead the
@@ -281,23 +405,95 @@ puts [format "tile clock pins %.1f ps at %.1f ps slew, tile tree %.1f ps, target
 set branches [dict create]
 dict for {key input} $branch_inputs {
   lassign [split $key ,] row column
-  dict set branches sram_r${row}_c${column} [list $input [dict get $srams $key] $SRAM_CLOCK_LEAD_MAX]
+  dict set branches sram_r${row}_c${column} [list $input [dict get $srams $key] $SRAM_CLOCK_LEAD_MAX $sram_target]
 }
 set registers [register_clock_pins]
-dict set branches top [list $top_input $registers $CLOCK_BALANCE_TOLERANCE]
-set delay_cells 0
+dict for {name branch} $strip_branches {
+  lassign $branch input net sinks
+  set reference [expr {[string match *_registers $name] ? $target : $target - $CLOCK_GATED_LEAD}]
+  dict set branches $name [list $input $sinks $CLOCK_BALANCE_TOLERANCE $reference]
+}
+proc delay_cell {input name} {
+  lassign [pin_center $input] x y
+  lappend ::trunk_cells [insert_buffer -buffer_cell $::CLOCK_DELAY_CELL \
+    -load_pins [list [[$input getInst] getName]/[[$input getMTerm] getName]] \
+    -location [list $x $y] -buffer_name clk_delay_$name -net_name clk_delay_$name]
+}
+
+# The delay cell that drives a pin takes whichever trim cell brings a set
+# of sinks closest to the target.
+proc trim_delay {input sinks {reference ""}} {
+  if {$reference eq ""} {
+    set reference $::target
+  }
+  set last [[[$input getNet] getFirstOutput] getInst]
+  set best {}
+  foreach master $::CLOCK_TRIM_CELLS {
+    replace_cell [$last getName] $master
+    estimate_parasitics -placement
+    set offset [expr {[arrival $sinks] - $reference}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      set best [list $master $offset]
+    }
+  }
+  replace_cell [$last getName] [lindex $best 0]
+  puts [format "%s to %s, %+.1f ps from its aim" [$last getName] {*}$best]
+  return $best
+}
+
+# Takes a delay cell out of its line again.
+proc remove_delay_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Strip delay line
+# The strip's delay comes first, in front of the strip tap, until the
+# latest of its branches reaches the target, so that most of it is shared
+# by every register of the top.
+set strip_input [[$block findInst clk_strip_tap] findITerm A]
+set strip_cells 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set latest {}
+  dict for {name branch} $strip_branches {
+    set sinks [lindex $branch 2]
+    if {$latest eq "" || [arrival $sinks] > [arrival $latest]} {
+      set latest $sinks
+    }
+  }
+  if {$target - [arrival $latest] <= $CLOCK_BALANCE_TOLERANCE} {
+    break
+  }
+  delay_cell $strip_input strip
+  incr strip_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+set strip_trim [expr {$strip_cells > 0 ? [lindex [trim_delay $strip_input $latest] 0] : "none"}]
+detailed_placement
+estimate_parasitics -placement
+
+set delay_cells $strip_cells
+set before_last [dict create]
 for {set pass 0} {$pass < 40} {incr pass} {
   set short 0
   dict for {name branch} $branches {
-    lassign $branch input sinks allowed_lead
-    if {$target - [arrival $sinks] <= $allowed_lead} {
+    lassign $branch input sinks allowed_lead reference
+    if {$reference - [arrival $sinks] <= $allowed_lead} {
       continue
     }
     incr short
-    lassign [pin_center $input] x y
-    lappend trunk_cells [insert_buffer -buffer_cell $CLOCK_DELAY_CELL \
-      -load_pins [list [[$input getInst] getName]/[[$input getMTerm] getName]] \
-      -location [list $x $y] -buffer_name clk_delay_$name -net_name clk_delay_$name]
+    dict set before_last $name [expr {$reference - [arrival $sinks]}]
+    delay_cell $input $name
     incr delay_cells
   }
   if {$short == 0} {
@@ -307,10 +503,72 @@ for {set pass 0} {$pass < 40} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Trim
+# One delay cell moves a branch by more than the tolerance, so the last
+# delay cell of each strip branch is trimmed as well.
+set trimmed [dict create]
+dict for {name branch} $strip_branches {
+  lassign $branch input net sinks
+  set last [[[$input getNet] getFirstOutput] getInst]
+  if {![string match clk_delay_$name* [$last getName]]} {
+    continue
+  }
+  lassign [trim_delay $input $sinks [lindex [dict get $branches $name] 3]] master offset
+  dict set trimmed $name $master
+
+  # A branch that was closer to its aim without its last cell loses it.
+  if {abs($offset) > [dict get $before_last $name]} {
+    puts [format "%s: %+.1f ps with its last cell, %.1f ps early without it; removed" $name $offset [dict get $before_last $name]]
+    remove_delay_cell $last
+    dict set trimmed $name removed
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Gates and their leaves
+# Each gate, then its leaf, takes the size that brings the gate's
+# registers closest to the target.
+set leaf_sizes [dict create]
+set gate_cells [dict create]
+foreach inst $gates {
+  set sinks [dict get $gate_sinks [$inst getName]]
+  set leaf [[[[lindex $sinks 0] getNet] getFirstOutput] getInst]
+  $leaf setPlacementStatus PLACED
+  set best {}
+  foreach master $CLOCK_GATE_CELLS {
+    replace_cell [$inst getName] $master
+    estimate_parasitics -placement
+    set offset [expr {[arrival $sinks] - $target}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      set best [list $master $offset]
+    }
+  }
+  replace_cell [$inst getName] [lindex $best 0]
+  dict incr gate_cells [lindex $best 0]
+  set best {}
+  foreach master $CLOCK_GATE_LEAF_CELLS {
+    replace_cell [$leaf getName] $master
+    estimate_parasitics -placement
+    set offset [expr {[arrival $sinks] - $target}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      set best [list $master $offset]
+    }
+  }
+  replace_cell [$leaf getName] [lindex $best 0]
+  dict incr leaf_sizes [lindex $best 0]
+}
+puts "gates by size: $gate_cells, gate leaves by size: $leaf_sizes"
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
 # A branch cannot be made faster here, so an SRAM pair that leads by less
 # than the request paths need stops the stage.
 dict for {key pins} $srams {
-  set lead [expr {$target - [arrival $pins]}]
+  set lead [expr {$sram_target - [arrival $pins]}]
   if {$lead < $SRAM_CLOCK_LEAD_MIN} {
     error [format "SRAM pair %s leads the tile registers by %.1f ps, less than %.1f ps" $key $lead $SRAM_CLOCK_LEAD_MIN]
   }
@@ -320,14 +578,35 @@ dict for {key pins} $srams {
 set_dont_touch $trunk_cells
 
 # ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+read_constraints
+estimate_parasitics -placement
+set before [slack_table "Slack after the tree, before repair"]
+puts $before
+
+repair_design -slew_margin $SLEW_MARGIN
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set after [slack_table "Slack after repair"]
+puts $after
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 
+# The report reads the stage's final database, after repair and
+# legalization have moved the cells.
 set lines [list "Late clock arrival at the slow corner, derated, in ps"]
 lappend lines [format "  %-36s %8.1f" "tile clock pins, mean" $tile_pin]
 lappend lines [format "  %-36s %8.1f" "tile clock pin slew, mean" $tile_slew]
 lappend lines [format "  %-36s %8.1f" "tile tree, from its view" $tile_tree]
-lappend lines [format "  %-36s %8.1f" "tile registers (target)" $target]
+lappend lines [format "  %-36s %8.1f" "tile registers, latest (SRAM target)" $sram_target]
+lappend lines [format "  %-36s %8.1f" "tile registers, mean (target)" $target]
 for {set row 0} {$row < $TILE_ROWS} {incr row} {
   for {set column 0} {$column < $TILE_COLUMNS} {incr column} {
     lappend lines [format "  %-36s %8.1f" "tile r$row c$column clock pin" [arrival [list [dict get $tiles $row,$column]]]]
@@ -335,7 +614,7 @@ for {set row 0} {$row < $TILE_ROWS} {incr row} {
 }
 dict for {key pins} $srams {
   lassign [split $key ,] row column
-  lappend lines [format "  %-36s %8.1f, lead %5.1f" "SRAM pair r$row c$column" [arrival $pins] [expr {$target - [arrival $pins]}]]
+  lappend lines [format "  %-36s %8.1f, lead %5.1f" "SRAM pair r$row c$column" [arrival $pins] [expr {$sram_target - [arrival $pins]}]]
 }
 set late 0.0
 set early 1e9
@@ -347,29 +626,59 @@ foreach iterm $registers {
 lappend lines [format "  %-36s %8.1f" "top registers, mean" [arrival $registers]]
 lappend lines [format "  %-36s %8.1f" "top registers, earliest" $early]
 lappend lines [format "  %-36s %8.1f" "top registers, latest" $late]
+proc spread_line {label pins} {
+  set times [lmap iterm $pins {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+  return [format "  %-36s %8.1f, %.1f to %.1f, %d sinks" $label [arrival $pins] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $pins]]
+}
+set gated [dict create]
+foreach iterm $registers {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set gate ""
+  for {set depth 0} {$depth < 8 && $driver ne "NULL"} {incr depth} {
+    if {[string match $CLOCK_GATE_MASTERS [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set output [[$input getNet] getFirstOutput]
+    set driver [expr {$output eq "NULL" ? "NULL" : [$output getInst]}]
+  }
+  if {$gate eq ""} {
+    lassign [pin_center $iterm] x y
+    set gate [expr {$x < $spine_x ? "ungated, west" : "ungated, east"}]
+  }
+  dict lappend gated $gate $iterm
+}
+foreach gate [lsort [dict keys $gated]] {
+  lappend lines [spread_line $gate [dict get $gated $gate]]
+}
+dict for {name branch} $strip_branches {
+  lassign $branch input net sinks
+  set cells 0
+  for {set driver [[[$input getNet] getFirstOutput] getInst]} {[string match clk_delay_* [$driver getName]]} \
+      {set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]} {
+    incr cells
+  }
+  set last [expr {[dict exists $trimmed $name] ? [dict get $trimmed $name] : "none"}]
+  lappend lines [spread_line "$name, $cells delay cells, last $last" $sinks]
+}
+lappend lines [format "  %-36s %8s" "strip delay line" "$strip_cells cells, last $strip_trim"]
+lappend lines [format "  %-36s %8s" "gates by size" $gate_cells]
+lappend lines [format "  %-36s %8s" "gate leaves by size" $leaf_sizes]
 lappend lines [format "  %-36s %8s" "chain links between clock leaves" "$links_before to $links_after"]
 lappend lines [format "  %-36s %8d" "delay cells" $delay_cells]
 lappend lines [format "  %-36s %8d" "trunk cells with delay cells" [llength $trunk_cells]]
+set fast_pins [scene_arrival [dict values $tiles] func_fast]
+set fast_tree [tile_tree [mean_slew [dict values $tiles]] fast]
+lappend lines [format "  %-36s %8.1f" "FF: tile clock pins, mean" $fast_pins]
+lappend lines [format "  %-36s %8.1f" "FF: tile registers, latest from view" [expr {$fast_pins + $fast_tree}]]
+lappend lines [format "  %-36s %8.1f" "FF: top registers, mean" [scene_arrival $registers func_fast]]
 set report [join $lines \n]
 puts $report
-
-# ----------------------------------------------------------------------------
-# Repair after the tree
-# ----------------------------------------------------------------------------
-
-read_constraints
-estimate_parasitics -placement
-set before [slack_table "Slack after the tree, before repair"]
-puts $before
-
-repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-set after [slack_table "Slack after repair"]
-puts $after
 
 set out [open $RESULTS_DIR/reports/cts.rpt w]
 puts $out $report

@@ -30,3 +30,60 @@ save_image -width 2000 \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   $RESULTS_DIR/ufd_mesh_${stage}_grid.png
+
+# Clock tree
+# The tree's nets are found from the clock port through its buffers and
+# clock gates and marked as clock nets for this picture alone, so that
+# only they are drawn, with the tree's cells selected over the floorplan.
+if {$stage eq "route"} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $CLOCK_PORT] getNet]]
+  set seen [dict create]
+  set cells {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|ICG|CKINV)} $master]} {
+        continue
+      }
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  puts "clock tree: [dict size $seen] nets, [llength $cells] cells"
+  save_image -width 2000 \
+    -display_option {Instances/StdCells false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Clock true} \
+    -display_option {Layers/M1 true} \
+    -display_option {Layers/M2 true} \
+    $RESULTS_DIR/ufd_mesh_clock.png
+
+  # The strip and the southern tile row, closer
+  set die [$block getDieArea]
+  set strip_top [expr {[ord::dbu_to_microns [$die yMin]] + $CLOCK_PICTURE_STRIP}]
+  save_image -width 2000 -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+      [ord::dbu_to_microns [$die xMax]] $strip_top] \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Clock true} \
+    $RESULTS_DIR/ufd_mesh_clock_strip.png
+}

@@ -168,6 +168,10 @@ set GPL_TIMING_DRIVEN                   1
 set CELL_PAD_IN_SITES_GLOBAL_PLACEMENT  1
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT  0
 
+# The gated registers of the top lie within this distance of the median
+# of their gate's registers; the widest half, a packer group, spans 40 um.
+set GATED_REGISTER_REACH                30.0
+
 # Repairs at placement take no SLVT cells, which the SLVT share keeps for
 # the paths that need them.
 set DONT_USE_CELLS                      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
@@ -192,16 +196,49 @@ set FLANK_BUFFER_REACH                  5.0
 set CLOCK_TREE_CELLS                    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set CLOCK_ROOT_CELL                     BUFx12f_ASAP7_75t_R
 set CLOCK_MAX_SKEW                      30
-set CLOCK_COPY_GATES                    1
+set CLOCK_GATE_MASTERS                  ICG*
+set CLOCK_GATE_CLOCK                    CLK
+set CLOCK_GATE_OUTPUT                   GCLK
+set CLOCK_GATE_CELLS                    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+set CLOCK_GATE_LEAF_CELLS               {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set CLOCK_LEAF_CELL                     BUFx12f_ASAP7_75t_R
+set CLOCK_LEAF_SINKS                    32
 
 # The SRAMs and the top's own registers are balanced, on late arrivals at
 # the slow corner, to the tile's registers: the arrival at the tile's clock
 # pin plus the tree inside the tile, which its slow view gives.
 set CLOCK_BALANCE_TOLERANCE             8
 
-# Delay of one delay cell in the top's branch on extracted wires at the
-# slow corner, derated (two cells took 122 ps, r025)
-set CLOCK_DELAY_CELL_PS                 60
+# Each gated half takes its data straight from ungated registers of its
+# unit (the ingress's input stage, the packer's capture), so the gated
+# branches aim this much before the ungated ones, which aim at the tiles'
+# mean. Gated halves 7 to 12 ps after the ungated registers took 1,165
+# hold buffers at global route (r036), and ungated registers aimed 10 ps
+# after the target left the packer's capture 17 ps behind the tiles at FF
+# (r038).
+set CLOCK_GATED_LEAD                    5
+
+# The tile's slow view gives the tree delay to its latest register, without
+# derate, 202.1 ps at the trunk's slew. Flat at SS with the derate, the
+# tiles' registers average 194.8 ps after their clock pins (437.5 against
+# 242.7 ps, r034), so the target of the top's registers is the view's
+# figure less the difference.
+set TILE_MEAN_BELOW_LATEST              7.3
+
+# The placement estimate reads the strip's branches 8.7 ps later, against
+# the tiles, than flat timing on extracted wires does (+7.6 against
+# -1.1 ps, r035), mostly on the strip tap's long net, so the branches aim
+# that much after the tiles' mean.
+set STRIP_ESTIMATE_MARGIN               8.7
+
+# The last delay cell in front of the strip's cell is chosen from these,
+# for the delay that brings the top's registers closest to the target.
+set CLOCK_TRIM_CELLS {
+  BUFx2_ASAP7_75t_R
+  BUFx3_ASAP7_75t_R
+  BUFx4_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R
+}
 
 # The SRAMs are clocked early, by a lead over the tile's registers within
 # this window on the tree's own estimate, so that the requests from the
@@ -226,6 +263,11 @@ set MODE_SDC [dict create \
   func  $::env(FUNC_SDC) \
   shift $::env(SHIFT_SDC)]
 set SETUP_SLACK_MARGIN                  20
+
+# Electrical repair after the tree keeps this share of each slew limit in
+# hand, for the detours that routing adds: without it, four to nine data
+# pins of the routed top were over the 320 ps limit (r035, r036).
+set SLEW_MARGIN                         20
 set HOLD_SLACK_MARGIN                   15
 
 # The ECO round on extracted wires aims at what sign-off asks, with a
@@ -233,25 +275,12 @@ set HOLD_SLACK_MARGIN                   15
 set ECO_SETUP_MARGIN                    5
 set ECO_HOLD_MARGIN                     5
 
-# A clock leaf with a sink slew at the slow corner above this gets the
-# largest tree cell in the ECO, and a sink still above it after that gets a
-# repeater beside it. Sign-off failed the 60 ps limit at TT on
-# sinks of long ingress leaves that read 60.7 to 91.8 ps here, and passed
-# the next worst, at 51.9 ps.
-set CLOCK_LEAF_SLEW_PS                  55
-set CLOCK_LEAF_CELL                     BUFx12f_ASAP7_75t_R
-set CLOCK_REPEATER_CELL                 BUFx4_ASAP7_75t_R
-
-# Detour through a clock buffer's parent, over the straight wire from its
-# grandparent, above which the ECO drives it from the grandparent
-set CLOCK_DETOUR_UM                     200
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set MIN_CLOCK_ROUTING_LAYER             M4
-set ROUTING_LAYER_ADJUSTMENT            0.25
+set ROUTING_LAYER_ADJUSTMENT            0.15
 set RCX_RULES                           $PLATFORM_DIR/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
@@ -265,6 +294,14 @@ foreach vt {R L SL} {
     lappend FILL_CELLS ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Height of the close picture of the strip's clock, from the die's south
+# edge: the strip and the southern tile row's clock pins
+set CLOCK_PICTURE_STRIP                 60.0
 
 # ----------------------------------------------------------------------------
 # Grid drop estimate

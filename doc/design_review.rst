@@ -13,7 +13,8 @@ Design review
 The plan of the mesh was reviewed twice before design work, against the
 requirements alone, by working concrete cases through it. Two later changes
 of the architecture and the element rule of release 1.1 were reviewed in the
-same way (sections 4 and 5). Every fault that a review could show with a
+same way (sections 4 and 5), and so was the clock plan of release 1.2
+(section 6). Every fault that a review could show with a
 failing case is listed below with its severity, the fix in the
 specification, and the test or run that covers it. Every bench run named in
 sections 2 to 4 passed in runs r008, r013, r014 and, at six rows, r022 and
@@ -189,3 +190,48 @@ The cases below were worked without a fault.
   and 19,199 cycles (section 6.3).
 - Root order: all ones never wins a compare, and no parent cycle formed in
   any decode.
+
+6 Review of the clock plan of release 1.2
+==========================================
+
+The top's clock plan of release 1.2 (specification, section 11.1) was
+reviewed on the changed specification, against the requirements, the
+integration notes and the tile's constraints, with the tree stage's
+estimate of the first design (r034) as its concrete case. The reviewer
+timed that tree stage's database and the tile's routed netlist at SS and FF
+on its own. The faults below were found, and each fix is in the plan as it
+now stands.
+
+====  =======================================================  ========  ====================================================  ==========================================
+no.   failing case                                             severity  fix                                                   cover
+====  =======================================================  ========  ====================================================  ==========================================
+6.1   The strip's part after the spine goes from 386 ps at     high      The strip's branch leaves the trunk at a strip tap    ``make clock-insertion`` at SS and FF:
+      SS to 208 ps at FF (0.54), the tiles' from 373 to                  beside the southern row's tap, so the strip shares    balance, lead and lag (r034 to r036)
+      231 ps (0.62), mostly through a delay line of weak                 the trunk as far as the taps and needs little
+      cells; balanced at SS, the ingress halves lead the                 delay; the flat check judges lead and lag at FF
+      tiles by up to 38 ps at FF, over the 32 ps that the
+      tile's input budgets assume
+6.2   The SRAM pairs of row 3 lead their tiles by 8 and 11 ps  medium    None in the tree: the lead at FF is judged flat on    ``make clock-insertion`` at FF, SRAM
+      at FF on the estimate, under the 13 ps that the                    extracted wires, where it was 20.6 ps or more in      lead at least 13 ps; flat hold at FF on
+      tile's output budget assumes, because their wire-heavy             every design; the flat check fails under 13 ps        the SRAM request pins
+      branch scales less than the tiles' tree
+6.3   One gates cell drives a side's ingress and packer gates  medium    A gates cell for each unit on each side, and each     tree stage report, branch by branch
+      together, so the ingress halves stay 17 ps before the              gate's leaf sized for the target
+      packer halves and no delay line can part them
+6.4   The tree stage's report was taken before repair and      medium    The report is written from the stage's final          tree stage report
+      legalization moved the cells, 3 to 12 ps early against             database, with the means at FF
+      the database
+6.5   The target is the tile's latest register without         low       The target is the view's figure less 7.3 ps, the      ``make clock-insertion``: balance
+      derate, not the tiles' mean; a top register becomes the            flat difference (r034); the specification gives
+      latest sink at about 14 ps after the mean, not 30                  the 13 ps
+6.6   The read-data hold bound of 96 ps counts the SRAM's      low       The flat check keeps the late-against-late bound,     flat hold at SS into the tiles on
+      clock late; with its early derate a routed lead of                 and flat timing judges the read data's hold itself    ``mem_rdata_*``
+      90 ps brings the read data 81 ps after the tiles'                  at SS with the derates
+      mean, inside the tile's 90 ps budget
+====  =======================================================  ========  ====================================================  ==========================================
+
+The cases below were worked without a fault: the eight tile clock pins
+within 0.7 ps at both corners, the insertion and the skew over both levels
+within their aims, scan shift through the same tree with every gate open
+and a lockup latch at each change of level, the split of the gates by
+side, and the gates placed among their registers.

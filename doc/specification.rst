@@ -797,13 +797,138 @@ stands open.
 11 Clock tree and power grid
 ============================
 
-11.1 Clock insertion
---------------------
+11.1 Clock tree
+---------------
 
-Clock insertion is budgeted flat at the slow corner in derated terms. The
-top's tree runs from the south pin up a spine in the central channel, to taps
-at each tile row and along the row channels to the flanks. Each tile's clock
-pin faces the spine. The budget is listed below.
+The core clock enters at ``clk`` in the middle of the south edge. One tree
+reaches the tiles, the SRAMs and the top's own registers, and the tree
+stage builds it by script from the positions of the pins, gates and
+registers that it finds in the placed layout. Only the ring clock's tree
+is left to the tree builder. The tree is drawn over the routed floorplan in
+the clock tree picture of the documents' images
+(``doc/images/mesh_clock.png``), beside the routed layout.
+
+11.1.1 Trunk and branches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk has a root buffer beside the clock pin and a spine up the middle
+of the central channel, with a repeater wherever a wire would exceed
+100 um. The spine ends at the input of an H of taps, 100 um below the
+middle of the tile rows. Each node of the H stands at the middle of the taps
+that it drives, so every tap lies at the same wire length from the H's
+input. Each tap stands at the height of its row's two tile clock pins,
+which face the spine from both sides of the central channel. The points of
+the tree and what each drives are listed below.
+
+========================  ========================================  ===============================================
+point                     place                                     drives
+========================  ========================================  ===============================================
+root                      beside ``clk``, in the south strip        the spine
+H input                   spine, 100 um below the H's centre        the H
+H node                    spine, middle of its taps                 two taps, or two nodes
+tap, row r                spine, at row r's tile clock pins         the clock pins of both tiles of row r
+strip tap                 spine, 2 um below the southern row's      the side cells and the gates cells
+                          tap, fed by that tap's input
+SRAM branch, row r        beside tap r, fed by the tap's input      a flank cell at each flank
+flank cell                flank gap, beside an SRAM pair's pins     the clock pins of the pair
+side cell, west or east   south strip, at the middle of the side's  the side's leaf buffers
+                          ungated registers
+leaf buffer               south strip, at the middle of its run     a run of at most 32 ungated registers
+gates cell                south strip, at the middle of one unit's  that unit's clock gates on that side
+                          gates on one side
+clock gate                at the middle of its registers            its leaf buffer
+gate leaf                 beside its gate                           the gate's 32 or 64 registers
+========================  ========================================  ===============================================
+
+The strip tap is one more tap of the H's southern half, beside the tap of
+the southern tile row. The top's registers therefore share the trunk with
+every tile as far as the taps, and the part of their clock that the
+on-chip variation acts on separately is only what follows a tap, as for a
+tile. The strip tap drives six cells in the strip, and each of them starts
+one branch.
+
+11.1.2 Sinks of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register and clock gate of the top stands in the south strip. The
+tile's port budgets (interface, section 5) place the top's registers there,
+and the placement holds every standard cell of the top in the strip
+during global placement. The groups of sinks and their branches are
+listed below.
+
+=============================  ==========  =========================  ================================
+group                          registers   place                      clock
+=============================  ==========  =========================  ================================
+ingress slices, west halves    6 x 32      west end of the strip      west ingress gates cell
+ingress slices, east halves    6 x 32      east end of the strip      east ingress gates cell
+packer groups, west halves     6 x 64      west of the clock pin      west packer gates cell
+packer groups, east halves     6 x 64      east of the clock pin      east packer gates cell
+sequencer, ingress framing     about 720   along the strip            side cell and leaf buffers of
+and input stage, packer                                               their side
+capture and output, resets
+ring node                      145         beside the ring ports      ``ring_clk``, the tree builder
+SRAMs                          16          flanks                     SRAM branches of their row
+=============================  ==========  =========================  ================================
+
+The registers that face the tiles all stand in the strip. Those that drive
+tile inputs are the ingress slice halves (``syn_bits``, ``syn_valid``),
+the sequencer's command and distance registers (``cmd_*``,
+``cfg_distance``) and the per-tile reset registers (``tile_rst_n_q``).
+Those that take tile outputs are the packer's capture registers
+(``data_q``, ``valid_q``) and the sequencer's quiet flag (``change_q``).
+The sequencer's command registers drive all eight tiles, and their side
+follows the placement. No top register drives an SRAM pin, because every
+SRAM request comes from a tile.
+
+11.1.3 Clock gates
+~~~~~~~~~~~~~~~~~~
+
+The top has 24 clock gates, each beside the registers that it drives and
+each on one side of the die. A round's slice of the ingress holds four mesh
+rows, whose columns 0 to 7 go to the west tiles and columns 8 to 15 to the
+east tiles, and a group of the packer holds one local row of every tile,
+whose columns come from both tile columns in the same way. From release
+1.2 each slice and each group is split into a west and an east half with
+a gate of its own, with the same enable, because the halves stand up to
+190 um apart. The placement moves a register whose x strays more than
+30 um from the median of its gate's registers to that median, and the tree
+stage moves each gate to the middle of its registers. Each gate drives its
+32 or 64 registers through one leaf buffer beside it, whose size (BUFx8,
+BUFx12f or BUFx16f) is chosen for the balance below. A gate's own output
+stage is too weak for the 60 ps clock slew limit at TT on that many
+registers (r035). Every gate is held open while its domain is in
+reset and, by its test enable ``scan_en``, in shift.
+
+11.1.4 Balance
+~~~~~~~~~~~~~~
+
+The top's registers are balanced to the tiles' registers, whose mean late
+arrival at SS is the arrival at the tile clock pins plus the tile's mean
+delay from its clock pin to its registers. The tile's slow view gives the
+delay to its latest register without derate, 202.1 ps at the trunk's
+slew, and flat at SS with the derate the tiles' registers average 194.8 ps
+after their clock pins (r034). The tree stage therefore aims each branch of
+the strip at the tile clock pins' arrival plus the view's figure less
+7.3 ps. The placement estimate reads the strip's branches 8.7 ps later,
+against the tiles, than flat timing on extracted wires does, mostly on
+the strip tap's long net (r035), so the branches aim that much after the
+tiles' mean on the estimate.
+
+A branch that is early by more than 8 ps gets delay cells in front of its
+first cell, first a common line in front of the strip tap while the latest
+branch is early, then one in front of each side or gates cell. The last
+cell of each line is chosen among BUFx2, BUFx3, BUFx4 and BUFx6f for the
+delay that brings its branch closest to the target, and each gate's leaf
+size trims its own registers. No later stage moves a clock cell: the route stage
+only reports the arrivals, and the ECO repairs data paths alone.
+
+The insertion is budgeted flat at SS in derated terms, as below. The
+tiles' latest register is about 13 ps after their mean, so with the top's
+registers balanced to that mean the latest sink stays a tile register as
+long as the top's registers keep within about 13 ps of it. Release 1.2
+aims at 480 ps for the latest sink, at most 100 ps of skew over the
+registers of both levels, and a mean of the top's registers within 10 ps
+of the tiles' mean.
 
 ==================================  =========
 segment                             budget
@@ -816,71 +941,17 @@ margin                              34 ps
 total                               600 ps
 ==================================  =========
 
-Measured flat at SS on the routed levels, with the late derate, the tree
-takes the figures below (r032). The timer counts the port driver into the
-arrival at the first cells of the tree, so it stands in the top's segment,
-and the tile's clock pin is read at the first cells on its clock net.
+11.1.5 Tile-facing registers and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================================  ============  =========
-segment                             budget        measured
-==================================  ============  =========
-clock pin to tile clock pins        275 ps        243.1 ps
-tile clock pin to tile registers    265 ps        207.6 ps
-5% late derate on both              26 ps         included
-total, latest sink                  600 ps        588.5 ps
-==================================  ============  =========
-
-The latest sink is a register of the top. The latest tile register is
-reached at 450.6 ps. The eight tile clock pins lie between 239.6 and
-243.1 ps. The skew is 191.0 ps over the registers of both levels and
-230.6 ps over all sinks (r032).
-
-In release 1.1 the top's own registers are no longer balanced to the tiles'
-registers. The sinks of each group are listed below, flat at SS with the
-late derate (r032).
-
-=======================  =======  ========  ========  ========
-group                    sinks    least     mean      largest
-=======================  =======  ========  ========  ========
-top's registers          1,887    407.3 ps  522.4 ps  588.5 ps
-tiles' registers         35,392   397.5 ps  436.2 ps  450.6 ps
-SRAMs                    16       357.9 ps  365.9 ps  369.9 ps
-=======================  =======  ========  ========  ========
-
-The tiles' late arrival is the mean at their clock pins plus the tree
-inside the tile that the tile's slow view gives. The clock tree stage adds
-delay cells in front of the top's branch on placement estimates, the route
-stage removes the last delay cell of a branch that arrives more than 8 ps
-late on global-route wires, and the ECO stage puts one back where the top's
-registers lead by more than half a cell on extracted wires. In release 1.1
-the top's branch is late from the tree on. After the tree the top's
-registers averaged 566.2 ps against a target of 463.5 ps with no delay cell
-in front of the top's branch, so neither later stage had a cell to move,
-and on extracted wires before the ECO they stood 74.2 ps after the tiles'
-registers (r032). The ECO also reconnects a clock buffer whose path through
-its parent is more than 200 um longer than the straight one from its
-grandparent. In the first top of release 1.1 a leaf of the ingress slices
-hung from a buffer 428 um of wire away, which set the insertion at
-609.9 ps, over the 600 ps cap (r032).
-
-The top's sign-off counts its port budgets from the mean arrival at the
-top's own port registers (484.5 ps at SS, r032), so it does not see the
-lag. Flat timing counts the mesh's port budgets from the mean arrival of
-all registers, which the tiles' registers set. Against that reference the
-top's input registers capture late, which costs hold at the inputs. The ECO
-therefore sets, for its repair only, a negative minimum input delay equal
-to the lag, the larger of SS and FF (-74.2 ps, r032), on the core clock's
-inputs, and the repair holds those inputs for it. The constraints of the
-hand-off views keep the budgets as written. Flat timing meets hold by
-11.6 ps at FF and 24.0 ps at SS and setup by 28.6 ps at SS, all three on
-paths inside a tile (r032).
-
-Most of the top's registers that drive tile inputs also launch late, which
-costs setup into the tiles. The paths into a tile meet setup at SS by
-88.2 ps, set by the sequencer's ``decode_distance_q[4]``, whose clock
-arrives at 520.5 ps, into the distance input of ``u_tile_r0_c1`` (r032).
-The integration notes, section 4.1, list the effect on the assumptions of
-the tile's port budgets.
+The tile's port budgets assume, at FF, that the top's registers that drive
+tile inputs lead the tiles' mean by at most 32 ps, that those that take
+tile outputs lag it by at most 10 ps, and that each SRAM's clock leads the
+mean of its own tile's registers by at least 13 ps at FF and by less than
+96 ps at every corner (integration notes, section 4.1). Balancing the
+strip to the tiles at SS holds the first two at FF as long as the strip's
+spread stays small, because the top's and the tile's trees scale alike
+between the corners.
 
 The SRAMs are clocked early. Each row's SRAM branch leaves the trunk one
 level above the row's tap, and delay cells hold each pair's lead over the
@@ -890,21 +961,24 @@ SRAM balanced to the tiles' registers needs its 50 ps of hold, with the
 10 ps of uncertainty, in buffers on every request pin (about 1,500 hold
 buffers in the five-row top of release 1.0, r023). With a lead, the tiles'
 clock-to-output and route cover part of that hold, and the read data leaves
-the SRAM earlier by the same amount. Measured against the mean arrival at
-the registers of each SRAM's own tile, the lead is largest at SS (66 to
-77 ps) and smallest at FF (37 to 44 ps) on the routed SRAMs (r032). The
-SRAM's one typical view gives the same read time at every corner, so the
-read data's hold is least at SS: the earliest read, 196 ps after the
-SRAM's clock with its early derate, comes 119 ps after the tile's mean
-arrival at the largest routed lead, against the 90 ps min budget of the
-tile's read data inputs. At FF the lead is well above the 13 ps that the
-tile's min output budget of -22 ps assumes. Flat timing checks both sides
-at SS and FF across every tile's edge. The requests meet the SRAM's hold
-by 40.0 ps at FF and setup by 479.9 ps at SS, and the read data meets hold
-by 160.4 ps at SS (r032). In release 1.0 the lead at FF was 14 to 28 ps
-(r023), and the top's hold repair buffered up to 20 ps of the requests'
-hold in the flank gaps. The flank SRAMs' timing rests on their typical view
-and is an estimate.
+the SRAM earlier by the same amount. The SRAM's one typical view gives the
+same read time at every corner, so the read data's hold is least at SS:
+the earliest read, 196 ps after the SRAM's clock with its early derate,
+must come no earlier than the tile's 90 ps min budget of its read data
+inputs and 10 ps of variation after the tile's mean arrival. The flank
+SRAMs' timing rests on their typical view and is an estimate.
+
+11.1.6 Scan shift
+~~~~~~~~~~~~~~~~~
+
+Shift runs at 10 ns through the same tree. Every clock gate of both levels
+has ``scan_en`` as its test enable, so every gate passes every edge in
+shift. Each core chain starts in the top's registers of the strip, runs
+through the eight tiles and ends on one more top register. A lockup latch
+follows the top's segment and ends each tile's segment, so every link
+between the levels has half a cycle of hold against the skew between the
+strip's and the tiles' clocks.
+The ring chain is clocked by ``ring_clk`` alone.
 
 11.2 Power grid
 ---------------

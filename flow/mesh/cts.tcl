@@ -341,14 +341,28 @@ foreach side {west east} {
 puts "ungated leaves: $leaf_count"
 
 # Gate leaves
-# Each gate drives its registers through one leaf buffer beside it, since
-# a gate's own output misses the clock slew limit on 32 registers.
+# Each gate drives its registers through leaf buffers beside them, since
+# a gate's own output misses the clock slew limit on 32 registers. A leaf
+# takes at most CLOCK_LEAF_SINKS registers, in runs by x: one leaf on a
+# packer half's 64 registers put 704 clock pins over the 60 ps limit at TT
+# (r039).
+set gate_leaves [dict create]
 foreach inst $gates {
-  lassign [$inst getLocation] x y
-  set loads [lmap iterm [dict get $gate_sinks [$inst getName]] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-  lappend trunk_cells [insert_buffer -buffer_cell $CLOCK_LEAF_CELL -load_pins $loads \
-    -location [list [microns $x] [microns $y]] -buffer_name clk_leaf_$leaf_count -net_name clk_leaf_$leaf_count]
-  incr leaf_count
+  set sinks [dict get $gate_sinks [$inst getName]]
+  set ordered [lsort -real -index 1 [lmap iterm $sinks {list $iterm {*}[pin_center $iterm]}]]
+  set runs [expr {int(ceil([llength $ordered] / double($CLOCK_LEAF_SINKS)))}]
+  set size [expr {int(ceil([llength $ordered] / double($runs)))}]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set run [lrange $ordered $first [expr {$first + $size - 1}]]
+    set x [expr {([tcl::mathop::+ {*}[lmap entry $run {lindex $entry 1}]]) / [llength $run]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap entry $run {lindex $entry 2}]]) / [llength $run]}]
+    set loads [lmap entry $run {expr {"[[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]"}}]
+    set leaf [insert_buffer -buffer_cell $CLOCK_LEAF_CELL -load_pins $loads -location [list $x $y] \
+      -buffer_name clk_leaf_$leaf_count -net_name clk_leaf_$leaf_count]
+    lappend trunk_cells $leaf
+    dict lappend gate_leaves [$inst getName] $leaf
+    incr leaf_count
+  }
 }
 
 # The tree builder buffers the ring clock alone.
@@ -451,7 +465,15 @@ proc remove_delay_cell {inst} {
       $iterm connect $input
     }
   }
-  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+  # By name, since the list's handles and the net's need not be equal strings
+  set name [$inst getName]
+  set kept {}
+  foreach cell $::trunk_cells {
+    if {[$cell getName] ne $name} {
+      lappend kept $cell
+    }
+  }
+  set ::trunk_cells $kept
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
@@ -533,8 +555,10 @@ set leaf_sizes [dict create]
 set gate_cells [dict create]
 foreach inst $gates {
   set sinks [dict get $gate_sinks [$inst getName]]
-  set leaf [[[[lindex $sinks 0] getNet] getFirstOutput] getInst]
-  $leaf setPlacementStatus PLACED
+  set leaves [dict get $gate_leaves [$inst getName]]
+  foreach leaf $leaves {
+    $leaf setPlacementStatus PLACED
+  }
   set best {}
   foreach master $CLOCK_GATE_CELLS {
     replace_cell [$inst getName] $master
@@ -548,15 +572,19 @@ foreach inst $gates {
   dict incr gate_cells [lindex $best 0]
   set best {}
   foreach master $CLOCK_GATE_LEAF_CELLS {
-    replace_cell [$leaf getName] $master
+    foreach leaf $leaves {
+      replace_cell [$leaf getName] $master
+    }
     estimate_parasitics -placement
     set offset [expr {[arrival $sinks] - $target}]
     if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
       set best [list $master $offset]
     }
   }
-  replace_cell [$leaf getName] [lindex $best 0]
-  dict incr leaf_sizes [lindex $best 0]
+  foreach leaf $leaves {
+    replace_cell [$leaf getName] [lindex $best 0]
+    dict incr leaf_sizes [lindex $best 0]
+  }
 }
 puts "gates by size: $gate_cells, gate leaves by size: $leaf_sizes"
 detailed_placement

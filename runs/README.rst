@@ -71,4 +71,10 @@ r032   f378c50   mesh    sign-off, partial  +77.3      0         +14.8          
 r032   b5a7f78   mesh    sign-off           +68.5      0         +14.9   0         0      2,044.6     r032_layouts_1_1.rst
 r033   345bcf9   tile    release 1.1        +39.1      0         +11.6   0         0      4,668.0     r033_release_1_1.rst
 r033   345bcf9   mesh    release 1.1        +68.5      0         +14.9   0         0      2,044.6     r033_release_1_1.rst
+r034   5dcd902   mesh    tree design 1                                                                r034_top_tree_from_h.rst
+r035   5dcd902   mesh    tree design 2                                                                r035_top_tree_strip_tap.rst
+r036   5dcd902   mesh    tree design 3                                                                r036_top_tree_gate_leaves.rst
+r037   5dcd902   mesh    tree design 4                                                                r037_top_tree_strip_cells.rst
+r038   5dcd902   mesh    tree design 5      +113.9     0         +14.6                                  r038_top_tree_centre_tap.rst
+r039   ed518b5   mesh    sign-off, partial  +108.4     0         +10.5                                  r039_top_tree_split_leaves.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

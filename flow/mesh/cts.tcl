@@ -222,27 +222,55 @@ dict for {row tap} $tap_nets {
 # ----------------------------------------------------------------------------
 
 # Every register and clock gate of the top stands in the south strip. The
-# strip's branch leaves the spine at the H's input, the last point that
-# all eight tiles share, drops down the central channel to the strip and
+# strip's branch leaves the H at its centre node, the last point that all
+# eight tiles share, drops down the central channel to the strip and
 # splits there into a west and an east side. On each side one cell drives
-# the ungated registers, whose leaves are left to the tree builder, and
-# another drives the clock gates, each of which drives its own registers
-# through one leaf buffer beside them. The four branches are balanced
-# apart, because a gate and its leaf take less delay than the ungated
-# registers' tree.
+# the ungated registers, one the ungated registers that take tile outputs,
+# and one for each unit the unit's clock gates there; every register
+# hangs on a leaf buffer of at most CLOCK_LEAF_SINKS registers. The
+# branches are balanced apart, each to its own aim.
 set array_bottom [tcl::mathfunc::min {*}[lmap iterm [dict values $tiles] {[[$iterm getInst] getBBox] yMin}]]
 set strip_y [microns [expr {([[$block getCoreArea] yMin] + $array_bottom) / 2}]]
 
-# Sinks by side, and the clock gates with the registers of each
+# Registers that take tile outputs
+# The fanout of the tiles' output pins, through combinational arcs only,
+# ends at the data pins of the registers that capture them. The scan
+# outputs are left out: the chain's last top registers take them in shift
+# only, behind the lockup latch that ends each tile's segment.
+set tile_outputs {}
+foreach iterm [dict values $tiles] {
+  foreach pin [[$iterm getInst] getITerms] {
+    if {[$pin isOutputSignal] && ![string match $SCAN_OUT_PORT* [[$pin getMTerm] getName]]} {
+      lappend tile_outputs [sta::db_to_sta_pin $pin]
+    }
+  }
+}
+set takers [dict create]
+foreach pin [get_fanout -from $tile_outputs -endpoints_only] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    dict set takers [[$iterm getInst] getName] 1
+  }
+}
+
+# Sinks by side, and the clock gates with the registers of each. Ungated
+# registers that take tile outputs are kept apart from the side's other
+# ungated registers.
 set gates {}
 set gate_sinks [dict create]
 set side_sinks [dict create west {} east {}]
+set side_takers [dict create west {} east {}]
 set side_gates [dict create west {} east {}]
 foreach iterm $top_sinks {
   set inst [$iterm getInst]
   if {![string match $CLOCK_GATE_MASTERS [[$inst getMaster] getName]]} {
     lassign [pin_center $iterm] x y
-    dict lappend side_sinks [expr {$x < $spine_x ? "west" : "east"}] $iterm
+    set side [expr {$x < $spine_x ? "west" : "east"}]
+    if {[dict exists $takers [$inst getName]]} {
+      dict lappend side_takers $side $iterm
+    } else {
+      dict lappend side_sinks $side $iterm
+    }
     continue
   }
 
@@ -270,9 +298,10 @@ foreach iterm $top_sinks {
 # of the H, so that its load slows every tile row alike; hung on the
 # southern half's node, it put the southern rows 6 to 8 ps after the
 # northern ones (r036). It stands on the spine just below the southern
-# node and drives six branch cells in the strip: on each side one for the
-# side's ungated registers and a gates cell for each unit's gates there,
-# each at the middle of what it drives. A strip cell and side cells
+# node and drives eight branch cells in the strip: on each side one for
+# the side's ungated registers, one for its takers of tile outputs and a
+# gates cell for each unit's gates there, each at the middle of what it
+# drives. A strip cell and side cells
 # between them made the branches later and no closer (r037).
 set centre_net [[[$block findInst clk_trunk_node] findITerm Y] getNet]
 set node_y {}
@@ -299,6 +328,19 @@ foreach side {west east} {
   dict set strip_branches strip_${side}_registers [list [[lindex $trunk_cells end] findITerm A] $net $sinks]
   puts [format "strip %s side, ungated registers cell at %.1f um: %d sinks" $side $registers_x [llength $sinks]]
 
+  # Takers of tile outputs on this side
+  set sinks [dict get $side_takers $side]
+  if {[llength $sinks] > 0} {
+    set xs [lmap iterm $sinks {lindex [pin_center $iterm] 0}]
+    set takers_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set net [trunk_buffer clk_strip_${side}_takers $BRANCH_CELL $takers_x $strip_y $strip_net]
+    foreach iterm $sinks {
+      $iterm connect $net
+    }
+    dict set strip_branches strip_${side}_takers [list [[lindex $trunk_cells end] findITerm A] $net $sinks]
+    puts [format "strip %s side, takers cell at %.1f um: %d sinks" $side $takers_x [llength $sinks]]
+  }
+
   # Gates of each unit on this side
   dict for {unit clock_pins} $units {
     set gates_x [expr {([tcl::mathop::+ {*}[lmap iterm $clock_pins {lindex [pin_center $iterm] 0}]]) / [llength $clock_pins]}]
@@ -319,12 +361,13 @@ foreach side {west east} {
 # ----------------------------------------------------------------------------
 
 # Ungated leaves
-# The strip is a band 12 um tall, so each side's ungated registers are
-# taken in order of x, in even runs of at most CLOCK_LEAF_SINKS, and each
-# run gets one leaf buffer at its centre, driven by the side cell.
+# The strip is a band 12 um tall, so the registers of each ungated branch
+# are taken in order of x, in even runs of at most CLOCK_LEAF_SINKS, and
+# each run gets one leaf buffer at its centre, driven by the branch cell.
 set leaf_count 0
-foreach side {west east} {
-  set sinks [lindex [dict get $strip_branches strip_${side}_registers] 2]
+set ungated_branches [concat [dict keys $strip_branches *_registers] [dict keys $strip_branches *_takers]]
+foreach name $ungated_branches {
+  set sinks [lindex [dict get $strip_branches $name] 2]
   set ordered [lsort -real -index 1 [lmap iterm $sinks {list $iterm {*}[pin_center $iterm]}]]
   set runs [expr {int(ceil([llength $ordered] / double($CLOCK_LEAF_SINKS)))}]
   set size [expr {int(ceil([llength $ordered] / double($runs)))}]
@@ -424,7 +467,13 @@ dict for {key input} $branch_inputs {
 set registers [register_clock_pins]
 dict for {name branch} $strip_branches {
   lassign $branch input net sinks
-  set reference [expr {[string match *_registers $name] ? $target : $target - $CLOCK_GATED_LEAD}]
+  if {[string match *_registers $name]} {
+    set reference $target
+  } elseif {[string match *_takers $name]} {
+    set reference [expr {$target - $CLOCK_TAKER_LEAD}]
+  } else {
+    set reference [expr {$target - $CLOCK_GATED_LEAD}]
+  }
   dict set branches $name [list $input $sinks $CLOCK_BALANCE_TOLERANCE $reference]
 }
 proc delay_cell {input name} {

@@ -218,6 +218,15 @@ set CLOCK_BALANCE_TOLERANCE             8
 # (r038).
 set CLOCK_GATED_LEAD                    5
 
+# The ungated registers that take tile outputs (the packer's capture) have
+# a branch of their own on each side, which aims this much before the
+# tiles' mean. The top's path to them has more wire than the tiles' trees,
+# and wire delay does not shrink at FF as cells do: balanced at SS, 94 of
+# the 201 takers lagged the tiles' registers by more than the 10 ps that
+# the integration notes (section 4.1) assume at FF, by up to 12.5 ps
+# (r039).
+set CLOCK_TAKER_LEAD                    8
+
 # The tile's slow view gives the tree delay to its latest register, without
 # derate, 202.1 ps at the trunk's slew. Flat at SS with the derate, the
 # tiles' registers average 194.8 ps after their clock pins (437.5 against

@@ -48,10 +48,12 @@ CLOCK_CORNERS       := SS FF
 
 # The tile's port budgets assume these clock figures (integration notes,
 # section 4.1): a lead of the drivers of tile inputs and a lag of the
-# takers of tile outputs at FF, and an SRAM lead on its tile's registers
-# of at least the least at FF and under the bound at every corner.
+# takers of tile outputs at FF, a difference of the register means of
+# neighbouring tiles at FF, and an SRAM lead on its tile's registers of
+# at least the least at FF and under the bound at every corner.
 CLOCK_LEAD_LIMIT_PS             := 32
 CLOCK_LAG_LIMIT_PS              := 10
+CLOCK_NEIGHBOUR_LIMIT_PS        := 5
 CLOCK_SRAM_LEAD_LEAST_PS        := 13
 CLOCK_SRAM_LEAD_BOUND_PS        := 96
 
@@ -143,6 +145,7 @@ CLOCK_SS_LIMITS      = CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) CLOCK_SRAM_LEAD_BOUND_PS
                        CLOCK_INSERTION_TARGET_PS=$(CLOCK_INSERTION_TARGET_PS) \
                        CLOCK_INSERTION_TARGET_LIMIT_PS=$(CLOCK_INSERTION_TARGET_LIMIT_PS)
 CLOCK_FF_LIMITS      = CLOCK_LEAD_LIMIT_PS=$(CLOCK_LEAD_LIMIT_PS) CLOCK_LAG_LIMIT_PS=$(CLOCK_LAG_LIMIT_PS) \
+                       CLOCK_NEIGHBOUR_LIMIT_PS=$(CLOCK_NEIGHBOUR_LIMIT_PS) \
                        CLOCK_SRAM_LEAD_LEAST_PS=$(CLOCK_SRAM_LEAD_LEAST_PS) \
                        CLOCK_SRAM_LEAD_BOUND_PS=$(CLOCK_SRAM_LEAD_BOUND_PS)
 
@@ -371,6 +374,16 @@ CASE_BALANCE         = STA_TILE_COUNT=1 STA_SRAM_COUNT=2 \
                        FLAT_TILE_SPEF_FF=$(STA_CASES)/clock_balance/tile.spef \
                        STA_FUNC_SDC=$(STA_CASES)/clock_balance/top.sdc
 
+# The neighbour case holds two tiles of one row on clocks three buffers
+# apart.
+CASE_NEIGHBOUR       = FLAT_TOP_NETLIST=$(STA_CASES)/neighbour_clock/top.v \
+                       FLAT_TILE_NETLIST=$(STA_CASES)/neighbour_clock/tile.v \
+                       FLAT_TOP_SPEF_SS=$(STA_CASES)/neighbour_clock/top.spef \
+                       FLAT_TOP_SPEF_FF=$(STA_CASES)/neighbour_clock/top.spef \
+                       FLAT_TILE_SPEF_SS=$(STA_CASES)/neighbour_clock/tile.spef \
+                       FLAT_TILE_SPEF_FF=$(STA_CASES)/neighbour_clock/tile.spef \
+                       STA_FUNC_SDC=$(STA_CASES)/neighbour_clock/top.sdc
+
 CASE_MISSING         = FLAT_TILE_NETLIST=$(STA_CASES)/missing.v SLVT_TILE_NETLIST=$(STA_CASES)/missing.v \
                        UTIL_TILE_DB=$(STA_CASES)/missing.def DROP_TILE_IR=$(STA_CASES)/missing
 
@@ -385,6 +398,8 @@ test-sta-checks:
 	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_lead) $(CASE_BALANCE))
 	$(call expect_failure,clock_insertion_lag,^MISS  lag, \
 	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_lag) $(CASE_BALANCE))
+	$(call expect_failure,clock_insertion_neighbour,^MISS  neighbours, \
+	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_neighbour) $(CASE_NEIGHBOUR))
 	$(call expect_failure,clock_insertion_sram_late,^MISS  SRAM lead .* is under, \
 	  $(MAKE) --no-print-directory clock-insertion $(call CASE_OVERRIDES,clock_insertion_sram_late) $(CASE_BALANCE))
 	$(call expect_failure,clock_insertion_sram_early,^MISS  SRAM lead .* is not under, \

@@ -414,6 +414,51 @@ lappend lines [format "%-44s %6d of %d" "SRAM request pins reached from tile out
   [dict size $tile_requests] [llength $request_pins]]
 lappend lines [format "%-44s %6d" "top registers that reach an SRAM request" [dict size $request_drivers]]
 
+# Neighbouring tiles
+# Tiles are neighbours where their rows and columns differ by at most one,
+# since the links also join tiles diagonally.
+set neighbour_limit [flat_optional CLOCK_NEIGHBOUR_LIMIT_PS]
+set places [dict create]
+foreach tile [dict keys $tile_registers] {
+  if {![regexp {_r([0-9]+)_c([0-9]+)$} $tile -> row column]} {
+    error "tile $tile does not name its row and column"
+  }
+  dict set places $tile [list $row $column]
+}
+set neighbour_worst ""
+foreach first [lsort [dict keys $places]] {
+  foreach second [lsort [dict keys $places]] {
+    if {[string compare $first $second] >= 0} {
+      continue
+    }
+    lassign [dict get $places $first] row_a column_a
+    lassign [dict get $places $second] row_b column_b
+    if {abs($row_a - $row_b) > 1 || abs($column_a - $column_b) > 1} {
+      continue
+    }
+    set difference [expr {abs([mean [dict get $tile_registers $first]] - [mean [dict get $tile_registers $second]])}]
+    if {$neighbour_worst eq "" || $difference > [lindex $neighbour_worst 0]} {
+      set neighbour_worst [list $difference $first $second]
+    }
+  }
+}
+lappend lines ""
+if {$neighbour_worst eq ""} {
+  lappend lines "No two tiles are neighbours."
+  if {$neighbour_limit ne ""} {
+    lappend misses "MISS  neighbours: no two tiles are neighbours, so the limit can't be judged"
+  }
+} else {
+  lassign $neighbour_worst difference first second
+  lappend lines "Largest difference of the register means of neighbouring tiles:"
+  lappend lines ""
+  lappend lines [format "%-12s %8s  %s" difference limit tiles]
+  lappend lines [format "%-12.1f %8s  %s and %s" $difference [limit_text $neighbour_limit] $first $second]
+  if {$neighbour_limit ne "" && $difference > $neighbour_limit} {
+    lappend misses [format "MISS  neighbours %s and %s differ by %.1f ps, over %.1f ps" $first $second $difference $neighbour_limit]
+  }
+}
+
 # SRAM lead on its own tile
 set sram_least [flat_optional CLOCK_SRAM_LEAD_LEAST_PS]
 set sram_bound [flat_optional CLOCK_SRAM_LEAD_BOUND_PS]

@@ -168,6 +168,28 @@ def clock_balance():
     write_case("clock_balance", top_ports, top_cells)
 
 
+# Neighbouring tiles apart
+# Two tiles of one row, the second three buffers behind the first, so
+# their register means differ by three buffer delays, over 5 ps at FF.
+def neighbour_clock():
+    chain = 3
+    top_ports = [("clk", "input"), ("din", "input"), ("dout", "output")]
+    top_cells = [("c_first", BUFFER, {"A": "clk", "Y": "clk_first"})]
+    previous = "clk_first"
+    for index in range(chain):
+        net = "clk_second" if index == chain - 1 else f"clk_{index}"
+        top_cells.append((f"c_{index}", BUFFER, {"A": previous, "Y": net}))
+        previous = net
+    top_cells += [
+        ("r_launch", FLOP, {"CLK": "clk_first", "D": "din", "QN": "to_first"}),
+        ("u_tile_r0_c0", "ufd_tile", {"clk": "clk_first", "d_in": "to_first", "q_out": "hop"}),
+        ("u_tile_r0_c1", "ufd_tile", {"clk": "clk_second", "d_in": "hop", "q_out": "from_last"}),
+        ("r_capture", FLOP, {"CLK": "clk_first", "D": "from_last", "QN": "dout"}),
+        ("u_sram_r0_c0_even", SRAM, {"clk": "clk"}),
+    ]
+    write_case("neighbour_clock", top_ports, top_cells)
+
+
 # ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
@@ -285,6 +307,7 @@ def drop():
 if __name__ == "__main__":
     late_clock()
     clock_balance()
+    neighbour_clock()
     slvt()
     utilization()
     drop()

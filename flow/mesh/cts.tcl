@@ -294,25 +294,20 @@ foreach iterm $top_sinks {
 }
 
 # Strip tap and branch cells
-# The strip tap hangs on the H's centre node, whose net feeds both halves
-# of the H, so that its load slows every tile row alike; hung on the
-# southern half's node, it put the southern rows 6 to 8 ps after the
-# northern ones (r036). It stands on the spine just below the southern
-# node and drives eight branch cells in the strip: on each side one for
-# the side's ungated registers, one for its takers of tile outputs and a
-# gates cell for each unit's gates there, each at the middle of what it
-# drives. A strip cell and side cells
-# between them made the branches later and no closer (r037).
-set centre_net [[[$block findInst clk_trunk_node] findITerm Y] getNet]
-set node_y {}
-foreach iterm [$centre_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend node_y [lindex [pin_center $iterm] 1]
-  }
-}
-set strip_tap_y [expr {[tcl::mathfunc::min {*}$node_y] - 2.0}]
-set strip_net [trunk_buffer clk_strip_tap $TRUNK_CELL $spine_x $strip_tap_y $centre_net]
+# The strip tap hangs on the spine's last net, beside the cell that drives
+# it, so that the H's centre net carries the two half nodes alone. Hung on
+# the centre net, 2 um below the southern node, it put the southern tile
+# rows 5 ps after the northern ones at FF (r040), and on the southern
+# half's node 6 to 8 ps (r036). It drives eight branch cells in the strip:
+# on each side one for the side's ungated registers, one for its takers of
+# tile outputs and a gates cell for each unit's gates there, each at the
+# middle of what it drives. A strip cell and side cells between them made
+# the branches later and no closer (r037).
+set spine_driver [[$spine_net getFirstOutput] getInst]
+set strip_tap_y [expr {[lindex [pin_center [$spine_driver findITerm Y]] 1] - 2.0}]
+set strip_net [trunk_buffer clk_strip_tap $TRUNK_CELL $spine_x $strip_tap_y $spine_net]
 set strip_branches [dict create]
+set gate_branch [dict create]
 foreach side {west east} {
   set sinks [dict get $side_sinks $side]
   set units [dict create]
@@ -350,6 +345,7 @@ foreach side {west east} {
     foreach iterm $clock_pins {
       $iterm connect $net
       lappend gated {*}[dict get $gate_sinks [[$iterm getInst] getName]]
+      dict set gate_branch [[$iterm getInst] getName] strip_${side}_$name
     }
     dict set strip_branches strip_${side}_$name [list [[lindex $trunk_cells end] findITerm A] $net $gated]
     puts [format "strip %s %s gates cell at %.1f um: %d gates, %d registers" $side $name $gates_x [llength $clock_pins] [llength $gated]]
@@ -598,13 +594,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Gates and their leaves
-# Each gate, then its leaf, takes the size that brings the gate's
-# registers closest to the target.
+# Each gate, then its leaves, take the size that brings the gate's
+# registers closest to the aim of its gates cell.
 set leaf_sizes [dict create]
 set gate_cells [dict create]
 foreach inst $gates {
   set sinks [dict get $gate_sinks [$inst getName]]
   set leaves [dict get $gate_leaves [$inst getName]]
+  set aim [lindex [dict get $branches [dict get $gate_branch [$inst getName]]] 3]
   foreach leaf $leaves {
     $leaf setPlacementStatus PLACED
   }
@@ -612,7 +609,7 @@ foreach inst $gates {
   foreach master $CLOCK_GATE_CELLS {
     replace_cell [$inst getName] $master
     estimate_parasitics -placement
-    set offset [expr {[arrival $sinks] - $target}]
+    set offset [expr {[arrival $sinks] - $aim}]
     if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
       set best [list $master $offset]
     }
@@ -625,7 +622,7 @@ foreach inst $gates {
       replace_cell [$leaf getName] $master
     }
     estimate_parasitics -placement
-    set offset [expr {[arrival $sinks] - $target}]
+    set offset [expr {[arrival $sinks] - $aim}]
     if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
       set best [list $master $offset]
     }

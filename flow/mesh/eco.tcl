@@ -25,6 +25,44 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 
+# Slew on routed detours
+# A net over its slew limit on extracted wires gets a buffer beside its
+# driver for all its loads. The electrical repair of the whole design on
+# routed wires added 3,601 cells and lost setup (r041).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set slow_nets [get_full_name $net] 1
+  }
+}
+if {[dict size $slow_nets] == 0 && [string match *VIOLATED* $slew_report]} {
+  error "the slew report names violations that this round could not read"
+}
+set slew_buffers 0
+foreach net_name [dict keys $slow_nets] {
+  set db_net [$block findNet $net_name]
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set box [$driver getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $ECO_SLEW_BUFFER -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_$slew_buffers
+  incr slew_buffers
+}
+puts "slew buffers: $slew_buffers"
 
 # Only new and resized cells move. The others are locked around the
 # legalization and set free again after it.

@@ -66,8 +66,12 @@ if {$stage eq "route"} {
     }
   }
   puts "clock tree: [dict size $seen] nets, [llength $cells] cells"
+  foreach name $cells {
+    select -type Inst -name $name -highlight 0
+  }
   save_image -width 2000 \
-    -display_option {Instances/StdCells false} \
+    -display_option {Instances/StdCells/* false} \
+    -display_option {Instances/Physical/* false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
@@ -81,6 +85,8 @@ if {$stage eq "route"} {
   set strip_top [expr {[ord::dbu_to_microns [$die yMin]] + $CLOCK_PICTURE_STRIP}]
   save_image -width 2000 -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
       [ord::dbu_to_microns [$die xMax]] $strip_top] \
+    -display_option {Instances/StdCells/* true} \
+    -display_option {Instances/Physical/* false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

@@ -3,19 +3,19 @@ ufd_mesh,bench_latency_cycles,15515
 ufd_mesh,bench_power_end_ns,6549.38
 ufd_mesh,bench_power_start_ns,581.875
 ufd_mesh,bench_round_interval_cycles,800
-ufd_mesh,cell_area_um2,2044.57
+ufd_mesh,cell_area_um2,2149.27
 ufd_mesh,core_area_um2,83579.3
 ufd_mesh,die_area_um2,86124.8
 ufd_mesh,excepted_endpoints,826
 ufd_mesh,exceptions,8
-ufd_mesh,hold_slack_ns,0.014894
+ufd_mesh,hold_slack_ns,0.008178
 ufd_mesh,max_delays_ns,1.25
 ufd_mesh,period_ns,1.25
-ufd_mesh,power_mw,68.4851
-ufd_mesh,setup_slack_ns,0.068462
-ufd_mesh,synth_cells,5011
-ufd_mesh,timed_endpoints,19618
-ufd_mesh,wire_length_um,390991
+ufd_mesh,power_mw,68.9498
+ufd_mesh,setup_slack_ns,0.081997
+ufd_mesh,synth_cells,5056
+ufd_mesh,timed_endpoints,19642
+ufd_mesh,wire_length_um,481370
 ufd_tile,bench_latency_cycles,15515
 ufd_tile,bench_power_end_ns,6549.38
 ufd_tile,bench_power_start_ns,581.875

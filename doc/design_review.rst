@@ -235,3 +235,50 @@ within 0.7 ps at both corners, the insertion and the skew over both levels
 within their aims, scan shift through the same tree with every gate open
 and a lockup latch at each change of level, the split of the gates by
 side, and the gates placed among their registers.
+
+7 Review of the takers' branches
+================================
+
+The seventh tree design (r040) gave the top's registers that take tile
+outputs a branch of their own on each side. It was reviewed on its routed
+layout, against the requirements, the changed specification and the
+integration notes, from the flat clock arrivals and flat timing of r040,
+the top's sign-off timing run and the tree stage's log, with timing
+sessions of the reviewer's own on the sign-off netlist and parasitics. The
+faults below were found. The eighth design (r041) carries the fixes of
+7.1 to 7.3 and 7.5, and 7.4 stays open.
+
+====  =======================================================  ========  ====================================================  ==========================================
+no.   failing case                                             severity  fix                                                   cover
+====  =======================================================  ========  ====================================================  ==========================================
+7.1   The takers' branches barely move the takers at FF:       high      The strip tap hangs on the spine's last net, so the   ``make clock-insertion`` at FF, lag of
+      their mean went from 272.2 to 271.6 ps and the latest              strip's branches start one level earlier and their    the takers (r041: 8.6 ps early, against
+      from 274.8 to 277.8 ps, and the lag passed (8.5 ps)                delay lines, which scale with the corner like the     10 ps late at most)
+      only because the tiles came 7.0 ps later on a                      tiles' cells, replace wire of the strip tap's net
+      different routing of the trunk; the strip tap's net
+      takes 56.9 ps at SS and 55.2 ps at FF to the takers'
+      cells, at about 200 ps of slew
+7.2   Neighbouring tiles differ by 5.18 ps at FF               medium    The strip tap leaves the H's centre net, which then   ``make clock-insertion`` at FF: largest
+      (``u_tile_r1_c1`` to ``u_tile_r2_c0``), over the 5 ps              carries the two half nodes alone; the flat clock      difference of neighbouring tiles with its
+      that the integration notes assume, and no check                    check gains the figure with its 5 ps limit            5 ps limit (r041: 1.7 ps)
+      measures it; the strip tap on the centre net's
+      southern leg puts the southern rows 5 ps late
+7.3   The gates and their leaves are sized against the         low       Each gate and its leaves are sized against the aim    tree stage report, branch by branch;
+      target, not their gates cell's aim, so every gated                 of its gates cell                                     flat hold at FF into the gated halves
+      group captures 1.8 to 6.7 ps after its ungated source
+      at SS, against the 5 ps lead that section 11.1.4 states
+7.4   The chains' top segments cross branches 258 times,       low       Open: group each segment's leaves by branch, latest   hold buffers on scan inputs in the routed
+      where 112 would do, and 531 of the 875 hold buffers                branch first; the hold buffers stay within the        netlist
+      sit on scan inputs                                                 1,139 of release 1.0
+7.5   The integration notes and the pending list still give    low       Restated from the release run                         documents at the release run
+      release 1.1's and r039's clock figures
+====  =======================================================  ========  ====================================================  ==========================================
+
+The cases below were worked without a fault: hold and setup from the
+takers to the packer's gated halves and its other registers (hold at FF
+24.1 ps or more), the packer's gate enables, setup from the tiles into the
+takers at SS (111.2 ps with the tile's view, 114.0 ps flat), the drivers'
+lead and the SRAM lead at both corners, the query that finds the takers
+(the same 201 registers as the flat check, none of them gated), scan
+shift with every chain-end flop off the takers' branches, and the
+insertion and balance at SS.

@@ -56,26 +56,21 @@ its port to its synchronizer and no hold relation to either clock.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
-and the Pauli-frame unit. Measured flat on the routed levels of release 1.1
-at the slow corner with the late derate, the insertion is 588.5 ps at its
-latest sink, a register of the top. It averages 522.4 ps over the top's own
-registers, 436.2 ps over the tiles' registers and 365.9 ps over the SRAMs,
-which are clocked early, with 230.6 ps of skew over all sinks (run r032,
-Layouts and sign-off of release 1.1 in the working build).
+and the Pauli-frame unit. Measured flat on the routed levels of release 1.2
+at the slow corner with the late derate, the insertion is 457.2 ps at its
+latest sink, a register of the top. It averages 440.3 ps over the top's own
+registers, 436.2 ps over the tiles' registers and 374.6 ps over the SRAMs,
+which are clocked early, with 92.3 ps of skew over all sinks and 59.0 ps
+over the registers of both levels (r041).
 
 Sign-off counts the port budgets from the mean arrival at the port
 registers, and flat timing from the mean arrival of all registers, which the
-tiles' registers set. In release 1.0 the top's registers were balanced to
-the tiles' registers, 5.9 ps ahead of them on average (r025), so the two
-references agreed. In release 1.1 they are not balanced. The top's
-registers arrive 86.2 ps after the tiles' registers on average, and the
-top's port registers average 484.5 ps at SS in the top's own sign-off run
-(r032). For its repair only, the top's ECO sets a negative min input delay
-equal to that lag on the inputs of the core clock (-74.2 ps on its
-extracted wires, r032), so that the hold repair covers the lag, and flat
-timing meets hold by 11.6 ps at FF and 24.0 ps at SS. The constraints of
-the hand-off views keep the budgets of the interface as written, counted
-from the mean arrival at the port registers.
+tiles' registers set. The top's registers are balanced to the tiles'
+registers, 4.0 ps after them on average at SS (r041), so the two references
+agree within that. The top's ECO repairs data paths only and sets no
+constraint of its own, and flat timing meets hold by 11.6 ps at FF and
+24.0 ps at SS. The constraints of the hand-off views keep the budgets of the
+interface as written, counted from the mean arrival at the port registers.
 
 4.1 The tile within the top
 ---------------------------
@@ -101,44 +96,39 @@ assumes. The assumptions are listed below with the run that set or measured
 each figure.
 
 =====================================================  ===============================  =======================================
-assumption                                             figure assumed                   measured (r032)
+assumption                                             figure assumed                   measured (r041)
 =====================================================  ===============================  =======================================
 clock pin to the tile's registers, late, SS            265 ps budget                    207.6 ps
-difference of mean arrival of neighboring tiles, FF    at most 5 ps                     register means within 2.6 ps at FF,
-                                                                                        clock pins within 2.4 ps at FF and
-                                                                                        3.5 ps at SS
-lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 44.7 ps ahead of the tiles'
-                                                                                        mean at FF and 28.9 ps at SS, the next
-                                                                                        2.5 ps ahead at FF
-lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       latest 34.7 ps behind the tiles' mean
-                                                                                        at FF and 88.7 ps at SS
-lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       66 to 77 ps at SS, 37 to 44 ps at FF
-                                                       96 ps at every corner
-skew over the tile's port registers                    62.5 ps in the functional mode   24.1 ps at SS, 12.8 ps at FF
+difference of mean arrival of neighboring tiles, FF    at most 5 ps                     register means within 1.7 ps and clock
+                                                                                        pins within 1.7 ps at FF, clock pins
+                                                                                        within 2.2 ps at SS
+lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 17.3 ps ahead of the tiles'
+                                                                                        mean at FF, none ahead at SS
+lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       every taker 8.6 ps or more ahead of
+                                                                                        the tiles' mean at FF, latest 11.5 ps
+                                                                                        behind it at SS
+lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       50.3 to 70.8 ps at SS, 25.0 to 39.8 ps
+                                                       96 ps at every corner            at FF
+skew over the tile's port registers                    62.5 ps in the functional mode   24.1 ps at SS, 12.8 ps at FF (r032)
 =====================================================  ===============================  =======================================
 
 Every arrival in the table is the late arrival with the 5% derate, read
-flat on the layouts of r032. The tiles' mean is the mean over all 35,392
-tile registers, and the SRAM lead is taken against the registers of each
-SRAM's own tile. The skew over the port registers is sign-off's figure, the
+flat on the layouts of r041 by ``make clock-insertion``. The tiles' mean is
+the mean over all 35,392 tile registers, and the SRAM lead is taken against
+the registers of each SRAM's own tile. The skew over the port registers is
+sign-off's figure for the tile, which release 1.2 does not change, the
 largest distance of a port register's clock from their mean.
 
-Two assumptions do not hold in release 1.1. The top's registers are no
-longer balanced to the tiles' registers (section 4), and those that take
-the correction and status outputs lag the tiles' registers by up to
-34.7 ps at FF, against the 10 ps that the tile's min output budget of 0
-assumes. Two registers of ingress slice 1 that drive tile inputs lead them
-by 44.7 ps at FF, against the 32 ps that the min input budget of 20 ps
-assumes, and every other driver is within 2.5 ps of the mean or behind it.
-Flat timing, which times every path across a tile's edge, shows that the
-path delays cover both. On the layouts of r032 the paths into a tile meet
-hold at FF by 54.1 ps and the paths out of a tile by 40.0 ps, and the paths
-through the command, syndrome, correction and status ports alone keep
-80.7 ps into the tiles and 77.1 ps out of them. The late clock of most
-drivers costs setup into the tiles instead. The paths into a tile meet
-setup at SS by 88.2 ps, on the path from the sequencer's distance register,
-whose clock arrives at 520.5 ps. The root hop meets setup at SS by 121.6 ps
-and hold at FF by 54.1 ps.
+Every assumption holds in release 1.2. The top's clock tree is balanced to
+the tiles' registers at SS (specification, section 11.1), and its branches
+come earlier than the tiles' trees at FF, so the drivers of tile inputs
+lead the tiles' mean there by up to 17.3 ps and the takers of tile outputs
+come before it. Flat timing, which times every path across a tile's edge,
+shows the path delays that remain. On the layouts of r041 the paths into a
+tile meet hold at FF by 55.0 ps and the paths out of a tile by 29.7 ps, and
+they meet setup at SS by 90.8 ps into a tile and 96.8 ps out of one. The
+link hop between tiles meets setup at SS by 122.9 ps and hold at FF by
+55.0 ps.
 
 5 Supply
 ========

@@ -766,9 +766,10 @@ flank holds a column of eight SRAMs, 4.0 um from the tiles, stacked at a
 mirrored (MY) and the east flank unmirrored, with their pins toward the array.
 The flank is 336.7 um tall and sets the core height. The flanks and the array
 need a width of 2 x (16.72 + 4.0) + 2 x 97.470 + 8.604 = 244.98 um, under
-the 248.24 um that 52% asks for, so the core is 248.238 x 336.690 um and the
-die 252.558 x 341.010 um, or 86,124.8 um2 (r032). The top routes to M7, and
-M8 and M9 carry only power.
+the 248.25 um that 52% asks for. The core takes the nearest whole number of
+sites, 248.238 x 336.690 um, and the die is 252.558 x 341.010 um, or
+86,124.8 um2, as in release 1.1 (r041). The top routes to M7, and M8 and M9
+carry only power.
 
 The array of six-row tiles is 4 x 73.170 + 3 x 9.966 = 322.6 um tall. Its
 top edge stands 2.16 um below the core's, which leaves a strip of 11.86 um
@@ -776,23 +777,22 @@ under the array for the ingress, sequencer, packer and ring node, against
 17.2 um in release 1.0. The stream, ring, scan and reset ports are on the
 south edge, with ``clk`` at its centre. The flat utilization at the
 floorplan counts the cells of both levels and the SRAMs over the core and is
-listed below (r032).
+listed below (r041).
 
 ==============================  ============
 item                            area (um2)
 ==============================  ============
-top cells (5,011)               865.0
-tile cells, 8 x 3,920.5         31,364.4
+top cells (5,056)               869.0
+tile cells, 8 x 3,919.9         31,358.8
 SRAMs, 16 x 16.72 x 42          11,235.8
 core, 248.24 x 336.69           83,579.3
 flat utilization                52.0%
 ==============================  ============
 
-The outline of release 1.0 (246.29 x 341.01 um) is locked as a goal on the
-die area, at most 83,989 um2. Release 1.1 misses it by 2,135.8 um2 at the
-same 52%, because the eight tiles' cells grew by 1,102.3 um2 and the core
-widened from 241.97 to 248.24 um to keep the flat utilization, so the goal
-stands open.
+The die area goal is release 1.1's outline, at most 86,125 um2. The split
+of the top's clock gates by side in release 1.2 added 45 cells and 4.0 um2,
+which rounded up to whole sites would have widened the core by one site
+(0.054 um) and missed the goal by 18 um2.
 
 11 Clock tree and power grid
 ============================
@@ -827,25 +827,35 @@ root                      beside ``clk``, in the south strip        the spine
 H input                   spine, 100 um below the H's centre        the H
 H node                    spine, middle of its taps                 two taps, or two nodes
 tap, row r                spine, at row r's tile clock pins         the clock pins of both tiles of row r
-strip tap                 spine, 2 um below the southern row's      the side cells and the gates cells
-                          tap, fed by that tap's input
+strip tap                 spine, 2 um below the spine's last        the side, takers and gates cells
+                          cell, fed by that cell
 SRAM branch, row r        beside tap r, fed by the tap's input      a flank cell at each flank
 flank cell                flank gap, beside an SRAM pair's pins     the clock pins of the pair
-side cell, west or east   south strip, at the middle of the side's  the side's leaf buffers
-                          ungated registers
-leaf buffer               south strip, at the middle of its run     a run of at most 32 ungated registers
+side cell, west or east   south strip, at the middle of the side's  the leaf buffers of the side's other
+                          other ungated registers                   ungated registers
+takers cell, west or      south strip, at the middle of the side's  the leaf buffers of the side's takers
+east                      takers of tile outputs
+leaf buffer               south strip, at the middle of its run     a run of at most 32 registers of one
+                                                                    branch
 gates cell                south strip, at the middle of one unit's  that unit's clock gates on that side
                           gates on one side
-clock gate                at the middle of its registers            its leaf buffer
-gate leaf                 beside its gate                           the gate's 32 or 64 registers
+clock gate                at the middle of its registers            its leaf buffers
+gate leaf                 at the middle of its run                  a run of at most 32 of the gate's
+                                                                    registers
 ========================  ========================================  ===============================================
 
-The strip tap is one more tap of the H's southern half, beside the tap of
-the southern tile row. The top's registers therefore share the trunk with
-every tile as far as the taps, and the part of their clock that the
-on-chip variation acts on separately is only what follows a tap, as for a
-tile. The strip tap drives six cells in the strip, and each of them starts
-one branch.
+The strip tap hangs on the spine's last net, beside the cell that drives
+it, so that the H's nets carry nothing but the H. Hung on the southern
+half's node, the strip tap put the southern tile rows 6 to 8 ps after the
+northern ones (r036), and on the southern leg of the H's centre net 5 ps
+(r040). The top's registers therefore share the trunk with every tile as
+far as the spine, and the part of their clock that the on-chip variation
+acts on separately is what follows it, for the tiles the H's three levels.
+The strip tap drives eight cells in the strip directly, and each of them
+starts one branch: on each side a side cell, a takers cell, and a gates
+cell for the ingress's and for the packer's gates. A strip cell and side
+cells between the strip tap and the branch cells made the branches later
+and no closer (r037).
 
 11.1.2 Sinks of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -863,9 +873,11 @@ ingress slices, west halves    6 x 32      west end of the strip      west ingre
 ingress slices, east halves    6 x 32      east end of the strip      east ingress gates cell
 packer groups, west halves     6 x 64      west of the clock pin      west packer gates cell
 packer groups, east halves     6 x 64      east of the clock pin      east packer gates cell
-sequencer, ingress framing     about 720   along the strip            side cell and leaf buffers of
+packer capture, sequencer's    201         along the strip            takers cell and leaf buffers of
+quiet flag                                                            their side
+sequencer, ingress framing     about 520   along the strip            side cell and leaf buffers of
 and input stage, packer                                               their side
-capture and output, resets
+output, resets
 ring node                      145         beside the ring ports      ``ring_clk``, the tree builder
 SRAMs                          16          flanks                     SRAM branches of their row
 =============================  ==========  =========================  ================================
@@ -876,7 +888,10 @@ the sequencer's command and distance registers (``cmd_*``,
 ``cfg_distance``) and the per-tile reset registers (``tile_rst_n_q``).
 Those that take tile outputs are the packer's capture registers
 (``data_q``, ``valid_q``) and the sequencer's quiet flag (``change_q``).
-The sequencer's command registers drive all eight tiles, and their side
+The tree stage finds these takers as the fanout of the tiles' output pins
+through combinational cells, the scan outputs left out, and clocks them on
+a branch of their own on each side (section 11.1.4). The sequencer's
+command registers drive all eight tiles, and their side
 follows the placement. No top register drives an SRAM pin, because every
 SRAM request comes from a tile.
 
@@ -893,10 +908,12 @@ a gate of its own, with the same enable, because the halves stand up to
 190 um apart. The placement moves a register whose x strays more than
 30 um from the median of its gate's registers to that median, and the tree
 stage moves each gate to the middle of its registers. Each gate drives its
-32 or 64 registers through one leaf buffer beside it, whose size (BUFx8,
-BUFx12f or BUFx16f) is chosen for the balance below. A gate's own output
-stage is too weak for the 60 ps clock slew limit at TT on that many
-registers (r035). Every gate is held open while its domain is in
+registers through leaf buffers of at most 32 registers each, in runs by x,
+all of one size (BUFx8, BUFx12f or BUFx16f) chosen with the gate's own
+size (ICGx1 to ICGx3) for the balance below. A gate's own output stage is
+too weak for the 60 ps clock slew limit at TT on 32 registers (r035), and
+one leaf on a packer half's 64 registers put 704 clock pins over it
+(r039). Every gate is held open while its domain is in
 reset and, by its test enable ``scan_en``, in shift.
 
 11.1.4 Balance
@@ -914,13 +931,26 @@ against the tiles, than flat timing on extracted wires does, mostly on
 the strip tap's long net (r035), so the branches aim that much after the
 tiles' mean on the estimate.
 
-A branch that is early by more than 8 ps gets delay cells in front of its
-first cell, first a common line in front of the strip tap while the latest
-branch is early, then one in front of each side or gates cell. The last
-cell of each line is chosen among BUFx2, BUFx3, BUFx4 and BUFx6f for the
-delay that brings its branch closest to the target, and each gate's leaf
-size trims its own registers. No later stage moves a clock cell: the route stage
-only reports the arrivals, and the ECO repairs data paths alone.
+Each branch has an aim of its own against that target. The side cells'
+registers aim at it. The gates cells aim 5 ps before it, because each
+gated half takes its data straight from ungated registers of its unit
+(the ingress's input stage, the packer's capture): gated halves 7 to
+12 ps after the ungated registers took 1,165 hold buffers at global route
+(r036). The takers cells aim 8 ps before it, because the top's path to
+them has more wire than a tile's tree, and wire delay does not shrink at
+FF as the cells' delay does: balanced at SS, 94 of the 201 takers lagged
+the tiles' registers by more than 10 ps at FF, by up to 12.5 ps (r039).
+
+A branch that is early on its aim by more than 8 ps gets delay cells in
+front of its first cell, first a common line in front of the strip tap
+while the latest branch is early, then one in front of each branch cell
+at a time. The last cell of each line is chosen among BUFx2, BUFx3, BUFx4
+and BUFx6f for the delay that brings its branch closest to its aim, and a
+branch that was closer to its aim without its last delay cell loses that
+cell. Each gate and its leaves then take the sizes that bring the gate's
+registers closest to the target itself. No later stage moves a clock
+cell: the route stage only reports the arrivals, and the ECO repairs data
+paths alone.
 
 The insertion is budgeted flat at SS in derated terms, as below. The
 tiles' latest register is about 13 ps after their mean, so with the top's
@@ -948,10 +978,16 @@ The tile's port budgets assume, at FF, that the top's registers that drive
 tile inputs lead the tiles' mean by at most 32 ps, that those that take
 tile outputs lag it by at most 10 ps, and that each SRAM's clock leads the
 mean of its own tile's registers by at least 13 ps at FF and by less than
-96 ps at every corner (integration notes, section 4.1). Balancing the
-strip to the tiles at SS holds the first two at FF as long as the strip's
-spread stays small, because the top's and the tile's trees scale alike
-between the corners.
+96 ps at every corner (integration notes, section 4.1). The top's and the
+tile's trees do not scale alike between the corners. Wire delay does not
+shrink at FF as the cells' delay does, and the strip's delay cells shrink
+more than the tile's tree (r034). With the strip tap on the spine, the
+strip's branches carry delay cells in place of a long net, so the top's
+registers, balanced to the tiles at SS, come before them at FF (16.7 ps on
+the mean, r041). The drivers of tile inputs then lead the tiles' mean at FF
+by at most 17.3 ps, and the takers of tile outputs, which aim 8 ps early at
+SS (section 11.1.4), arrive 8.6 ps or more before it (r041). The register
+means of neighbouring tiles differ by at most 1.7 ps at FF (r041).
 
 The SRAMs are clocked early. Each row's SRAM branch leaves the trunk one
 level above the row's tap, and delay cells hold each pair's lead over the

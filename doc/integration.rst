@@ -113,7 +113,8 @@ skew over the tile's port registers                    62.5 ps in the functional
 =====================================================  ===============================  =======================================
 
 Every arrival in the table is the late arrival with the 5% derate, read
-flat on the layouts of r041 by ``make clock-insertion``. The tiles' mean is
+flat on the layouts of r041 by ``make clock-insertion``, which the release
+run r042 rebuilt byte for byte and read the same. The tiles' mean is
 the mean over all 35,392 tile registers, and the SRAM lead is taken against
 the registers of each SRAM's own tile. The skew over the port registers is
 sign-off's figure for the tile, which release 1.2 does not change, the

@@ -12,7 +12,7 @@ it ran and the figures it reported. A record of each stands beside this
 table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027, r029, r032, r033, r040 and r041, and r023 for the checks that it
+r017 to r020, r025 to r027, r029, r032, r033 and r040 to r042, and r023 for the checks that it
 ran), where they are the sign-off command's. DRC counts the router's
 markers. Areas are standard-cell areas of one level, without taps. The
 sign-off command's figures of each whole run stand in runs/signoff.csv. Run
@@ -79,4 +79,6 @@ r038   5dcd902   mesh    tree design 5      +113.9     0         +14.6          
 r039   ed518b5   mesh    sign-off, partial  +108.4     0         +10.5                                  r039_top_tree_split_leaves.rst
 r040   27b8dad   mesh    sign-off           +111.2     0         +13.6                    2,157.3     r040_top_tree_takers.rst
 r041   76c39ba   mesh    sign-off           +82.0      0         +8.2    364       0      2,149.3     r041_top_tree_spine_tap.rst
+r042   6f021eb   tile    release 1.2        +39.1      0         +11.6   0         0      4,668.0     r042_release_1_2.rst
+r042   6f021eb   mesh    release 1.2        +82.0      0         +8.2    364       0      2,149.3     r042_release_1_2.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -33,3 +33,11 @@ proc rule_check_count {report} {
   }
   return $count
 }
+
+# Hold repair options
+# The router's hold repair keeps slack in hand at ends that already meet
+# the margin, and so pads them whenever it runs. This option has it mend
+# the ends under the margin alone.
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}

@@ -81,9 +81,9 @@ report_worst_slack -min
 unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 repair_design
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCENT
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}[hold_repair_options]
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCENT
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}[hold_repair_options]
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 
 detailed_placement

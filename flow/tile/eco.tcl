@@ -43,10 +43,9 @@ if {$setup_slack < $ECO_SETUP_MARGIN || $hold_slack < $ECO_HOLD_MARGIN} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -repair_tns $TNS_END_PERCENT
 
-  # The hold repair also pads ends that meet the margin, so it runs only
-  # where one misses it.
+  # Hold is repaired only where an end misses its margin.
   if {[worst_slack -min] < $ECO_HOLD_MARGIN} {
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}[hold_repair_options]
   }
   detailed_placement
 

@@ -49,11 +49,11 @@ set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 # The tile routes globally in about a second, so the routes are made
 # anew after the repair rather than updated.
-if {$setup_slack < $SETUP_SLACK_MARGIN || $hold_slack < 0} {
+if {$setup_slack < $GROUTE_SETUP_MARGIN || $hold_slack < 0} {
   unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
   repair_design
-  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns $TNS_END_PERCENT
-  repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+  repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN -repair_tns $TNS_END_PERCENT
+  repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}[hold_repair_options]
   set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
   detailed_placement
   global_connect

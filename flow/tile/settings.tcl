@@ -156,10 +156,10 @@ set INSERTION_LIMIT                    265
 # Setup slack kept in hand after the tree for what the routes will add, in ps
 set CTS_SETUP_MARGIN                   15
 
-# Hold is repaired at both corners with this much in hand, in ps. Flat
-# timing across the levels reads hold inside a tile 4 to 6 ps worse than
-# the tile alone, and extraction moves it a few ps more.
-set HOLD_SLACK_MARGIN                  12
+# Hold is repaired at both corners with this much in hand, in ps: the
+# ECO's margin below and the 2.4 to 3.0 ps by which extraction lowered the
+# worst hold at FF after the tree (r044). Ends that meet it get no buffer.
+set HOLD_SLACK_MARGIN                  10
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -169,6 +169,11 @@ set HOLD_SLACK_MARGIN                  12
 set GRT_LAYER_ADJUSTMENTS {
   M2-M6    0.25
 }
+# Setup slack that the repair on global routes keeps in hand, in ps. The
+# router reads wires 8% heavier than sign-off's extraction, about 12 ps
+# on the tile's longest paths, and a repair that ran only below 0 ps left
+# them 20 ps short of release 1.2's sign-off slack (r044).
+set GROUTE_SETUP_MARGIN                15
 # Detailed routing starts only from setup slack above this, in ps
 set ROUTE_WNS_LIMIT                    -25
 

@@ -5,10 +5,10 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 open_timing $RESULTS_DIR/7_route.odb $TIMING_CORNERS
-read_constraints
 
 set block [ord::get_db_block]
 extract_for_timing $RCX_RULES
+read_constraints
 set before [slack_table "Slack on extracted wires, before the ECO"]
 puts $before
 
@@ -95,6 +95,7 @@ detailed_route -output_drc $RESULTS_DIR/reports/eco_drc.rpt -verbose 1
 global_connect
 
 extract_for_timing $RCX_RULES
+read_constraints
 set after [slack_table "Slack on extracted wires, after the ECO"]
 puts $after
 

@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 open_timing $RESULTS_DIR/$::env(FINAL_SOURCE).odb $TIMING_CORNERS
-read_constraints
 
 # Fill
 filler_placement $FILL_CELLS
@@ -22,6 +21,7 @@ write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $RESULTS_
 # Checks
 set violations [rule_check_count $RESULTS_DIR/reports/final_drc.rpt]
 extract_for_timing $RCX_RULES
+read_constraints
 set table [slack_table "Slack on extracted wires"]
 puts $table
 set clocks [clock_table "Late clock arrival on extracted wires at the slow corner, derated, in ps"]

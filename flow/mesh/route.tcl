@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 open_timing $RESULTS_DIR/6_cts.odb $TIMING_CORNERS
-read_constraints
 
 # Global route
 # M8 and M9 carry only power, so signals and clocks stop at M7.
@@ -15,8 +14,13 @@ global_route -congestion_report_file $RESULTS_DIR/reports/congestion.rpt
 
 # Balance on the global routes
 # The tree stage set the balance, and this stage moves no clock cell; the
-# arrivals are only reported.
+# arrivals are only reported. The port budgets count from the register
+# nearest the mean arrival, so the constraints are read again once the
+# wires are known. Read on bare wires, they took a register 25 ps after
+# the mean and read the top's worst input paths 22 ps short of sign-off
+# (r043).
 estimate_parasitics -global_routing
+read_constraints
 set clocks [clock_table "Late clock arrival at the slow corner on global routes, derated, in ps"]
 puts $clocks
 

@@ -14,15 +14,16 @@ foreach lib [corner_libraries $corner] {
 read_db $RESULTS_DIR/final.odb
 source $SET_RC_TCL
 
-# The view's constraints leave out the driving cells of the inputs, which
-# the model would otherwise count into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-
 set views $RESULTS_DIR/views
 file mkdir $views
 extract_for_timing $RCX_RULES
+
+# The view's constraints leave out the driving cells of the inputs, which
+# the model would otherwise count into every arc. They are read on the
+# extracted wires, from which the port budgets take their register.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 write_spef $views/${DESIGN_NAME}_$corner.spef
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME $views/${DESIGN_NAME}_$corner.lib
 

@@ -95,9 +95,25 @@ $(MESH_DIR)/5_1_stitch.odb: $(MESH_DIR)/5_1_global.odb $(MESH_TILE_SCAN) $(MESH_
 $(MESH_DIR)/5_2_detail.odb: $(MESH_DIR)/5_1_stitch.odb $(MESH_SCRIPTS)/detail_place.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,detail_place,$(MESH_DIR)/logs/5_2_detail.log)
 
+# The tree stage orders the top's chain segments by clock branch, and the
+# scan check holds the order to the rule and the stitched chains.
+MESH_CORE_CHAINS  := 16
+MESH_ORDER_CHECK   = python3 scripts/check_floorplan.py --chains $(MESH_CORE_CHAINS)
+
 $(MESH_DIR)/6_cts.odb: $(MESH_DIR)/5_2_detail.odb $(MESH_SDC_FILES) $(MESH_TILE_LIBS) \
-                      $(MESH_SCRIPTS)/cts.tcl $(MESH_SCRIPTS)/timing.tcl flow/scan_order.tcl $(MESH_SETTINGS)
+                      $(MESH_SCRIPTS)/cts.tcl $(MESH_SCRIPTS)/timing.tcl flow/scan_order.tcl $(MESH_SETTINGS) \
+                      scripts/check_floorplan.py
 	$(call mesh_stage,cts,$(MESH_DIR)/logs/6_cts.log)
+	$(MESH_ORDER_CHECK) --scan-order $(MESH_DIR)/reports/scan_order.tsv \
+	  --scan-chains $(MESH_DIR)/reports/scan_chains.txt > $(MESH_DIR)/reports/scan_order_check.rpt \
+	  || { cat $(MESH_DIR)/reports/scan_order_check.rpt; exit 1; }
+
+# The order check must refuse the small bad case in tests/cases/scan_order.
+MESH_ORDER_CASE   := tests/cases/scan_order
+
+test-check-scan-order: scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --chains 3 --expect-fail $(MESH_ORDER_CASE)/expected_failures.txt \
+	  --scan-order $(MESH_ORDER_CASE)/bad_order.tsv --scan-chains $(MESH_ORDER_CASE)/chains.txt
 
 $(MESH_DIR)/7_route.odb: $(MESH_DIR)/6_cts.odb $(MESH_SCRIPTS)/route.tcl $(MESH_SCRIPTS)/timing.tcl $(MESH_SETTINGS)
 	$(call mesh_stage,route,$(MESH_DIR)/logs/7_route.log)
@@ -207,4 +223,5 @@ $(MESH_DIR)/ufd_mesh_route.png $(MESH_DIR)/ufd_mesh_clock.png $(MESH_DIR)/ufd_me
 clean-mesh:
 	rm -rf $(MESH_DIR)
 
-.PHONY: floorplan-mesh place-mesh cts-mesh route-mesh gds-mesh views-mesh power-sources check-power-sources test-check-power-sources picture-mesh clean-mesh
+.PHONY: floorplan-mesh place-mesh cts-mesh route-mesh gds-mesh views-mesh power-sources check-power-sources test-check-power-sources picture-mesh clean-mesh \
+        test-check-scan-order

@@ -69,11 +69,51 @@ proc remove_unloaded {inst} {
   }
 }
 
+# The scan flops ahead of a lockup latch, from the head of the chain, and
+# the net that feeds the first of them
+proc chain_flops {lockup repeaters_name} {
+  upvar $repeaters_name repeaters
+  set limit [llength [[ord::get_db_block] getInsts]]
+  set flops {}
+  set net [[$lockup findITerm D] getNet]
+  while {[set flop [chain_source $net repeaters]] ne ""} {
+    if {[llength $flops] > $limit} {
+      error "the chain ahead of [$lockup getName] does not end"
+    }
+    set flops [linsert $flops 0 $flop]
+    set net [[$flop findITerm SI] getNet]
+  }
+  if {[llength $flops] == 0} {
+    error "no scan flop ahead of [$lockup getName]"
+  }
+  return [list $flops $net]
+}
+
+# Stitches the flops in the given order from the head net to the latch,
+# and removes the repeaters that are left without loads.
+proc restitch {head flops lockup repeaters} {
+  set previous $head
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set data_input [$lockup findITerm D]
+  $data_input disconnect
+  $data_input connect $previous
+  foreach repeater [lsort -unique $repeaters] {
+    set inst [[ord::get_db_block] findInst $repeater]
+    if {$inst ne "NULL"} {
+      remove_unloaded $inst
+    }
+  }
+}
+
 # Regroups the flops ahead of each named lockup latch and returns the
 # number of links between leaves before and after.
 proc regroup_chains {lockups} {
   set block [ord::get_db_block]
-  set limit [llength [$block getInsts]]
   set before 0
   set after 0
   foreach name $lockups {
@@ -81,21 +121,9 @@ proc regroup_chains {lockups} {
     if {$lockup eq "NULL"} {
       error "no lockup latch $name"
     }
-
-    # Walk back from the latch to the head of the chain
-    set flops {}
     set repeaters {}
-    set net [[$lockup findITerm D] getNet]
-    while {[set flop [chain_source $net repeaters]] ne ""} {
-      if {[llength $flops] > $limit} {
-        error "the chain ahead of $name does not end"
-      }
-      set flops [linsert $flops 0 $flop]
-      set net [[$flop findITerm SI] getNet]
-    }
-    if {[llength $flops] == 0} {
-      error "no scan flop ahead of $name"
-    }
+
+    lassign [chain_flops $lockup repeaters] flops net
 
     # Leaves in the order of first arrival
     set groups [dict create]
@@ -110,27 +138,121 @@ proc regroup_chains {lockups} {
     }
     incr after [expr {[dict size $groups] - 1}]
 
-    # Restitch
-    set previous $net
-    foreach members [dict values $groups] {
-      foreach flop $members {
-        set scan_input [$flop findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set previous [[$flop findITerm QN] getNet]
-      }
-    }
-    set data_input [$lockup findITerm D]
-    $data_input disconnect
-    $data_input connect $previous
-
-    # Repeaters that fed only scan inputs are left without loads.
-    foreach repeater [lsort -unique $repeaters] {
-      set inst [$block findInst $repeater]
-      if {$inst ne "NULL"} {
-        remove_unloaded $inst
-      }
-    }
+    restitch $net [concat {*}[dict values $groups]] $lockup $repeaters
   }
   return [list $before $after]
+}
+
+# ----------------------------------------------------------------------------
+# Order by clock branch
+# ----------------------------------------------------------------------------
+
+# Mean late arrival of the rising clock at a list of pins
+proc late_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# Reorders the flops ahead of each named lockup latch by the clock branch
+# that the dict branches gives for each flop's name: branches latest
+# first, in each branch its leaves latest first, and on each leaf the
+# flops in their present order. Every link that leaves a leaf or a branch
+# then runs from a later clock to an earlier one, which is the safe side
+# for hold, and a chain crosses between branches once for each branch it
+# reaches after its first. Writes one line for each flop to the report
+# and returns the links between branches and between leaves before and
+# after.
+proc order_by_branch {lockups branches report} {
+  set block [ord::get_db_block]
+
+  # Chains and arrivals
+  set chains {}
+  set branch_pins [dict create]
+  foreach name $lockups {
+    set lockup [$block findInst $name]
+    if {$lockup eq "NULL"} {
+      error "no lockup latch $name"
+    }
+    set repeaters {}
+    lassign [chain_flops $lockup repeaters] flops head
+    foreach flop $flops {
+      if {![dict exists $branches [$flop getName]]} {
+        error "[$flop getName] on the chain of $name hangs on no branch"
+      }
+      dict lappend branch_pins [dict get $branches [$flop getName]] [$flop findITerm CLK]
+    }
+    lappend chains [list $lockup $flops $head $repeaters]
+  }
+  set branch_time [dict map {branch pins} $branch_pins {late_arrival $pins}]
+
+  set counts [dict create branches_before 0 branches_after 0 leaves_before 0 leaves_after 0]
+  set out [open $report w]
+  puts $out [join {chain position flop leaf branch leaf_arrival_ps branch_arrival_ps} \t]
+  foreach chain $chains {
+    lassign $chain lockup flops head repeaters
+
+    # Branches, then leaves, latest first
+    set leaf_pins [dict create]
+    set leaf_flops [dict create]
+    set branch_leaves [dict create]
+    foreach flop $flops {
+      set clock_pin [$flop findITerm CLK]
+      set leaf [[$clock_pin getNet] getName]
+      set branch [dict get $branches [$flop getName]]
+      dict lappend leaf_pins $leaf $clock_pin
+      dict lappend leaf_flops $leaf $flop
+      if {![dict exists $branch_leaves $branch] || $leaf ni [dict get $branch_leaves $branch]} {
+        dict lappend branch_leaves $branch $leaf
+      }
+    }
+    set leaf_time [dict map {leaf pins} $leaf_pins {late_arrival $pins}]
+    set order {}
+    foreach branch [lsort -command [list by_time $branch_time] [dict keys $branch_leaves]] {
+      foreach leaf [lsort -command [list by_time $leaf_time] [dict get $branch_leaves $branch]] {
+        lappend order {*}[dict get $leaf_flops $leaf]
+      }
+    }
+
+    # Links between branches and leaves
+    foreach {key list} [list before $flops after $order] {
+      set previous_leaf ""
+      set previous_branch ""
+      foreach flop $list {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        set branch [dict get $branches [$flop getName]]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+          dict incr counts leaves_$key
+        }
+        if {$previous_branch ne "" && $branch ne $previous_branch} {
+          dict incr counts branches_$key
+        }
+        set previous_leaf $leaf
+        set previous_branch $branch
+      }
+    }
+
+    restitch $head $order $lockup $repeaters
+    set position 0
+    foreach flop $order {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      set branch [dict get $branches [$flop getName]]
+      puts $out [join [list [$lockup getName] $position [$flop getName] $leaf $branch \
+        [format %.2f [dict get $leaf_time $leaf]] [format %.2f [dict get $branch_time $branch]]] \t]
+      incr position
+    }
+  }
+  close $out
+  return $counts
+}
+
+# Sort order of names by a dict of times, latest first, ties by name
+proc by_time {times a b} {
+  set difference [expr {[dict get $times $b] - [dict get $times $a]}]
+  if {$difference != 0} {
+    return [expr {$difference > 0 ? 1 : -1}]
+  }
+  return [string compare $a $b]
 }

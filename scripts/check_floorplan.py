@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_floorplan.py
-# Floorplan, pin and scan targets of the placed tile
+# Floorplan, pin and scan targets of the placed tile and top
 # ============================================================================
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -496,31 +497,141 @@ def check_scan(design, directions, stitched, report):
                   f"{SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops, each ended by a negative-level latch")
 
 
+def read_segments(path):
+    """Top flops of each core chain ahead of its lockup latch, as stitched"""
+    segments = {}
+    chain = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.fullmatch(r"chain (\d+)", line.strip())
+            if match:
+                chain = int(match.group(1))
+                segments[chain] = []
+                continue
+            name = line.strip()
+            if not name or chain is None:
+                continue
+            if name.endswith("(lockup)"):
+                chain = None
+                continue
+            segments[chain].append(name)
+    return segments
+
+
+def read_order(path):
+    """Rows of the tree stage's scan order report, by chain in order"""
+    chains = defaultdict(list)
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise CheckError(f"{path} holds no flop")
+    for row in rows:
+        match = re.fullmatch(r"scan_lockup_(\d+)", row["chain"])
+        if not match:
+            raise CheckError(f"{path}: chain {row['chain']} is no lockup latch")
+        chains[int(match.group(1))].append(
+            (int(row["position"]), row["flop"], row["leaf"], row["branch"],
+             float(row["leaf_arrival_ps"]), float(row["branch_arrival_ps"])))
+    for chain, flops in chains.items():
+        flops.sort()
+        if [flop[0] for flop in flops] != list(range(len(flops))):
+            raise CheckError(f"{path}: chain {chain} has gaps in its positions")
+    return chains
+
+
+def runs(values):
+    """Values in their order, each run of equal neighbours once"""
+    return [value for index, value in enumerate(values) if index == 0 or values[index - 1] != value]
+
+
+def check_scan_order(order, segments, chains, report):
+    # Chains and their flops
+    problems = []
+    if sorted(order) != list(range(chains)):
+        problems.append(f"chains {sorted(order)} where {chains} are stitched")
+    for chain in range(chains):
+        stitched = segments.get(chain, [])
+        ordered = [flop[1] for flop in order.get(chain, [])]
+        if sorted(ordered) != sorted(stitched):
+            problems.append(f"chain {chain} holds {len(ordered)} flops where {len(stitched)} were stitched, "
+                            f"{len(set(ordered) ^ set(stitched))} differ")
+        elif len(set(ordered)) != len(ordered):
+            problems.append(f"chain {chain} meets a flop twice")
+    lengths = [len(flops) for flops in order.values()]
+    report.record("scan_order_chains", not problems,
+                  "; ".join(problems[:3]) if problems else
+                  f"{len(order)} segments of {min(lengths)} to {max(lengths)} flops, as stitched")
+
+    # Branches and leaves in one run each
+    problems = []
+    crossings = 0
+    for chain, flops in sorted(order.items()):
+        branches = runs([flop[3] for flop in flops])
+        leaves = runs([flop[2] for flop in flops])
+        crossings += len(branches) - 1
+        if len(branches) != len(set(branches)):
+            problems.append(f"chain {chain} returns to a branch ({len(branches)} runs of {len(set(branches))})")
+        if len(leaves) != len(set(leaves)):
+            problems.append(f"chain {chain} returns to a leaf")
+    report.record("scan_order_branches", not problems,
+                  "; ".join(problems[:3]) if problems else
+                  f"{crossings} links between branches, the fewest that the segments allow")
+
+    # Latest clock first
+    problems = []
+    for chain, flops in sorted(order.items()):
+        for previous, flop in zip(flops, flops[1:]):
+            if flop[3] != previous[3] and flop[5] > previous[5]:
+                problems.append(f"chain {chain} goes from {previous[3]} at {previous[5]:.1f} ps "
+                                f"to the later {flop[3]} at {flop[5]:.1f} ps")
+            elif flop[3] == previous[3] and flop[2] != previous[2] and flop[4] > previous[4]:
+                problems.append(f"chain {chain} goes from {previous[2]} at {previous[4]:.1f} ps "
+                                f"to the later {flop[2]} at {flop[4]:.1f} ps")
+    report.record("scan_order_arrivals", not problems,
+                  "; ".join(problems[:3]) if problems else
+                  "every link between leaves or branches runs to an earlier clock")
+
+    # Balance
+    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
+    report.record("scan_order_balance", balanced,
+                  f"segments of {min(lengths)} to {max(lengths)} flops" if lengths else "no segment")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Floorplan, pin and scan targets of the placed tile")
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting area")
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    parser = argparse.ArgumentParser(description="Floorplan, pin and scan targets of the placed tile and top")
+    parser.add_argument("--def", dest="def_file", help="placed tile")
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting area")
+    parser.add_argument("--settings")
+    parser.add_argument("--lef", action="append")
     parser.add_argument("--stitched", action="store_true", help="the chains must be stitched")
+    parser.add_argument("--scan-order", help="the top's scan order report of the tree stage")
+    parser.add_argument("--scan-chains", help="the top's chains as stitched")
+    parser.add_argument("--chains", type=int, default=SCAN_CHAINS, help="core chains of the top")
     parser.add_argument("--expect-fail", help="file of checks that must fail")
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.settings)
-        sizes, directions, layers, sites = read_lefs(args.lef)
-        design = read_def(args.def_file)
-        cell_area, _ = netlist_area(args.netlist, sizes)
-        core = core_box(design, sites)
-        check_settings(settings, report)
-        check_outline(design, core, cell_area, report)
-        check_pins(design, core, settings, layers, report)
-        check_scan(design, directions, args.stitched, report)
+        if args.scan_order:
+            if not args.scan_chains:
+                raise CheckError("--scan-order needs --scan-chains")
+            check_scan_order(read_order(args.scan_order), read_segments(args.scan_chains), args.chains, report)
+        else:
+            if not (args.def_file and args.netlist and args.settings and args.lef):
+                raise CheckError("the tile's checks need --def, --netlist, --settings and --lef")
+            settings = read_settings(args.settings)
+            sizes, directions, layers, sites = read_lefs(args.lef)
+            design = read_def(args.def_file)
+            cell_area, _ = netlist_area(args.netlist, sizes)
+            core = core_box(design, sites)
+            check_settings(settings, report)
+            check_outline(design, core, cell_area, report)
+            check_pins(design, core, settings, layers, report)
+            check_scan(design, directions, args.stitched, report)
     except (OSError, CheckError, ValueError, KeyError, IndexError) as error:
         report.show()
         print(f"ERROR the check could not run: {error}")

@@ -257,6 +257,94 @@ foreach item [lrange $unplaced 0 19] {
   lappend lines "  $item"
 }
 
+# ----------------------------------------------------------------------------
+# Top chain segments
+# ----------------------------------------------------------------------------
+
+# Each core chain's top segment runs from its scan input to its lockup
+# latch. A link crosses between the strip's branches where its two flops
+# hang below different branch cells. Hold buffers on scan inputs are those
+# whose output reaches the SI pin of a top flop through buffers alone.
+if {$level eq "mesh"} {
+  source [file join $flow_dir scan_order.tcl]
+
+  proc clock_branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[regexp $::STRIP_BRANCH_PATTERN [$inst getName]]} {
+        return [$inst getName]
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    error "[$flop getName] hangs on no branch of the strip"
+  }
+
+  set crossings 0
+  set segment_links 0
+  set touched 0
+  for {set c 0} {$c < $CORE_CHAINS} {incr c} {
+    set lockup [$block findInst "scan_lockup_$c"]
+    if {$lockup eq "NULL"} {
+      error "no lockup latch scan_lockup_$c"
+    }
+    set passed {}
+    lassign [chain_flops $lockup passed] flops head
+    set branches [lmap flop $flops {clock_branch $flop}]
+    incr touched [llength [lsort -unique $branches]]
+    for {set i 1} {$i < [llength $branches]} {incr i} {
+      incr segment_links
+      if {[lindex $branches $i] ne [lindex $branches [expr {$i - 1}]]} {
+        incr crossings
+      }
+    }
+  }
+
+  proc feeds_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return 1
+      }
+      if {$depth < 16 && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [feeds_scan_input $output [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  set on_scan_inputs 0
+  foreach buffer $buffers {
+    set net [[[$block findInst [lindex $buffer 0]] findITerm Y] getNet]
+    if {[feeds_scan_input $net 0]} {
+      incr on_scan_inputs
+    }
+  }
+
+  lappend lines "" "Top chain segments"
+  lappend lines [format "%-65s %8d" "links between flops of the segments" $segment_links]
+  lappend lines [format "%-65s %8d" "links that cross between the strip's branches" $crossings]
+  lappend lines [format "%-65s %8d" "fewest crossings, one less than the branches of each segment" \
+    [expr {$touched - $CORE_CHAINS}]]
+  lappend lines [format "%-65s %8d" "hold buffers on the scan inputs of top flops" $on_scan_inputs]
+}
+
 set report [open $report_path w]
 puts $report [join $lines \n]
 close $report

@@ -412,14 +412,6 @@ clock_tree_synthesis \
   -root_buf $CLOCK_ROOT_CELL \
   {*}[tree_options $CLOCK_MAX_SKEW 0]
 
-# The top's chain segments are regrouped along the leaves of their tree.
-source [file join [file dirname [info script]] .. scan_order.tcl]
-set lockups {}
-for {set c 0} {$c < $CORE_CHAINS} {incr c} {
-  lappend lockups "scan_lockup_$c"
-}
-lassign [regroup_chains $lockups] links_before links_after
-
 # Macros on the trunk
 dict for {key iterm} $tiles {
   lassign [split $key ,] row column
@@ -639,6 +631,31 @@ foreach inst $trunk_cells {
 }
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# The top's chain segments are ordered by the balanced tree: branches
+# latest first, then leaves, so that each segment crosses between branches
+# as few times as it can and every crossing goes from a later clock to an
+# earlier one.
+source [file join [file dirname [info script]] .. scan_order.tcl]
+set lockups {}
+for {set c 0} {$c < $CORE_CHAINS} {incr c} {
+  lappend lockups "scan_lockup_$c"
+}
+set branch_of [dict create]
+dict for {name branch} $strip_branches {
+  foreach iterm [lindex $branch 2] {
+    dict set branch_of [[$iterm getInst] getName] $name
+  }
+}
+set links [order_by_branch $lockups $branch_of $RESULTS_DIR/reports/scan_order.tsv]
+set links_before [dict get $links leaves_before]
+set links_after [dict get $links leaves_after]
+puts "chain links between branches: [dict get $links branches_before] to [dict get $links branches_after], between leaves: $links_before to $links_after"
+estimate_parasitics -placement
+
 # A branch cannot be made faster here, so an SRAM pair that leads by less
 # than the request paths need stops the stage.
 dict for {key pins} $srams {
@@ -744,6 +761,7 @@ lappend lines [format "  %-36s %8s" "strip delay line" "$strip_cells cells, last
 lappend lines [format "  %-36s %8s" "gates by size" $gate_cells]
 lappend lines [format "  %-36s %8s" "gate leaves by size" $leaf_sizes]
 lappend lines [format "  %-36s %8s" "chain links between clock leaves" "$links_before to $links_after"]
+lappend lines [format "  %-36s %8s" "chain links between branches" "[dict get $links branches_before] to [dict get $links branches_after]"]
 lappend lines [format "  %-36s %8d" "delay cells" $delay_cells]
 lappend lines [format "  %-36s %8d" "trunk cells with delay cells" [llength $trunk_cells]]
 set fast_pins [scene_arrival [dict values $tiles] func_fast]

@@ -203,6 +203,8 @@ set CLOCK_GATE_CELLS                    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICG
 set CLOCK_GATE_LEAF_CELLS               {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set CLOCK_LEAF_CELL                     BUFx12f_ASAP7_75t_R
 set CLOCK_LEAF_SINKS                    32
+# Branch cells of the strip, one for each kind of sink on each side
+set STRIP_BRANCH_PATTERN                {^clk_strip_(west|east)_[a-z]+$}
 
 # The SRAMs and the top's own registers are balanced, on late arrivals at
 # the slow corner, to the tile's registers: the arrival at the tile's clock

@@ -159,12 +159,15 @@ proc late_arrival {iterms} {
 # Reorders the flops ahead of each named lockup latch by the clock branch
 # that the dict branches gives for each flop's name: branches latest
 # first, in each branch its leaves latest first, and on each leaf the
-# flops in their present order. Every link that leaves a leaf or a branch
-# then runs from a later clock to an earlier one, which is the safe side
-# for hold, and a chain crosses between branches once for each branch it
-# reaches after its first. Writes one line for each flop to the report
-# and returns the links between branches and between leaves before and
-# after.
+# flops in their present order, all by late arrival on the estimate at
+# hand. A chain then crosses between branches once for each branch it
+# reaches after its first, towards an earlier estimated clock. Below the
+# strip tap two branches share no clock path, so the derates still take
+# most crossings under the hold margin at FF, and the repair buffers them.
+# The latch moves to the leaf of the new last flop, which the stitch had
+# left on the leaf of the old one. Writes one line for each flop to the
+# report and returns the links between branches and between leaves before
+# and after.
 proc order_by_branch {lockups branches report} {
   set block [ord::get_db_block]
 
@@ -235,6 +238,9 @@ proc order_by_branch {lockups branches report} {
     }
 
     restitch $head $order $lockup $repeaters
+    set latch_clock [$lockup findITerm CLK]
+    $latch_clock disconnect
+    $latch_clock connect [[[lindex $order end] findITerm CLK] getNet]
     set position 0
     foreach flop $order {
       set leaf [[[$flop findITerm CLK] getNet] getName]

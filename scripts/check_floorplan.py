@@ -589,7 +589,7 @@ def check_scan_order(order, segments, chains, report):
                                 f"to the later {flop[2]} at {flop[4]:.1f} ps")
     report.record("scan_order_arrivals", not problems,
                   "; ".join(problems[:3]) if problems else
-                  "every link between leaves or branches runs to an earlier clock")
+                  "every link between leaves or branches runs to an earlier estimated late arrival")
 
     # Balance
     balanced = bool(lengths) and max(lengths) - min(lengths) <= 1

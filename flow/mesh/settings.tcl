@@ -281,14 +281,16 @@ set SETUP_SLACK_MARGIN                  20
 set SLEW_MARGIN                         20
 set HOLD_SLACK_MARGIN                   15
 
-# The ECO round on extracted wires aims at what sign-off asks, with a
-# little hold in hand for the fast corner's own extraction. Routed
-# detours left a tile's write-data output driving 40 fF, 17 ps over the
-# 320 ps slew limit at SS (r041), so a net over its limit gets a buffer
-# beside its driver.
+# The ECO round on extracted wires aims at what sign-off asks. Its hold
+# margin covers sign-off's extraction, which read the top's input-port
+# hold at FF up to 6.1 ps worse than the flow's, with the constraints read
+# after extraction in both (design review, section 8). Routed detours left
+# a tile's write-data output driving 40 fF, 17 ps over the 320 ps slew
+# limit at SS (r041), so a net over its limit gets a buffer beside its
+# driver.
 set ECO_SLEW_BUFFER                     BUFx4_ASAP7_75t_R
 set ECO_SETUP_MARGIN                    5
-set ECO_HOLD_MARGIN                     5
+set ECO_HOLD_MARGIN                     7
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -156,9 +156,10 @@ set INSERTION_LIMIT                    265
 # Setup slack kept in hand after the tree for what the routes will add, in ps
 set CTS_SETUP_MARGIN                   15
 
-# Hold is repaired at both corners with this much in hand, in ps: the
-# ECO's margin below and the 2.4 to 3.0 ps by which extraction lowered the
-# worst hold at FF after the tree (r044). Ends that meet it get no buffer.
+# Hold is repaired at both corners with this much in hand, in ps. It
+# covers the ECO's margin below and the 2 to 4 ps by which extraction
+# lowered the worst hold at FF after the tree (r044). Ends that meet it
+# get no buffer.
 set HOLD_SLACK_MARGIN                  10
 
 # ----------------------------------------------------------------------------
@@ -182,8 +183,9 @@ set ROUTE_WNS_LIMIT                    -25
 # ----------------------------------------------------------------------------
 
 # Slack in ps that the routed tile must keep at its own extraction, or the
-# ECO repairs it. Setup keeps a little for sign-off's extraction, and hold
-# the 4 to 6 ps that flat timing reads worse than the tile alone.
+# ECO repairs it. Both keep a little for sign-off's extraction, which read
+# the tile's hold at FF up to 3.5 ps worse than the flow's (design review,
+# section 8).
 set ECO_SETUP_MARGIN                   5
 set ECO_HOLD_MARGIN                    6
 

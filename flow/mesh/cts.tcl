@@ -679,7 +679,7 @@ puts $before
 
 repair_design -slew_margin $SLEW_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN {*}[hold_repair_options]
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin $HOLD_SETUP_MARGIN {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

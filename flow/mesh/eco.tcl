@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # constraints stay as the tree and route stages left them.
 global_route -start_incremental
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}[hold_repair_options]
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -setup_margin $HOLD_SETUP_MARGIN {*}[hold_repair_options]
 
 # Slew on routed detours
 # A net over its slew limit on extracted wires gets a buffer beside its

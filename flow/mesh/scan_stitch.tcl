@@ -208,8 +208,8 @@ if {[llength $core_flops] < $CORE_CHAINS || [llength $ring_flops] == 0} {
 # Each segment runs east along the lower half of its band and back west
 # along the upper half, so it ends on the side of the first tile.
 #
-# The flop of each band nearest the chain's output port is kept back to
-# close the chain after the last tile. A tile's chain ends on a
+# The reset flop of each band nearest the chain's output port is kept back
+# to close the chain after the last tile. A tile's chain ends on a
 # negative-level latch, whose half-cycle path could not reach the port
 # within the scan output budget at the functional period.
 set core_flops [lsort -integer -index 2 $core_flops]
@@ -221,9 +221,15 @@ for {set c 0} {$c < $CORE_CHAINS} {incr c} {
   set box [[lindex [[$block findBTerm "$SCAN_OUT_PORT\[$c\]"] getBPins] 0] getBBox]
   set port_x [$box xMin]
   set port_y [$box yMin]
-  set nearest [lindex [lsort -integer -index 0 [lmap flop $band {
-    lassign $flop - x y
-    list [expr {abs($x - $port_x) + abs($y - $port_y)}] $flop
+  set candidates [lsearch -all -inline -glob -index 0 [lmap flop $band {
+    list [[lindex $flop 0] getName] $flop
+  }] $SCAN_TAIL_PATTERN]
+  if {[llength $candidates] == 0} {
+    error "band $c holds no flop that matches $SCAN_TAIL_PATTERN"
+  }
+  set nearest [lindex [lsort -integer -index 0 [lmap candidate $candidates {
+    lassign [lindex $candidate 1] - x y
+    list [expr {abs($x - $port_x) + abs($y - $port_y)}] [lindex $candidate 1]
   }]] 0 1]
   lappend tails [lindex $nearest 0]
   set band [lsearch -all -inline -not -exact $band $nearest]

@@ -135,6 +135,12 @@ set RING_CLOCK_PORT                     ring_clk
 set CORE_CHAINS                         16
 set RING_CHAIN                          16
 set LOCKUP_CELL                         DLLx1_ASAP7_75t_R
+
+# The flop that closes a core chain drives its scan output, which must be
+# known once reset ends (the four-state run), so it is taken among the
+# flops that synthesis names as reset ones. A data register without reset
+# there left scan_out[1] unknown after reset (r045).
+set SCAN_TAIL_PATTERN                   {*$_SDFF*}
 set SCAN_FLOP_MAP {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
@@ -280,6 +286,13 @@ set SETUP_SLACK_MARGIN                  20
 # pins of the routed top were over the 320 ps limit (r035, r036).
 set SLEW_MARGIN                         20
 set HOLD_SLACK_MARGIN                   15
+
+# Setup slack that every hold repair of the top leaves in hand, in ps.
+# Without it the tree stage's repair put two buffers ahead of the whole
+# fanout of s_axis_syn_tvalid for the hold of one register, and the top's
+# worst setup fell to +48.1 ps (r045), where release 1.2 signed off at
+# +82.0 ps.
+set HOLD_SETUP_MARGIN                   80
 
 # The ECO round on extracted wires aims at what sign-off asks. Its hold
 # margin covers sign-off's extraction, which read the top's input-port

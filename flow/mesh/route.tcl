@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 open_timing $RESULTS_DIR/6_cts.odb $TIMING_CORNERS
+read_constraints
 
 # Global route
 # M8 and M9 carry only power, so signals and clocks stop at M7.

@@ -242,11 +242,12 @@ set CLOCK_TAKER_LEAD                    8
 # figure less the difference.
 set TILE_MEAN_BELOW_LATEST              7.3
 
-# The placement estimate reads the strip's branches 8.7 ps later, against
-# the tiles, than flat timing on extracted wires does (+7.6 against
-# -1.1 ps, r035), mostly on the strip tap's long net, so the branches aim
-# that much after the tiles' mean.
-set STRIP_ESTIMATE_MARGIN               8.7
+# The placement estimate reads the strip's branches later, against the
+# tiles, than the flow's extraction does, by 8.7 ps in r035, 3.9 ps in
+# r042 and -4.8 ps in r045, as the routes of the strip's clock nets vary.
+# The branches aim the mean of the three after the tiles' mean, which
+# leaves about 7 ps either way of the 10 ps that the balance allows.
+set STRIP_ESTIMATE_MARGIN               2.6
 
 # The last delay cell in front of the strip's cell is chosen from these,
 # for the delay that brings the top's registers closest to the target.

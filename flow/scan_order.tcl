@@ -156,24 +156,28 @@ proc late_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
-# Reorders the flops ahead of each named lockup latch by the clock branch
-# that the dict branches gives for each flop's name: branches latest
-# first, in each branch its leaves latest first, and on each leaf the
-# flops in their present order, all by late arrival on the estimate at
-# hand. A chain then crosses between branches once for each branch it
-# reaches after its first, towards an earlier estimated clock. Below the
-# strip tap two branches share no clock path, so the derates still take
-# most crossings under the hold margin at FF, and the repair buffers them.
-# The latch moves to the leaf of the new last flop, which the stitch had
-# left on the leaf of the old one. Writes one line for each flop to the
-# report and returns the links between branches and between leaves before
-# and after.
+# Reorders the flops ahead of the named lockup latches by the clock branch
+# that the dict branches gives for each flop's name. The flops of all the
+# segments are taken together, branches latest first, in each branch its
+# leaves latest first, and on each leaf the flops in their present order,
+# all by late arrival on the estimate at hand. Each segment then takes its
+# own number of flops from that order in turn, so it holds a few whole
+# leaves of one or two branches and every link between leaves or branches
+# runs towards an earlier estimated clock. Between leaves of different
+# gates, and between branches, the clocks share little of their paths, so
+# the derates still take such links under the hold margin at FF, and the
+# repair buffers them. Each latch moves to the leaf of its segment's new
+# last flop. Writes one line for each flop to the report and returns the
+# links between branches and between leaves before and after.
 proc order_by_branch {lockups branches report} {
   set block [ord::get_db_block]
 
-  # Chains and arrivals
+  # Segments and arrivals
   set chains {}
   set branch_pins [dict create]
+  set leaf_pins [dict create]
+  set leaf_flops [dict create]
+  set branch_leaves [dict create]
   foreach name $lockups {
     set lockup [$block findInst $name]
     if {$lockup eq "NULL"} {
@@ -185,42 +189,40 @@ proc order_by_branch {lockups branches report} {
       if {![dict exists $branches [$flop getName]]} {
         error "[$flop getName] on the chain of $name hangs on no branch"
       }
-      dict lappend branch_pins [dict get $branches [$flop getName]] [$flop findITerm CLK]
-    }
-    lappend chains [list $lockup $flops $head $repeaters]
-  }
-  set branch_time [dict map {branch pins} $branch_pins {late_arrival $pins}]
-
-  set counts [dict create branches_before 0 branches_after 0 leaves_before 0 leaves_after 0]
-  set out [open $report w]
-  puts $out [join {chain position flop leaf branch leaf_arrival_ps branch_arrival_ps} \t]
-  foreach chain $chains {
-    lassign $chain lockup flops head repeaters
-
-    # Branches, then leaves, latest first
-    set leaf_pins [dict create]
-    set leaf_flops [dict create]
-    set branch_leaves [dict create]
-    foreach flop $flops {
+      set branch [dict get $branches [$flop getName]]
       set clock_pin [$flop findITerm CLK]
       set leaf [[$clock_pin getNet] getName]
-      set branch [dict get $branches [$flop getName]]
+      dict lappend branch_pins $branch $clock_pin
       dict lappend leaf_pins $leaf $clock_pin
       dict lappend leaf_flops $leaf $flop
       if {![dict exists $branch_leaves $branch] || $leaf ni [dict get $branch_leaves $branch]} {
         dict lappend branch_leaves $branch $leaf
       }
     }
-    set leaf_time [dict map {leaf pins} $leaf_pins {late_arrival $pins}]
-    set order {}
-    foreach branch [lsort -command [list by_time $branch_time] [dict keys $branch_leaves]] {
-      foreach leaf [lsort -command [list by_time $leaf_time] [dict get $branch_leaves $branch]] {
-        lappend order {*}[dict get $leaf_flops $leaf]
-      }
+    lappend chains [list $lockup $flops $head $repeaters]
+  }
+  set branch_time [dict map {branch pins} $branch_pins {late_arrival $pins}]
+  set leaf_time [dict map {leaf pins} $leaf_pins {late_arrival $pins}]
+
+  # One order for all segments
+  set order {}
+  foreach branch [lsort -command [list by_time $branch_time] [dict keys $branch_leaves]] {
+    foreach leaf [lsort -command [list by_time $leaf_time] [dict get $branch_leaves $branch]] {
+      lappend order {*}[dict get $leaf_flops $leaf]
     }
+  }
+
+  set counts [dict create branches_before 0 branches_after 0 leaves_before 0 leaves_after 0]
+  set out [open $report w]
+  puts $out [join {chain position flop leaf branch leaf_arrival_ps branch_arrival_ps} \t]
+  set first 0
+  foreach chain $chains {
+    lassign $chain lockup flops head repeaters
+    set segment [lrange $order $first [expr {$first + [llength $flops] - 1}]]
+    incr first [llength $flops]
 
     # Links between branches and leaves
-    foreach {key list} [list before $flops after $order] {
+    foreach {key list} [list before $flops after $segment] {
       set previous_leaf ""
       set previous_branch ""
       foreach flop $list {
@@ -237,12 +239,12 @@ proc order_by_branch {lockups branches report} {
       }
     }
 
-    restitch $head $order $lockup $repeaters
+    restitch $head $segment $lockup $repeaters
     set latch_clock [$lockup findITerm CLK]
     $latch_clock disconnect
-    $latch_clock connect [[[lindex $order end] findITerm CLK] getNet]
+    $latch_clock connect [[[lindex $segment end] findITerm CLK] getNet]
     set position 0
-    foreach flop $order {
+    foreach flop $segment {
       set leaf [[[$flop findITerm CLK] getNet] getName]
       set branch [dict get $branches [$flop getName]]
       puts $out [join [list [$lockup getName] $position [$flop getName] $leaf $branch \

@@ -545,22 +545,26 @@ def runs(values):
 
 
 def check_scan_order(order, segments, chains, report):
-    # Chains and their flops
+    # Chains, their lengths and their flops
     problems = []
     if sorted(order) != list(range(chains)):
         problems.append(f"chains {sorted(order)} where {chains} are stitched")
     for chain in range(chains):
-        stitched = segments.get(chain, [])
-        ordered = [flop[1] for flop in order.get(chain, [])]
-        if sorted(ordered) != sorted(stitched):
-            problems.append(f"chain {chain} holds {len(ordered)} flops where {len(stitched)} were stitched, "
-                            f"{len(set(ordered) ^ set(stitched))} differ")
-        elif len(set(ordered)) != len(ordered):
-            problems.append(f"chain {chain} meets a flop twice")
+        stitched = len(segments.get(chain, []))
+        ordered = len(order.get(chain, []))
+        if ordered != stitched:
+            problems.append(f"chain {chain} holds {ordered} flops where {stitched} were stitched")
+    ordered = [flop[1] for flops in order.values() for flop in flops]
+    stitched = [flop for chain in range(chains) for flop in segments.get(chain, [])]
+    if len(set(ordered)) != len(ordered):
+        problems.append("a flop stands on two segments or twice on one")
+    if set(ordered) != set(stitched):
+        problems.append(f"{len(set(ordered) ^ set(stitched))} flops differ from the stitched segments")
     lengths = [len(flops) for flops in order.values()]
     report.record("scan_order_chains", not problems,
                   "; ".join(problems[:3]) if problems else
-                  f"{len(order)} segments of {min(lengths)} to {max(lengths)} flops, as stitched")
+                  f"{len(order)} segments of {min(lengths)} to {max(lengths)} flops, "
+                  "the stitched flops and lengths")
 
     # Branches and leaves in one run each
     problems = []

@@ -246,7 +246,7 @@ integration notes, from the flat clock arrivals and flat timing of r040,
 the top's sign-off timing run and the tree stage's log, with timing
 sessions of the reviewer's own on the sign-off netlist and parasitics. The
 faults below were found. The eighth design (r041) carries the fixes of
-7.1 to 7.3 and 7.5, and 7.4 stays open.
+7.1 to 7.3 and 7.5, and release 1.3 fixes 7.4 (r045).
 
 ====  =======================================================  ========  ====================================================  ==========================================
 no.   failing case                                             severity  fix                                                   cover
@@ -267,9 +267,9 @@ no.   failing case                                             severity  fix    
       target, not their gates cell's aim, so every gated                 of its gates cell                                     flat hold at FF into the gated halves
       group captures 1.8 to 6.7 ps after its ungated source
       at SS, against the 5 ps lead that section 11.1.4 states
-7.4   The chains' top segments cross branches 258 times,       low       Open: group each segment's leaves by branch, latest   hold buffers on scan inputs in the routed
-      where 112 would do, and 531 of the 875 hold buffers                branch first; the hold buffers stay within the        netlist
-      sit on scan inputs                                                 1,139 of release 1.0
+7.4   The chains' top segments cross branches 258 times,       low       The segments are drawn from one order of all their    ``make hold-classes`` on the routed top
+      where 112 would do, and 531 of the 875 hold buffers                flops by branch and leaf, latest first (release       (r045: 7 crossings, 29 hold buffers on
+      sit on scan inputs                                                 1.3, section 8)                                       scan inputs)
 7.5   The integration notes and the pending list still give    low       Restated from the release run                         documents at the release run
       release 1.1's and r039's clock figures
 ====  =======================================================  ========  ====================================================  ==========================================
@@ -282,3 +282,61 @@ lead and the SRAM lead at both corners, the query that finds the takers
 (the same 201 registers as the flat check, none of them gated), scan
 shift with every chain-end flop off the takers' branches, and the
 insertion and balance at SS.
+
+8 Review of hold repair and the top's scan order
+================================================
+
+Release 1.3 orders the top's chain segments by clock branch and stops the
+hold repair from padding ends that meet its margin. The plan for both was
+reviewed against the requirements and the specification's sections on
+clocks, test and the clock tree, while the tile's first trials of the
+repair ran and before the layouts of r045. The reviewer
+stitched the planned orders into the routed top of release 1.2 and timed
+them at FF on sign-off's parasitics, removed the hold buffers to see what
+the repair would start from, and compared the flow's extraction with
+sign-off's end by end. The faults below were found, each with its fix.
+
+====  =======================================================  ========  ====================================================  ==========================================
+no.   failing case                                             severity  fix                                                   cover
+====  =======================================================  ========  ====================================================  ==========================================
+8.1   Latest first by the branches' mean arrival at SS does    high      The segments are drawn from one order of all their    ``make hold-classes`` on the routed top
+      not put the crossings on the safe side for hold. Two               flops, so a segment holds a few whole leaves and      (r045: 7 crossings and 65 leaf links,
+      branches share no clock below the strip tap, so the                crosses few branches and leaves. The order and its    29 hold buffers on the top's scan inputs,
+      derates cost about 15 ps at FF, more than the branches             check claim the estimate alone, and the repair        against 200)
+                                                                         buffers the links that miss the margin
+      differ by, and the branch order changes between the
+      estimate, SS and FF. Stitched into release 1.2's top,
+      42 of the 110 crossings fail hold at FF unbuffered
+      (``u_packer.g_group[0].g_side[1].d_half_q[12]`` to
+      ``u_packer.data_q[124]/SI``, -11.5 ps)
+8.2   The lockup latch keeps the leaf of the segment's old     medium    The latch moves to the leaf of the segment's new      ``make hold-classes`` (r045: no hold
+      last flop, on the latest branch, while the new last                last flop                                             buffer on a latch input); top sign-off
+      flop comes from the earliest. All 16 latch links fall                                                                    hold in both modes
+      under the margin at FF, and ``d_half_q[14]`` to
+      ``scan_lockup_12/D`` reads -13.0 ps
+8.3   Without padding the top's 5 ps ECO margin does not       high      The route, ECO, final and view stages read the        top sign-off hold at FF (r045)
+      cover sign-off on input ports. The ECO read the                    constraints once the parasitics are in place, and
+      constraints before extraction, so its reference                    the ECO keeps 7 ps of hold, over the 6.1 ps that
+      register sat 4.6 ps off sign-off's, and it read                    remain between the two extractions
+      input-port hold up to 11.3 ps better than sign-off.
+      A model of the repair predicts six failing ends at
+      FF, the worst ``scan_in[9]`` to ``half_q[12]`` at
+      -1.7 ps
+8.4   The order check would run nowhere that builds the        medium    The check runs after the top's tree stage in the      the tree stage's check report, and the
+      top. CI stops before the top's tree, and                           flow, which fails the stage on a bad order, and CI    refused case in CI; ``make hold-classes``
+      ``make hold-classes``, which measures the targets, is              runs it on a committed bad case. The targets are      in the release clone (r046)
+      run by neither ``make signoff`` nor CI                             counted in the release clone
+8.5   The option that stops the padding is the router's own,   low       A procedure of the hooks returns it, in a commit of   no router option under the flow's scripts
+      and the plan put it into six layout scripts                        its own
+====  =======================================================  ========  ====================================================  ==========================================
+
+The review also corrected two figures of the plan. The top of release 1.2
+crosses between branches 266 times, and one segment touches six branches,
+so 110 crossings would do there. It found that flat timing reads hold
+inside a tile within 0.05 ps of the tile alone, so the tile's ECO margin
+of 6 ps covers only the gap between the flow's extraction and sign-off's,
+at most 3.5 ps. The cases below were worked without a fault: the head of
+each segment and the tail flop before ``scan_out``, shift against
+functional hold (the SI checks are the same in both modes), moving the
+ordering after the balance in the tree stage, the tile's port budgets,
+the top's output ports, the SRAM request pins and the TT corner.

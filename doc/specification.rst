@@ -695,10 +695,19 @@ whose test enable is ``scan_en``. A tile has 16 chains of 275 or 276 flops
 chains and one chain in the ring domain, listed below. The scan flops have an
 inverting output only, so every stage inverts and a chain's polarity follows
 its length. Chains are stitched by location after global placement and
-reordered at both levels once the clock tree stands: each chain keeps its
-flops, ports and latch, and takes its flops leaf by leaf in the order in
-which it first reaches each leaf of the tree, so that most links join flops
-of one leaf and need no hold buffer (r023).
+reordered at both levels once the clock tree stands. Each chain keeps its
+flops, ports and latch. A tile's chain takes its flops leaf by leaf in the
+order in which it first reaches each leaf of the tree, so that most links
+join flops of one leaf and need no hold buffer (r023). The top's segments
+of the core chains are ordered together once the strip's branches are
+balanced. Their flops are taken by branch and by leaf, latest first on
+the estimated late arrival at SS, and each segment takes its own number
+of flops from that order in turn. A segment therefore holds a few whole
+leaves, and every link between leaves or branches runs towards an
+earlier clock on the estimate (7 links between branches and 65 between
+leaves in r045). Each lockup latch moves to the leaf of its segment's
+last flop, and each chain closes on a top flop with a reset, so that
+``scan_out`` is known once reset ends.
 
 =================  ==========================================================
 chain              path

@@ -166,9 +166,10 @@ proc late_arrival {iterms} {
 # runs towards an earlier estimated clock. Between leaves of different
 # gates, and between branches, the clocks share little of their paths, so
 # the derates still take such links under the hold margin at FF, and the
-# repair buffers them. Each latch moves to the leaf of its segment's new
-# last flop. Writes one line for each flop to the report and returns the
-# links between branches and between leaves before and after.
+# repair buffers them. Each latch moves beside its segment's new last flop
+# and onto its leaf, and must be legalized after. Writes one line for each
+# flop to the report and returns the links between branches and between
+# leaves before and after.
 proc order_by_branch {lockups branches report} {
   set block [ord::get_db_block]
 
@@ -240,9 +241,11 @@ proc order_by_branch {lockups branches report} {
     }
 
     restitch $head $segment $lockup $repeaters
+    set last [lindex $segment end]
     set latch_clock [$lockup findITerm CLK]
     $latch_clock disconnect
-    $latch_clock connect [[[lindex $segment end] findITerm CLK] getNet]
+    $latch_clock connect [[$last findITerm CLK] getNet]
+    $lockup setLocation {*}[$last getLocation]
     set position 0
     foreach flop $segment {
       set leaf [[[$flop findITerm CLK] getNet] getName]

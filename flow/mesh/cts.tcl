@@ -654,6 +654,7 @@ set links [order_by_branch $lockups $branch_of $RESULTS_DIR/reports/scan_order.t
 set links_before [dict get $links leaves_before]
 set links_after [dict get $links leaves_after]
 puts "chain links between branches: [dict get $links branches_before] to [dict get $links branches_after], between leaves: $links_before to $links_after"
+detailed_placement
 estimate_parasitics -placement
 
 # A branch cannot be made faster here, so an SRAM pair that leads by less

@@ -309,8 +309,8 @@ no.   failing case                                             severity  fix    
       42 of the 110 crossings fail hold at FF unbuffered
       (``u_packer.g_group[0].g_side[1].d_half_q[12]`` to
       ``u_packer.data_q[124]/SI``, -11.5 ps)
-8.2   The lockup latch keeps the leaf of the segment's old     medium    The latch moves to the leaf of the segment's new      ``make hold-classes`` (r045: no hold
-      last flop, on the latest branch, while the new last                last flop                                             buffer on a latch input); top sign-off
+8.2   The lockup latch keeps the leaf of the segment's old     medium    The latch moves beside the segment's new last flop    ``make hold-classes`` (r045: no hold
+      last flop, on the latest branch, while the new last                and onto its leaf                                     buffer on a latch input); top sign-off
       flop comes from the earliest. All 16 latch links fall                                                                    hold in both modes
       under the margin at FF, and ``d_half_q[14]`` to
       ``scan_lockup_12/D`` reads -13.0 ps

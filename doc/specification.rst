@@ -705,8 +705,8 @@ the estimated late arrival at SS, and each segment takes its own number
 of flops from that order in turn. A segment therefore holds a few whole
 leaves, and every link between leaves or branches runs towards an
 earlier clock on the estimate (7 links between branches and 65 between
-leaves in r045). Each lockup latch moves to the leaf of its segment's
-last flop, and each chain closes on a top flop with a reset, so that
+leaves in r045). Each lockup latch moves beside its segment's last flop
+and onto its leaf, and each chain closes on a top flop with a reset, so that
 ``scan_out`` is known once reset ends.
 
 =================  ==========================================================

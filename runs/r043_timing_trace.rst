@@ -3,9 +3,9 @@
 .. Flow and sign-off timing of release 1.2 compared
 .. ===========================================================================
 
-=================================================
+============================================
 r043 Flow and sign-off timing of release 1.2
-=================================================
+============================================
 
 The routed databases of release 1.2 (commit 6f021eb, r042) were timed
 again, path by path, to find where the flow's slack and sign-off's part.

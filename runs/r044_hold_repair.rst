@@ -3,9 +3,9 @@
 .. Hold repair of the tile without padding
 .. ===========================================================================
 
-=========================================
+============================================
 r044 Hold repair of the tile without padding
-=========================================
+============================================
 
 The tile of release 1.2 holds 719 hold buffers, 606 of them on scan chain
 data (``make hold-classes``, r042). This record traces why the repair

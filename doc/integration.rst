@@ -56,20 +56,20 @@ its port to its synchronizer and no hold relation to either clock.
 
 Clock insertion of the mesh, from the ``clk`` pin to the tile registers, is
 budgeted at 600 ps at the slow corner so that it matches the syndrome source
-and the Pauli-frame unit. Measured flat on the routed levels of release 1.2
-at the slow corner with the late derate, the insertion is 457.2 ps at its
-latest sink, a register of the top. It averages 440.3 ps over the top's own
-registers, 436.2 ps over the tiles' registers and 374.6 ps over the SRAMs,
-which are clocked early, with 92.3 ps of skew over all sinks and 59.0 ps
-over the registers of both levels (r041).
+and the Pauli-frame unit. Measured flat on the routed levels of release 1.3
+at the slow corner with the late derate, the insertion is 454.4 ps at its
+latest sink, a register of the top. It averages 429.7 ps over the top's own
+registers, 435.0 ps over the tiles' registers and 374.4 ps over the SRAMs,
+which are clocked early, with 95.4 ps of skew over all sinks and 58.2 ps
+over the registers of both levels (r045).
 
 Sign-off counts the port budgets from the mean arrival at the port
 registers, and flat timing from the mean arrival of all registers, which the
 tiles' registers set. The top's registers are balanced to the tiles'
-registers, 4.0 ps after them on average at SS (r041), so the two references
-agree within that. The top's ECO repairs data paths only and sets no
-constraint of its own, and flat timing meets hold by 11.6 ps at FF and
-24.0 ps at SS. The constraints of the hand-off views keep the budgets of the
+registers, 5.3 ps before them on average at SS (r045), so the two
+references agree within that. The top's ECO repairs data paths only and
+sets no constraint of its own, and flat timing meets hold by 6.5 ps at FF
+and 19.5 ps at SS. The constraints of the hand-off views keep the budgets of the
 interface as written, counted from the mean arrival at the port registers.
 
 4.1 The tile within the top
@@ -96,40 +96,38 @@ assumes. The assumptions are listed below with the run that set or measured
 each figure.
 
 =====================================================  ===============================  =======================================
-assumption                                             figure assumed                   measured (r041)
+assumption                                             figure assumed                   measured (r045)
 =====================================================  ===============================  =======================================
-clock pin to the tile's registers, late, SS            265 ps budget                    207.6 ps
-difference of mean arrival of neighboring tiles, FF    at most 5 ps                     register means within 1.7 ps and clock
-                                                                                        pins within 1.7 ps at FF, clock pins
-                                                                                        within 2.2 ps at SS
-lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 17.3 ps ahead of the tiles'
-                                                                                        mean at FF, none ahead at SS
-lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       every taker 8.6 ps or more ahead of
-                                                                                        the tiles' mean at FF, latest 11.5 ps
-                                                                                        behind it at SS
-lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       50.3 to 70.8 ps at SS, 25.0 to 39.8 ps
+clock pin to the tile's registers, late, SS            265 ps budget                    205.7 ps
+difference of mean arrival of neighboring tiles, FF    at most 5 ps                     register means within 1.9 ps and clock
+                                                                                        pins within 1.9 ps at FF, clock pins
+                                                                                        within 2.7 ps at SS
+lead of the top's registers that drive tile inputs     at most 32 ps at FF (r020)       earliest 27.0 ps ahead of the tiles'
+                                                                                        mean at FF, 19.8 ps ahead at SS
+lag of the top's registers that take tile outputs      at most 10 ps at FF (r020)       every taker 15.8 ps or more ahead of
+                                                                                        the tiles' mean at FF, and 2.1 ps or
+                                                                                        more ahead at SS
+lead of the SRAM clock on the tile's registers         13 ps or more at FF, under       50.7 to 74.6 ps at SS, 24.6 to 42.0 ps
                                                        96 ps at every corner            at FF
-skew over the tile's port registers                    62.5 ps in the functional mode   24.1 ps at SS, 12.8 ps at FF (r032)
+skew over the tile's port registers                    62.5 ps in the functional mode   24.5 ps at SS (sign-off)
 =====================================================  ===============================  =======================================
 
 Every arrival in the table is the late arrival with the 5% derate, read
-flat on the layouts of r041 by ``make clock-insertion``, which the release
-run r042 rebuilt byte for byte and read the same. The tiles' mean is
+flat on the layouts of r045 by ``make clock-insertion``. The tiles' mean is
 the mean over all 35,392 tile registers, and the SRAM lead is taken against
 the registers of each SRAM's own tile. The skew over the port registers is
-sign-off's figure for the tile, which release 1.2 does not change, the
-largest distance of a port register's clock from their mean.
+sign-off's figure for the tile, the largest distance of a port register's
+clock from their mean.
 
-Every assumption holds in release 1.2. The top's clock tree is balanced to
+Every assumption holds in release 1.3. The top's clock tree is balanced to
 the tiles' registers at SS (specification, section 11.1), and its branches
 come earlier than the tiles' trees at FF, so the drivers of tile inputs
-lead the tiles' mean there by up to 17.3 ps and the takers of tile outputs
+lead the tiles' mean there by up to 27.0 ps and the takers of tile outputs
 come before it. Flat timing, which times every path across a tile's edge,
-shows the path delays that remain. On the layouts of r041 the paths into a
-tile meet hold at FF by 55.0 ps and the paths out of a tile by 29.7 ps, and
-they meet setup at SS by 90.8 ps into a tile and 96.8 ps out of one. The
-link hop between tiles meets setup at SS by 122.9 ps and hold at FF by
-55.0 ps.
+shows the path delays that remain. On the layouts of r045 the paths into a
+tile meet hold at FF by 46.4 ps and the paths out of a tile by 22.9 ps, and
+they meet setup at SS by 125.2 ps both ways. The link hop between tiles
+meets setup at SS by 125.2 ps and hold at FF by 46.4 ps.
 
 5 Supply
 ========

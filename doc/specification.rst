@@ -935,10 +935,11 @@ delay to its latest register without derate, 202.1 ps at the trunk's
 slew, and flat at SS with the derate the tiles' registers average 194.8 ps
 after their clock pins (r034). The tree stage therefore aims each branch of
 the strip at the tile clock pins' arrival plus the view's figure less
-7.3 ps. The placement estimate reads the strip's branches 8.7 ps later,
-against the tiles, than flat timing on extracted wires does, mostly on
-the strip tap's long net (r035), so the branches aim that much after the
-tiles' mean on the estimate.
+7.3 ps. The placement estimate reads the strip's branches against the
+tiles differently from the extracted wires, 8.7 ps late in r035, 3.9 ps
+late in r042 and 4.8 ps early in r045, as the strip's clock nets route,
+so the branches aim 2.6 ps, the mean of the three, after the tiles' mean
+on the estimate.
 
 Each branch has an aim of its own against that target. The side cells'
 registers aim at it. The gates cells aim 5 ps before it, because each
@@ -992,11 +993,11 @@ tile's trees do not scale alike between the corners. Wire delay does not
 shrink at FF as the cells' delay does, and the strip's delay cells shrink
 more than the tile's tree (r034). With the strip tap on the spine, the
 strip's branches carry delay cells in place of a long net, so the top's
-registers, balanced to the tiles at SS, come before them at FF (16.7 ps on
-the mean, r041). The drivers of tile inputs then lead the tiles' mean at FF
-by at most 17.3 ps, and the takers of tile outputs, which aim 8 ps early at
-SS (section 11.1.4), arrive 8.6 ps or more before it (r041). The register
-means of neighbouring tiles differ by at most 1.7 ps at FF (r041).
+registers, balanced to the tiles at SS, come before them at FF (22.0 ps on
+the mean, r045). The drivers of tile inputs then lead the tiles' mean at FF
+by at most 27.0 ps, and the takers of tile outputs, which aim 8 ps early at
+SS (section 11.1.4), arrive 15.8 ps or more before it (r045). The register
+means of neighbouring tiles differ by at most 1.9 ps at FF (r045).
 
 The SRAMs are clocked early. Each row's SRAM branch leaves the trunk one
 level above the row's tap, and delay cells hold each pair's lead over the

@@ -119,6 +119,7 @@ SRAM clock lead, FF                             25.0-39.8 ps    24.6-42.0 ps    
 SRAM clock lead, SS                             50.3-70.8 ps    50.7-74.6 ps    under 96 ps
 clock slew at TT, sign-off                      39.1 ps         43.5 ps         at most 60 ps
 combined drop at 1.25 x peak, VDD and VSS       1.014, 1.372%   0.964, 1.317%   3%
+                                                without tiles
 SLVT share of all cells                         10.1%           11.2%           at most 32%
 ==============================================  ==============  ==============  ==================
 
@@ -129,8 +130,9 @@ checks that only a full ``make signoff`` satisfies: ``levels``, because
 the tile's GDS had been written again after the tile's own run (the
 database was byte for byte the same), and ``record``, whose recorded
 figures were release 1.2's. Without the tile's run the top's power read
-50.5 mW, the SRAMs alone, so the top's power is taken from the release
-run (r046). The scan shift runs of both levels and the four-state run
+50.5 mW, the SRAMs alone, and its drop left the tiles' current out, so
+the top's power and the combined drop are taken from the release run
+(r046: 68.82 mW, 1.012% and 1.370%). The scan shift runs of both levels and the four-state run
 passed on these layouts, and the lead of the drivers of tile inputs at
 FF rose by 9.7 ps with the earlier strip, inside its limit.
 

@@ -284,10 +284,11 @@ module ufd_ring_node
       status_req_q <= !status_ack_synced;
   end
 
+  // The word is neither cleared nor loaded in a core reset. A request raised
+  // just before the reset can still complete on the ring side, which then
+  // takes the counts from before the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      status_hold_q <= 64'd0;
-    else if (status_start)
+    if (rst_n && status_start)
       status_hold_q <= {status_last_sweeps, status_framing, status_flagged, status_windows};
   end
 

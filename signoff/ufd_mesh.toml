@@ -83,7 +83,7 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.cfg_hold_q", "u_ring_node.status_hold_q"]
-reason = "the configuration and status words hold while their request is up, and are taken on the synchronized request"
+reason = "the configuration and status words hold while their request is up, a core reset neither clearing nor loading the status word, and are taken on the synchronized request"
 
 # -----------------------------------------------------------------------------
 # Power

@@ -69,7 +69,8 @@ section 7.1. ``s_axis_syn_tready`` is low:
 - while the core reset is asserted, in either of its two stages, and in the
   cycle after it is released;
 - after a core reset, until the second configuration set since the reset has
-  arrived from the ring domain, which takes about ten ring cycles;
+  arrived from the ring domain, which takes at most 16 ring cycles once both
+  resets have ended;
 - while a complete round waits for the elements, which take a round only when
   their syndrome history is not full and no expansion is running.
 
@@ -117,14 +118,14 @@ fourth byte then starts a new packet. A packet whose ``ring_in_valid`` falls
 before its byte 3 takes no effect, the bytes already passed stand as they
 were sent, and the next valid byte starts a new packet.
 
-The node enters reset two ring cycles after ``ring_rst_n`` falls and leaves
-it two ring cycles after it rises, which its reset synchronizer takes. In
-reset the node drops every byte and holds ``ring_out_valid`` low, so packets
-for other nodes are lost as well. A packet whose bytes still arrive when the
-reset ends is dropped up to the first cycle with ``ring_in_valid`` low,
-together with any packet that follows it without an idle cycle. The first
-packet that starts in the third ring cycle after the release, or later, is
-taken.
+The node's reset is synchronized to ``ring_clk`` by two flops, and
+``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls. In reset the node drops every byte and holds
+``ring_out_valid`` low, so packets for other nodes are lost as well. A packet
+whose bytes still arrive when the reset ends is dropped up to the first cycle
+with ``ring_in_valid`` low, together with any packet that follows it without
+an idle cycle. Otherwise a packet whose byte 0 is sampled at the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, is taken.
 
 4.2 Register map
 ----------------
@@ -166,7 +167,7 @@ with 0 sweeps.
 The status registers (0x10 to 0x13) are counted in the core and cleared by
 the core reset. The core copies all four to the ring domain together by the
 status handshake, which repeats about every eight ring cycles at the nominal
-clocks, so a read returns a count at most about a dozen ring cycles old.
+clocks, so a read returns a count at most 12 ring cycles old.
 The four copies always belong to one moment in the core, but two registers
 read in two packets can come from different copies. A ring reset clears the
 copies until the next handshake. ``WINDOWS``, ``FLAGGED`` and
@@ -200,7 +201,7 @@ writes to ``DISTANCE`` and ``BUDGET`` in     the two values reach the core in tw
 two packets                                  first round is delivered between them takes the new value of
                                              the first write and the old value of the second
 a read of a status register while the core   the order is free: the read returns the count before or after
-counts                                       the event, never older than about a dozen ring cycles
+counts                                       the event, a count at most 12 ring cycles old
 a read of a status register across a core    the read returns the count from before the reset until the first
 reset                                        status set after the reset ends, and the counts restarted from 0
                                              from then on

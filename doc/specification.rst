@@ -508,8 +508,9 @@ abandons the sweep, without ``COMMIT``. After the end of a
 sweep it ends the decode if the sweep changed nothing (the window has
 converged) or the budget is used up. A window that ends without converging is
 flagged. The count advances by the cycles of each step, which are its
-transfer (0, 1 or ``MOVE_CYCLES``), 1 for ``GROW``, the rounds of both phases
-and 1 for ``SAMPLE``, and by ``QUIET_LAG-1`` at each end of a sweep. A window
+transfer (0, 1 or ``MOVE_CYCLES``), ``QUIET_LAG`` for the burst, 1 for
+``GROW``, the rounds of both phases and 1 for ``SAMPLE``, and by
+``QUIET_LAG-1`` at each end of a sweep. A window
 that converges in the sweep during which the count passes the budget is not
 flagged.
 
@@ -588,10 +589,12 @@ the low bit of each row. ``tlast`` marks the last beat of a round and
 must be 0.
 
 A window is 24 rounds. A round whose first beat has ``tuser`` set starts a new
-window, and the rounds of an unfinished window are discarded. A round without
-``tuser`` after a full window also starts a new window. A ``tuser`` where no
-window starts, or ``tuser`` or ``tlast`` on the wrong beat, counts a framing
-error. The round ends after ``ROWS`` beats in every case.
+window, and the rounds of an unfinished window are discarded and leave the
+last syndrome and the carry unchanged. A round without ``tuser`` after a full
+window, or as the first round after a core reset, also starts a new window. A
+``tuser`` where no window starts, ``tuser`` or ``tlast`` on the wrong beat, or
+a last beat without ``tlast`` counts one framing error. The round ends after
+``ROWS`` beats in every case and stays in its window.
 
 7.2 Correction frames
 ---------------------
@@ -622,12 +625,13 @@ that do not exist are 0.
 
 The distance and the sweep budget live in the ring's register file. The ring
 domain sends the whole set to the core over a four-phase request and
-acknowledge handshake, again and again, so a change reaches the core within a
-few ring cycles. The core takes a snapshot of the received set when the first
-round of a window is delivered and decodes that window with it, so a write
-during a window applies from the next window. After a core reset the core
-uses the second set that arrives, because the first may have been loaded in
-the ring domain while the core was still in reset, before a later write.
+acknowledge handshake, again and again, so a change reaches the core within 12
+ring cycles of the write's byte 3. The core takes a snapshot of the received
+set when the first round of a window is delivered and decodes that window with
+it, so a write during a window applies from the next window. After a core
+reset the core uses the second set that arrives, because the first may have
+been loaded in the ring domain while the core was still in reset, before a
+later write.
 
 8.2 Resets
 ----------
@@ -637,12 +641,14 @@ Each domain has its own active-low reset input, ``rst_n`` for ``clk`` and
 to the domain's clock by two flops. Internal flops use synchronous resets,
 and every clock gate is held open while its domain is in reset.
 
-In the core, the synchronized reset first clears the registered stream
-outputs (``s_axis_syn_tready``, ``m_axis_cor_tvalid``) and the rest of the
-core enters reset one cycle later. The stream outputs stay low until both have
-been released. A beat that completes on the edge at which they fall is taken
-by the logic behind the port and then lost in the reset. No port accepts a
-transfer while the logic behind it is in reset.
+In the core, the synchronized reset first clears the registered stream outputs
+and the rest of the core enters reset one cycle later, so
+``s_axis_syn_tready`` and ``m_axis_cor_tvalid`` are low from the third rising
+edge of ``clk`` after ``rst_n`` falls, and the other core outputs from the
+fourth. The stream outputs stay low until both have been released. A beat that
+completes on the edge at which they fall is taken by the logic behind the port
+and then lost in the reset. No port accepts a transfer while the logic behind
+it is in reset.
 
 A core reset alone sets the core's state as listed below.
 

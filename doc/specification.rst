@@ -90,6 +90,8 @@ name                   value at ROWS = 6   meaning
 ``LINK_W``             18                  link word bits
 ``ROOT_W``             14                  root identifier bits
 ``QUIET_LAG``          5                   cycles from a command to the one its flag decides
+``GROW_ROUNDS``        4                   growth rounds at most in a step
+``SINGLE_SWEEPS``      5                   sweeps of one growth round a step
 ``EXPAND_CYCLES``      20                  ``3*ROWS+2``, one layer of expansion
 ``MOVE_CYCLES``        42                  ``6*ROWS+6``, one layer transfer
 ``DRAIN_CYCLES``       8                   ``ROWS+2``, the drain of the element rows
@@ -262,6 +264,7 @@ last syndrome      1     raw syndrome of the previous window's last round
 carry              1     correction through the top, for the next window
 tentative S D B C  4     corrections gathered in the current sweep
 committed S D B C  4     corrections of the last complete sweep
+joined             1     W joined its cluster over its time edge in this step
 =================  ====  ======================================================
 
 5 Decoding algorithm
@@ -311,7 +314,14 @@ before.
 ----------
 
 ``GROW``: every W vertex with ``odd`` = 1 increments ``grow``, which saturates
-at 2.
+at 2, unless its element is marked joined.
+
+A ``ROOT`` round marks the element joined where the W vertex is unclaimed and
+takes its first root from O over the time edge. Every transfer and ``COMMIT``
+clear the mark, so it lasts until the end of the step. A step can grow W
+several times (section 6.1), and without the mark a vertex that joins in one
+growth round could reach 2 in the next and hand its cluster on to the layer
+after it, so that a cluster would climb every layer of an upward sweep.
 
 5.3 Root broadcast
 ------------------
@@ -473,9 +483,11 @@ and O, and the other 22 steps move one layer. A step issues, in this order:
 #. the transfer: nothing in the first step, ``SWAP`` in the second, ``MOVE``
    of the entering layer in the others (section 5.1);
 #. a burst of exactly ``QUIET_LAG`` ``PARITY`` rounds;
-#. one ``GROW``;
-#. ``ROOT`` rounds until quiet or the cap;
-#. ``PARITY`` rounds until quiet or the cap;
+#. one growth round in the first ``SINGLE_SWEEPS`` sweeps of a decode, and
+   one to ``GROW_ROUNDS`` in later sweeps. A growth round is one ``GROW``,
+   ``ROOT`` rounds until quiet or the cap and ``PARITY`` rounds until quiet
+   or the cap, and it follows the one before only where that round's
+   ``GROW`` reported a change;
 #. one ``SAMPLE``.
 
 The sequencer issues one command a cycle. The change flag of a command
@@ -492,6 +504,29 @@ cycles of ``NOP``, after which the flag of the last ``PARITY`` round is known
 and the next sweep can start. A sweep changes something when any of its
 ``GROW``, ``ROOT`` or ``PARITY`` commands reported a change.
 
+A growth round adds half an edge to every odd cluster in W, and its phases
+claim the sites reached and settle their parity. With one growth round a
+step a cluster spreads one site every two sweeps, in its layer and in time
+alike, which is the pace of union-find. The budget of 18,400 cycles holds 13
+sweeps at d = 25, while an event 12 edges from the lateral boundary, the most
+that an error of weight (d-1)/2 leaves, needs 26. From sweep
+``SINGLE_SWEEPS+1`` on, a cluster spreads up to ``GROW_ROUNDS/2`` = 2 sites in
+its layer on each visit and about one layer a sweep in time, because a vertex
+that joins over a time edge waits for its next visit (section 5.2). That
+event then reaches the boundary in the tenth sweep, and the window converges
+within 17,400 cycles (run r047).
+
+The pace of the later sweeps is not that of union-find. Growth in time at
+half the pace of growth in the layer counts a time edge as two layer edges,
+and growth rounds on one visit let a cluster spread before the clusters of
+the layers after it. Both raise the share of wrong pairings where many
+clusters meet, so the first ``SINGLE_SWEEPS`` sweeps, in which most windows
+converge, keep one growth round a step. Run r047 decodes 100 streams of ten
+windows at each error rate. Four growth rounds from the first sweep failed 42
+streams at 1%, where one round a step failed none, and ``SINGLE_SWEEPS`` = 5
+failed 2, each left with a syndrome by a flagged window. At 2% the three
+failed 50, 62 and 53 streams.
+
 6.2 Decode of a window
 ----------------------
 
@@ -502,14 +537,15 @@ Sweeps then run until one changes nothing (the window has converged) or the
 sweep budget is used up.
 
 The budget counts cycles from the first command of the first sweep, and it is
-used up when the count is equal to or above the budget. Before each step the
-sequencer compares the count with the budget, and if the budget is used up it
-abandons the sweep, without ``COMMIT``. After the end of a
+used up when the count is equal to or above the budget. Before each step, and
+before each growth round after the first of a step, the sequencer compares
+the count with the budget, and if the budget is used up it abandons the sweep,
+without ``COMMIT``. After the end of a
 sweep it ends the decode if the sweep changed nothing (the window has
 converged) or the budget is used up. A window that ends without converging is
 flagged. The count advances by the cycles of each step, which are its
-transfer (0, 1 or ``MOVE_CYCLES``), ``QUIET_LAG`` for the burst, 1 for
-``GROW``, the rounds of both phases and 1 for ``SAMPLE``, and by
+transfer (0, 1 or ``MOVE_CYCLES``), ``QUIET_LAG`` for the burst, 1 for each
+``GROW``, the rounds of every phase and 1 for ``SAMPLE``, and by
 ``QUIET_LAG-1`` at each end of a sweep. A window
 that converges in the sweep during which the count passes the budget is not
 flagged.
@@ -532,13 +568,15 @@ without defects, whose steps before the last take 1,274 cycles.
 The worst case at the largest budget is derived below for ROWS = 6 and
 d = 25, counted from the edge that transfers a window's last syndrome beat to
 the edge that transfers its last correction beat, with the correction sink
-ready. The budget is checked only before a step and at the end of a sweep,
-and the last check that passes leaves at least 1 cycle of it, so at most
-``BUDGET_MAX - 1`` cycles of sweeps precede the last step. That step can be a
-full one at the caps of d = 25, ``MOVE_CYCLES + QUIET_LAG + 1 + cap_root +
-cap_parity + 1`` = 42 + 5 + 1 + 53 + 101 + 1 = 203 cycles with its burst of
-``PARITY`` rounds, and where it is the last step of a sweep the sweep end
-follows.
+ready. The budget is checked only before a step, before a later growth round
+of a step and at the end of a sweep, and the last check that passes leaves at
+least 1 cycle of it, so at most ``BUDGET_MAX - 1`` cycles of sweeps precede
+the last step or growth round. A step can then run one growth round at the
+caps of d = 25, ``MOVE_CYCLES + QUIET_LAG + 1 + cap_root + cap_parity + 1`` =
+42 + 5 + 1 + 53 + 101 + 1 = 203 cycles with its burst of ``PARITY`` rounds,
+and where it is the last step of a sweep the sweep end follows. A later
+growth round at the caps with ``SAMPLE`` takes 1 + 53 + 101 + 1 = 156 cycles,
+which is less.
 
 =======================================================  =========
 phase                                                    cycles
@@ -560,15 +598,15 @@ within the budget, measured 15,515 cycles at the longest (r031).
 
 The ``budget_end`` run of the bench (``make latency-check``) decodes a window
 built so that a step at both caps starts after exactly ``BUDGET_MAX - 1``
-cycles of sweeps. Detection events on every other site of a long path in one
-layer join into an even cluster, which stops growing. A lone event seven
-layers below grows up into the path in the thirteenth sweep, and the root of
-the joined cluster needs more than ``cap_root`` rounds to cross the path. On
-the next visit of that layer, in the fourteenth sweep, the root is still
-crossing and the new odd parity runs along the whole path, so that step
-reaches both caps. Two small groups of events lengthen earlier steps so that
-it starts at count 18,399. The window measured 19,195 cycles on the RTL. That
-step is not the last of its sweep, so the sequencer ends the decode after it
+cycles of sweeps. Detection events on every other site of a serpentine path
+in layer 2 join into one cluster. Fourteen pillars, each of two neighbouring
+sites with an event in every layer from 6 to 22, are joined in turn at layers
+22 and 6, and the first reaches down to layer 0, so it holds the least
+identifier of the window. That root moves on by about one pillar a sweep and
+enters the path in the twelfth sweep, whose step into layer 2 then runs its
+growth round at both caps. Three pairs of events in layers 11 to 19 lengthen
+earlier steps so that it starts at count 18,399. The window measured 19,195
+cycles on the RTL. That step is not the last of its sweep, so the sequencer ends the decode after it
 without the 4 cycles of the sweep end, and the figure is the bound less those
 4 cycles. The phases of the release 1.0 window, which measured 19,190 cycles
 against the 198-cycle last step of that release, were split by the

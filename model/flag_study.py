@@ -36,8 +36,10 @@ VARIANTS = {
 
 RULES = {
     "1.0": model.RELEASE_1_0_RULE,
-    "1.1-element": model.Rule(parity_burst=0),
-    "1.1": model.DEFAULT_RULE,
+    "1.1-element": model.Rule(parity_burst=0, grow_rounds=1, single_sweeps=0),
+    "1.1": model.RELEASE_1_1_RULE,
+    "rounds": model.DEFAULT_RULE,
+    "rounds-early": model.Rule(single_sweeps=0),
 }
 
 PARAMS = model.Params.load()

@@ -274,16 +274,25 @@ class Rule:
     as it does for layer W, so a link that ROOT re-pointed in O over a time
     edge leaves no stale parity in O. parity_burst: every step issues this
     many PARITY rounds after the transfer and before GROW, so GROW reads odd
-    bits refreshed from the layer just left. Release 1.0 had all three off.
+    bits refreshed from the layer just left. grow_rounds: after the first
+    single_sweeps sweeps, a step repeats GROW and both phases up to this
+    many times while GROW reports a change, and a W vertex that took its
+    first root over its time edge in the step does not grow again in it, so
+    a cluster spreads up to two sites a visit in its layer and about one
+    layer a sweep in time. Release 1.0 had the first three off, and releases
+    1.0 to 1.3 grew once a step.
     """
 
     seed_roots: bool = True
     o_lateral: bool = True
     parity_burst: int = _PACKAGE_CODES["QUIET_LAG"]
+    grow_rounds: int = _PACKAGE_CODES["GROW_ROUNDS"]
+    single_sweeps: int = _PACKAGE_CODES["SINGLE_SWEEPS"]
 
 
 DEFAULT_RULE = Rule()
-RELEASE_1_0_RULE = Rule(seed_roots=False, o_lateral=False, parity_burst=0)
+RELEASE_1_0_RULE = Rule(seed_roots=False, o_lateral=False, parity_burst=0, grow_rounds=1, single_sweeps=0)
+RELEASE_1_1_RULE = Rule(grow_rounds=1, single_sweeps=0)
 
 
 @dataclass
@@ -342,6 +351,8 @@ class Decoder:
         self.committed = {kind: np.zeros(geo.shape, dtype=np.int8) for kind in "SDBC"}
         self.w = 0
         self.o = 1
+        self.joined = np.zeros(geo.shape, dtype=bool)
+        self.completed = 0
 
     def sub(self, layer):
         return self.defect[layer] ^ self.par_up[layer] ^ self.par_dn[layer] ^ self.par_lat[layer]
@@ -350,7 +361,8 @@ class Decoder:
     def grow_command(self):
         w = self.w
         grow = self.grow[w]
-        new = np.where((self.odd[w] == 1) & self.geo.active, np.minimum(grow + 1, 2), grow).astype(np.int8)
+        growing = (self.odd[w] == 1) & self.geo.active & ~self.joined
+        new = np.where(growing, np.minimum(grow + 1, 2), grow).astype(np.int8)
         changed = bool((new != grow).any())
         self.grow[w] = new
         return changed
@@ -393,6 +405,8 @@ class Decoder:
         if not (take_w.any() or take_o.any()):
             return False
         toward_w = UP if w > o else DN
+        over_time = (best_code == DN) | ((best_code == UP) & (w != self.params.layers - 1))
+        self.joined |= take_w & over_time & (root_w == ROOT_NONE)
         self.root[o] = np.where(take_o, root_w, root_o)
         self.parent[o] = np.where(take_o, toward_w, self.parent[o])
         self.root[w] = np.where(take_w, best, root_w)
@@ -502,7 +516,9 @@ class Decoder:
                 return min(cap, index + lag), index > 0
         return cap, True
 
-    def step(self):
+    def step(self, count=0, budget=None):
+        """Cycles and change of one step, and whether the budget cut it before a later GROW."""
+        self.joined[:] = False
         cycles = 0
         changed = False
         if self.schedule.parity_first:
@@ -511,17 +527,26 @@ class Decoder:
         for _ in range(self.rule.parity_burst):
             changed |= self.parity_round()
         cycles += self.rule.parity_burst
-        if self.growing:
-            changed |= self.grow_command()
-            cycles += 1
-        masks, time_ok = self.root_masks()
-        rounds, root_changed = self.phase(self.root_round, self.geo.cap_root, masks, time_ok)
-        cycles += rounds
-        rounds, parity_changed = self.phase(self.parity_round, self.geo.cap_parity)
-        cycles += rounds
+        rounds_allowed = self.rule.grow_rounds if self.completed >= self.rule.single_sweeps else 1
+        for index in range(rounds_allowed):
+            if index > 0 and budget is not None and count + cycles >= budget:
+                return cycles, changed, True
+            grew = False
+            if self.growing:
+                grew = self.grow_command()
+                changed |= grew
+                cycles += 1
+            masks, time_ok = self.root_masks()
+            rounds, root_changed = self.phase(self.root_round, self.geo.cap_root, masks, time_ok)
+            cycles += rounds
+            rounds, parity_changed = self.phase(self.parity_round, self.geo.cap_parity)
+            cycles += rounds
+            changed |= root_changed or parity_changed
+            if not grew:
+                break
         self.sample()
         cycles += 1
-        return cycles, changed or root_changed or parity_changed
+        return cycles, changed, False
 
     def next_growing(self, sweep_changed):
         growth = self.schedule.growth
@@ -543,6 +568,7 @@ class Decoder:
         while True:
             sweep_changed = False
             abandoned = False
+            self.completed = completed
             for index in range(params.layers):
                 if count >= budget:
                     abandoned = True
@@ -556,9 +582,13 @@ class Decoder:
                     transfer = params.move_cycles
                     self.w = index if upward else top - index
                     self.o = self.w - 1 if upward else self.w + 1
-                step_cycles, step_changed = self.step()
-                count += transfer + step_cycles
+                count += transfer
+                step_cycles, step_changed, cut = self.step(count, budget)
+                count += step_cycles
                 sweep_changed |= step_changed
+                if cut:
+                    abandoned = True
+                    break
             if abandoned:
                 break
             self.commit()

@@ -143,8 +143,11 @@ module ufd_pe
 
   logic       grow_step;
   logic [1:0] w_grow_next;
+  logic       w_joined;
 
-  assign grow_step   = w_odd & ~w_grow[1];
+  // A vertex that joined its cluster over the time edge in this step waits
+  // for its next visit, so growth in time keeps pace with the sweeps.
+  assign grow_step   = w_odd & ~w_grow[1] & ~w_joined;
   assign w_grow_next = grow_step ? w_grow + 2'd1 : w_grow;
 
   // --------------------------------------------------------------------------
@@ -218,6 +221,10 @@ module ufd_pe
                      | ({ROOT_W{pick_south}} & key_south[ROOT_W-1:0]);
 
   assign w_take = ~pick_local | local_take;
+
+  logic join_over_time;
+
+  assign join_over_time = pick_local & time_take & ~zero_take & (&w_root);
 
   always_comb begin
     if (!w_take)
@@ -339,6 +346,16 @@ module ufd_pe
     w_par_dn  <= do_swap ? o_par_dn  : w_par_dn_next;
     w_par_lat <= do_swap ? o_par_lat : w_par_lat_next;
     w_odd     <= do_swap ? o_odd     : w_odd_next;
+  end
+
+  // Joined in this step, cleared by every transfer and by COMMIT
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      w_joined <= 1'b0;
+    else if (do_swap || do_commit)
+      w_joined <= 1'b0;
+    else if (do_root && join_over_time)
+      w_joined <= 1'b1;
   end
 
   // --------------------------------------------------------------------------

@@ -19,6 +19,8 @@ package ufd_pkg;
 
   // Schedule
   localparam int QUIET_LAG     = 5;
+  localparam int GROW_ROUNDS   = 4;
+  localparam int SINGLE_SWEEPS = 5;
   localparam int EXPAND_CYCLES = 3 * ROWS + 2;
   localparam int MOVE_CYCLES   = 6 * ROWS + 6;
   localparam int DRAIN_CYCLES  = ROWS + 2;

@@ -118,22 +118,27 @@ module ufd_window_sequencer
   // before, whose tag comes down the same number of stages.
   logic                 change_q;
   logic [QUIET_LAG-2:0] tag_q;
+  logic [QUIET_LAG-2:0] grow_tag_q;
   logic                 tag_now;
   logic                 tagged_change;
+  logic                 grow_change;
 
   assign tag_now = cmd_op == CMD_GROW || cmd_op == CMD_ROOT || cmd_op == CMD_PARITY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      change_q <= 1'b0;
-      tag_q    <= '0;
+      change_q   <= 1'b0;
+      tag_q      <= '0;
+      grow_tag_q <= '0;
     end else begin
-      change_q <= |sts_change;
-      tag_q    <= {tag_q[QUIET_LAG-3:0], tag_now};
+      change_q   <= |sts_change;
+      tag_q      <= {tag_q[QUIET_LAG-3:0], tag_now};
+      grow_tag_q <= {grow_tag_q[QUIET_LAG-3:0], cmd_op == CMD_GROW};
     end
   end
 
   assign tagged_change = change_q & tag_q[QUIET_LAG-2];
+  assign grow_change   = change_q & grow_tag_q[QUIET_LAG-2];
 
   // ==========================================================================
   // Schedule
@@ -145,6 +150,9 @@ module ufd_window_sequencer
   logic [4:0]  step_q;
   logic        upward_q;
   logic [6:0]  round_q;
+  logic [1:0]  grow_round_q;
+  logic [1:0]  grow_last_q;
+  logic        grew_q;
   logic [15:0] left_q;
   logic [7:0]  sweeps_q;
   logic        sweep_changed_q;
@@ -156,6 +164,7 @@ module ufd_window_sequencer
   logic [4:0]  step_d;
   logic        upward_d;
   logic [6:0]  round_d;
+  logic [1:0]  grow_round_d;
   logic [3:0]  op_d;
 
   logic        quiet;
@@ -183,6 +192,7 @@ module ufd_window_sequencer
     step_d         = step_q;
     upward_d       = upward_q;
     round_d        = round_q;
+    grow_round_d   = grow_round_q;
     op_d           = CMD_NOP;
     decode_start   = 1'b0;
     sweeps_begin   = 1'b0;
@@ -257,8 +267,9 @@ module ufd_window_sequencer
       // from the layer just left before GROW reads them.
       ST_BURST: begin
         if (round_q == 7'(QUIET_LAG - 1)) begin
-          state_d = ST_GROW;
-          op_d    = CMD_GROW;
+          state_d      = ST_GROW;
+          op_d         = CMD_GROW;
+          grow_round_d = 2'd0;
         end else begin
           op_d    = CMD_PARITY;
           round_d = round_q + 7'd1;
@@ -282,10 +293,23 @@ module ufd_window_sequencer
         end
       end
 
+      // Growth rounds repeat while GROW changed something, once the first
+      // SINGLE_SWEEPS sweeps are over, each after its own budget check.
       ST_PARITY: begin
         if (round_q == parity_last_q || quiet) begin
-          state_d = ST_SAMPLE;
-          op_d    = CMD_SAMPLE;
+          if (grew_q && grow_round_q != grow_last_q) begin
+            if (budget_used) begin
+              decode_end     = 1'b1;
+              decode_flagged = 1'b1;
+            end else begin
+              state_d      = ST_GROW;
+              op_d         = CMD_GROW;
+              grow_round_d = grow_round_q + 2'd1;
+            end
+          end else begin
+            state_d = ST_SAMPLE;
+            op_d    = CMD_SAMPLE;
+          end
         end else begin
           op_d    = CMD_PARITY;
           round_d = round_q + 7'd1;
@@ -387,19 +411,31 @@ module ufd_window_sequencer
       layer_q   <= 5'd0;
       step_q    <= 5'd0;
       upward_q  <= 1'b1;
-      round_q   <= 7'd0;
-      cmd_op    <= CMD_NOP;
-      cmd_layer <= 5'd0;
+      round_q      <= 7'd0;
+      grow_round_q <= 2'd0;
+      cmd_op       <= CMD_NOP;
+      cmd_layer    <= 5'd0;
     end else begin
-      state_q   <= state_d;
-      wait_q    <= wait_d;
-      layer_q   <= layer_d;
-      step_q    <= step_d;
-      upward_q  <= upward_d;
-      round_q   <= round_d;
-      cmd_op    <= op_d;
-      cmd_layer <= layer_d;
+      state_q      <= state_d;
+      wait_q       <= wait_d;
+      layer_q      <= layer_d;
+      step_q       <= step_d;
+      upward_q     <= upward_d;
+      round_q      <= round_d;
+      grow_round_q <= grow_round_d;
+      cmd_op       <= op_d;
+      cmd_layer    <= layer_d;
     end
+  end
+
+  // Change of the growth round's GROW, known before its phases end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grew_q <= 1'b0;
+    else if (op_d == CMD_GROW)
+      grew_q <= 1'b0;
+    else if (grow_change)
+      grew_q <= 1'b1;
   end
 
   // Budget, counted down from the first command of the first sweep
@@ -410,6 +446,14 @@ module ufd_window_sequencer
       left_q <= decode_budget_q;
     else if (in_sweeps && left_q != 16'd0)
       left_q <= left_q - 16'd1;
+  end
+
+  // Last growth round of a step, one round in the first sweeps
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grow_last_q <= 2'd0;
+    else
+      grow_last_q <= sweeps_q >= 8'(SINGLE_SWEEPS) ? 2'(GROW_ROUNDS - 1) : 2'd0;
   end
 
   // Sweep outcome

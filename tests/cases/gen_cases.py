@@ -5,6 +5,7 @@
 
 import argparse
 import sys
+from collections import deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -266,6 +267,69 @@ def qubit_between(d, first, second):
     return qubit
 
 
+def site_distances(d, site):
+    """Edges from one active site to every other one, within a layer."""
+    distances = {site: 0}
+    frontier = deque([site])
+    while frontier:
+        here = frontier.popleft()
+        for code in (model.SN, model.DGN, model.SS, model.DGS):
+            other = model.neighbor(*here, code)
+            if model.is_active(d, *other) and other not in distances:
+                distances[other] = distances[here] + 1
+                frontier.append(other)
+    return distances
+
+
+def boundary_chain(d, side, length, col, layer):
+    """Data errors of a straight chain on column col from the north or south boundary, all in one round."""
+    rows = range(length) if side == "north" else range(d - 1, d - 1 - length, -1)
+    return [(layer, 2 * col, y) for y in rows]
+
+
+def chain_event(d, side, length, col):
+    """The one site whose syndrome a boundary chain flips."""
+    return (length - 1, col) if side == "north" else (d - 1 - length, col)
+
+
+def chain_column(d, side, length):
+    """Column of each chain, one per length and side, so that no two chains share a qubit."""
+    return length - 1 if side == "north" else (d + 1) // 2 - length
+
+
+CHAIN_ROUNDS = (0, 12)
+CHAIN_MARGIN = 2
+
+
+def chain_windows(d, placed=()):
+    """Chains of every length from both boundaries, grouped into windows.
+
+    Longest first, each chain joins the window being filled in the first of
+    CHAIN_ROUNDS in which its event lies more than the two lengths and
+    CHAIN_MARGIN edges from the event of every chain already there, counting
+    layers as edges. Two events of a window are then farther apart than
+    their chains are long, so the chains of a window decode as if alone.
+    """
+    distances = {}
+    waiting = [(side, length) for length in range((d - 1) // 2, 0, -1) for side in ("north", "south")
+               if (side, length) not in placed]
+    windows = []
+    while waiting:
+        window = []
+        for side, length in list(waiting):
+            site = chain_event(d, side, length, chain_column(d, side, length))
+            if site not in distances:
+                distances[site] = site_distances(d, site)
+            for layer in CHAIN_ROUNDS:
+                if all(distances[site][other] + abs(layer - other_layer) > length + other_length + CHAIN_MARGIN
+                       for _, other_length, other_layer, other in window):
+                    window.append((side, length, layer, site))
+                    waiting.remove((side, length))
+                    break
+        windows.append([(side, length, layer) for side, length, layer, _ in window])
+    return windows
+
+
 # ----------------------------------------------------------------------------
 # Bench runs
 # ----------------------------------------------------------------------------
@@ -342,16 +406,17 @@ def case_measure():
     measure = [(5, 12, 6), (6, 12, 6), (4, 4, 5), (5, 4, 5), (3, 11, col)]
     plans.append(Plan(fresh=True, data=data, measure=measure))
 
-    # Cluster over layers 8 to 14 that reaches the boundary at layer 14 only
+    # Cluster over layers 8 to 14 that reaches the boundary at layer 14 only.
+    # Measurement errors in rounds 8, 10 and 12 on sites (10, 6) and (11, 6)
+    # give both sites an event in every layer from 8 to 13, and data errors
+    # in round 14 give events on sites (0, 6) to (10, 6). Every layer but
+    # the last holds an even pair, so the cluster is found odd only at its
+    # root in layer 8, in the second sweep. Event (0, 6) of layer 14 then
+    # reaches the boundary in the third, and the boundary root must move
+    # down to layer 8.
     col = 6
-    data = []
-    measure = []
-    for step in (0, 2, 4):
-        row = 6 - step
-        layer = 8 + step
-        data.append((layer, 2 * col, row))
-        measure.append((layer, row - 1, col))
-    data.append(edge("B", 0, col, 14))
+    data = [(14, 2 * col, y) for y in range(0, 11, 2)]
+    measure = [(layer, row, col) for layer in (8, 10, 12) for row in (10, 11)]
     plans.append(Plan(data=data, measure=measure))
 
     # Three groups, apart in columns or layers, each aimed at one element of
@@ -405,6 +470,34 @@ def case_chain():
             for col in range((d + 1) // 2):
                 measure += [(first, row, col), (first + 1, row, col)]
     plans.append(Plan(measure=measure))
+    return plans
+
+
+def case_chains():
+    # North chain of 7 on column 6 from round 0, then two windows in which
+    # it must stay corrected
+    plans = [Plan(fresh=True, data=boundary_chain(D_MAX, "north", 7, 6, 0)), Plan(), Plan()]
+
+    # Every chain of up to (d-1)/2 errors from each boundary. Chains stay on
+    # their qubits, so each one has its own column and side.
+    for d in (D_MAX, 13, 5, 3):
+        placed = (("north", 7),) if d == D_MAX else ()
+        for window in chain_windows(d, placed):
+            data = []
+            for side, length, layer in window:
+                data += boundary_chain(d, side, length, chain_column(d, side, length), layer)
+            plans.append(Plan(distance=d, data=data))
+    return plans
+
+
+def case_status_reset():
+    # Fresh windows with a budget of 0 end their decode before the first
+    # step, so each sends a flagged frame without corrections at once.
+    plans = []
+    for index in range(24):
+        row = index % (D_MAX - 2)
+        col = (5 * index) % ((D_MAX + 1) // 2)
+        plans.append(Plan(fresh=True, budget=0, data=[edge("S", row, col, 5 + index % 12)]))
     return plans
 
 
@@ -479,22 +572,44 @@ def case_budget():
 
 
 def case_budget_end():
-    # Events on every other site of a serpentine path in layer 15 join into
-    # one even cluster that stops growing. The lone event seven layers below,
-    # under the gap between the fourth and fifth passes, grows up into the
-    # start of the fifth pass in sweep 13, and its lower root needs more than
-    # one ROOT cap to cross the path. On the next visit of layer 15, in the
-    # downward sweep 14, that root is still crossing and the new odd parity
-    # runs along the whole path, so the step is at both caps. The event in
-    # layer 21 and the pair in layer 19 lengthen earlier steps so that it
-    # starts at count BUDGET_MAX - 1.
+    # Events on every other site of a serpentine path in layer 2 join into
+    # one even cluster, whose root is its first event, at (5, 1). Events on
+    # two neighboring sites in every layer from 6 to 22 form fourteen
+    # pillars on mesh rows 0 and 1 and rows 20 and 21, joined in turn at
+    # layer 22 and layer 6. The first pillar reaches down to layer 0, where
+    # it holds the least identifier of the window, and the last reaches
+    # down to the serpentine's last event, at (21, 12). The least root
+    # moves on by about one pillar a sweep, because it passes down a pillar
+    # only in a downward sweep and up one only in an upward sweep, and it
+    # enters the serpentine in sweep 12. As it crosses one ROOT cap of the
+    # path, the parity of the part it leaves runs back along the rest, so
+    # that step is at both caps in its first growth round. The three pairs
+    # in layers 11 to 19 lengthen earlier steps so that it starts at count
+    # BUDGET_MAX - 1.
     geo = model.geometry(PARAMS, D_MAX)
     events = np.zeros((LAYERS,) + geo.shape, dtype=bool)
-    for row, col in serpentine(1, 6)[1::2]:
-        events[15, row, col] = True
-    events[8, 16, 2] = True
-    events[19, 8:10, 4] = True
-    events[21, 8, 3] = True
+    for row, col in serpentine(5, 5)[3::2]:
+        events[2, row, col] = True
+
+    # Pillars and their joints
+    bottom, top = 6, 22
+    columns = range(12, -1, -2)
+    pillars = [(0, col) for col in columns] + [(20, col) for col in reversed(columns)]
+    for index, (row, col) in enumerate(pillars):
+        first = {0: 0, len(pillars) - 1: 3}.get(index, bottom)
+        events[first:top + 1, row:row + 2, col] = True
+    for index in range(len(pillars) - 1):
+        layer = top if index % 2 == 0 else bottom
+        (row, col), (_, following) = pillars[index], pillars[index + 1]
+        if col == following:
+            events[layer, 2:20, col] = True
+        else:
+            events[layer, row:row + 2, min(col, following) + 1] = True
+
+    # Lengthening pairs
+    events[11, 10, [3, 10]] = True
+    events[15, 12, [3, 7]] = True
+    events[19, 9, [0, 4]] = True
     return [Plan(fresh=True, events=events)]
 
 
@@ -570,6 +685,7 @@ CASES = {
     "single": case_single,
     "measure": case_measure,
     "chain": case_chain,
+    "chains": case_chains,
     "carry": case_carry,
     "budget": case_budget,
     "budget_end": case_budget_end,
@@ -580,6 +696,7 @@ CASES = {
     "small": case_small,
     "random": case_random,
     "traced": case_traced,
+    "status_reset": case_status_reset,
 }
 
 
@@ -632,7 +749,8 @@ def main():
                 state = "converged" if result.converged else "flagged"
             print(f"{name:12s} {index}: d={result.distance:2d} {state:9s} sweeps={result.sweeps:2d} "
                   f"cycles={result.cycles:5d} errors={item.plan.planted:4d} grew={int(result.all_grew)}")
-        print(f"wrote {path}")
+        total = sum(item.result.cycles for item in decoded)
+        print(f"wrote {path}, {len(decoded)} windows, {total} cycles of sweeps")
 
 
 if __name__ == "__main__":

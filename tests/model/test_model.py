@@ -192,16 +192,61 @@ def test_budget_run_ends_with_a_flag_at_a_sweep_end():
     assert full.converged and full.sweeps > 1
 
 
+def test_status_reset_windows_are_fresh_and_end_at_once():
+    # Each window is fresh, so every header carries window number 0 and
+    # the first-window bit, and a budget of 0 flags it before any sweep.
+    _, records = case_file("status_reset")
+    assert len(records) == 24
+    for record in records:
+        assert record["fresh"] and not record["cut"]
+        assert record["distance"] == gen_cases.D_MAX and record["budget"] == 0
+        assert record["number"] == 0
+        assert record["stats"] & 0xFFFF == 0b10
+        assert record["stats"] >> 24 == 1
+        assert record["frame"][0] == (gen_cases.D_MAX << 8) | (1 << 13) | (1 << 14)
+        assert not any(record["frame"][1:]) and not any(record["carry_beats"])
+        assert any(record["syndrome_beats"])
+
+
+class StepTrace(model.Decoder):
+    """Decoder that keeps the count, held layers and phase rounds of every step."""
+
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.steps = []
+
+    def phase(self, round_function, cap, *arguments):
+        rounds, changed = super().phase(round_function, cap, *arguments)
+        self.steps[-1]["phases"].append((round_function.__name__, rounds))
+        return rounds, changed
+
+    def step(self, count=0, budget=None):
+        self.steps.append({"count": count, "layers": (self.w, self.o), "phases": []})
+        return super().step(count, budget)
+
+
 def test_budget_end_takes_a_capped_step_at_the_last_count():
-    # The latency check rests on this window: its last step starts after
-    # BUDGET_MAX - 1 cycles of sweeps and runs at both caps.
+    # The latency check rests on this window: its last step moves to a new
+    # layer after BUDGET_MAX - 1 cycles of sweeps, and the first growth round
+    # of that step runs both phases to their caps.
+    params = gen_cases.PARAMS
     plans = gen_cases.case_budget_end()
     result = gen_cases.decode(plans)[-1].result
-    geo = model.geometry(gen_cases.PARAMS, gen_cases.D_MAX)
-    last_step = (gen_cases.PARAMS.move_cycles + model.DEFAULT_RULE.parity_burst + 1
+    geo = model.geometry(params, gen_cases.D_MAX)
+    last_step = (params.move_cycles + model.DEFAULT_RULE.parity_burst + 1
                  + geo.cap_root + geo.cap_parity + 1)
     assert result.flagged
     assert result.cycles == gen_cases.DEFAULT_BUDGET - 1 + last_step
+
+    syndromes = gen_cases.Source(params).window(plans[0])
+    defects = syndromes ^ np.concatenate([np.zeros_like(syndromes[:1]), syndromes[:-1]])
+    decoder = StepTrace(params, geo, defects)
+    converged, _, count = decoder.sweeps(gen_cases.DEFAULT_BUDGET)
+    assert not converged and count == result.cycles
+    last, before = decoder.steps[-1], decoder.steps[-2]
+    assert last["layers"][0] not in before["layers"]
+    assert last["count"] == gen_cases.DEFAULT_BUDGET - 1 + params.move_cycles
+    assert last["phases"] == [("root_round", geo.cap_root), ("parity_round", geo.cap_parity)]
 
 
 # ----------------------------------------------------------------------------

@@ -34,10 +34,10 @@
       "+test=workload",
       "+test=single",
       "+test=measure",
-      "+test=chain",
+      "+test=chain,chains",
       "+test=carry",
       "+test=budget",
-      "+test=core_reset",
+      "+test=core_reset,status_reset",
       "+test=ring_reset",
       "+test=ring",
       "+test=backpressure",

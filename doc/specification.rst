@@ -780,10 +780,12 @@ chain ends on a synchronizer's first stage.
 10.1 Tile
 ---------
 
-The tile is a 4:3 rectangle whose core holds the synthesized cell area at
-58%. The synthesized tile of release 1.1 is 3,919.8 um2, so the core is
-6,768.0 um2 (95.310 x 71.010 um) and the die 97.470 x 73.170 um, or
-7,131.9 um2 (r032). The floorplan starts at 57.93% (r032). The tile routes
+The tile is a 4:3 rectangle whose core held the synthesized cell area at
+58% when its outline was frozen. The synthesized tile of release 1.1 is
+3,919.8 um2, so the core is 6,768.0 um2 (95.310 x 71.010 um) and the die
+97.470 x 73.170 um, or 7,131.9 um2 (r032). The die limit holds that outline,
+so the floorplan keeps it, and the tile of the growth rounds, 3,958.0 um2
+with the joined mark and its control, starts at 58.48% (r047). The tile routes
 on M2 to M6. It has 1,158 signal pins (interface, section 5), placed as
 below, so that abutted tiles face each other across the channels.
 
@@ -819,9 +821,11 @@ flank holds a column of eight SRAMs, 4.0 um from the tiles, stacked at a
 mirrored (MY) and the east flank unmirrored, with their pins toward the array.
 The flank is 336.7 um tall and sets the core height. The flanks and the array
 need a width of 2 x (16.72 + 4.0) + 2 x 97.470 + 8.604 = 244.98 um, under
-the 248.25 um that 52% asks for. The core takes the nearest whole number of
-sites, 248.238 x 336.690 um, and the die is 252.558 x 341.010 um, or
-86,124.8 um2, as in release 1.1 (r041). The top routes to M7, and M8 and M9
+the 248.25 um that 52% asked for in release 1.1. The core then took the
+nearest whole number of sites, 248.238 x 336.690 um, and the die is
+252.558 x 341.010 um, or 86,124.8 um2 (r041). The die limit holds that
+outline, so the floorplan keeps its core width, and the flat utilization
+of the growth rounds' netlists starts at 52.4% (r047). The top routes to M7, and M8 and M9
 carry only power.
 
 The array of six-row tiles is 4 x 73.170 + 3 x 9.966 = 322.6 um tall. Its

@@ -53,11 +53,9 @@ set tiles_area [expr {$tile_count * $TILE_CELL_AREA}]
 set flat_area [expr {$top_area + $tiles_area + $sram_area}]
 
 # Core size
-# The flank stack sets the height. The width follows from the utilization,
-# but never falls below the array and both flanks side by side. It takes
-# the nearest whole number of sites, so that a change of a few cells keeps
-# the outline: the gate split of release 1.2 added 2 um2 of cells, which
-# rounded up would have widened the die by one site.
+# The flank stack sets the height. The width is that of the frozen outline,
+# which must hold the array and both flanks side by side. The width that
+# the utilization asks for is only reported.
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite $PLACE_SITE]] ne "NULL"} {
     set site $found
@@ -71,7 +69,10 @@ set array_height [expr {$TILE_ROWS * $tile_height + ($TILE_ROWS - 1) * $TILE_ROW
 set core_height [expr {ceil($flank_height / $row_height - 1e-6) * $row_height}]
 set rule_width [expr {$flat_area / ($CORE_UTILIZATION / 100.0 * $core_height)}]
 set fit_width [expr {2 * ($sram_width + $FLANK_GAP) + $TILE_COLUMNS * $tile_width + ($TILE_COLUMNS - 1) * $TILE_COLUMN_CHANNEL}]
-set core_width [expr {max(round($rule_width / $site_width), ceil($fit_width / $site_width - 1e-6)) * $site_width}]
+set core_width [expr {round($OUTLINE_CORE_WIDTH / $site_width) * $site_width}]
+if {$fit_width > $core_width} {
+  error [format "flanks and array need %.2f um, more than the outline's core width of %.2f um" $fit_width $core_width]
+}
 if {$array_height > $core_height} {
   error [format "tile array of %.2f um is taller than the flank of %.2f um" $array_height $core_height]
 }

@@ -51,6 +51,8 @@ set TILE_COLUMNS                        2
 
 # Utilization counts the standard cells of both levels and the SRAMs.
 set CORE_UTILIZATION                    52
+# Core width of the outline frozen at release 1.1, which the die limit holds
+set OUTLINE_CORE_WIDTH                  248.238
 set CORE_MARGIN                         2.16
 set PLACE_SITE                          asap7sc7p5t
 

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_target [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
+set core_target [expr {$OUTLINE_CELL_AREA * 100.0 / $CORE_UTILIZATION}]
 
 # Solve (w - 2m)(a w - 2m) = core area for the die width w, so that the
 # die rather than the core keeps the 4:3 outline that the top abuts.

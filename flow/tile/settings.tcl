@@ -57,6 +57,10 @@ set DONT_USE_CELLS {
 
 # Aspect ratio is height over width, so 0.75 gives the 4:3 tile.
 set CORE_UTILIZATION                   58
+# The outline was frozen at release 1.1 from the 3,919.8 um2 of its
+# synthesized tile, and the die limit holds it, so the core is sized from
+# that area and later netlists start a little above 58%.
+set OUTLINE_CELL_AREA                  3919.8
 set CORE_ASPECT_RATIO                  0.75
 set CORE_MARGIN                        1.08
 set PLACE_SITE                         asap7sc7p5t

@@ -20,7 +20,9 @@ specification, and the test or run that covers it. Every bench run named in
 sections 2 to 4 passed in runs r008, r013, r014 and, at six rows, r022 and
 r025, and the layout covers are from the runs named in the table
 (runs/README.rst). The bench cases named in section 5 were added for
-release 1.1 and are not part of those runs.
+release 1.1 and are not part of those runs. The growth rounds that followed
+release 1.3 were reviewed in the same way (section 9), and the faults of
+that review stand open.
 
 2 First review
 ==============
@@ -78,9 +80,9 @@ specification and listed below.
 ===  =======================================================  ========  ====================================================  ==========================================
 no.  failing case                                             severity  fix                                                   cover
 ===  =======================================================  ========  ====================================================  ==========================================
-3.1  Growing one layer until quiet lets a lone defect reach   high      One ``GROW`` a layer in every sweep, with broadcast   bench run ``measure``, measurement error at
-     the north boundary before its partner one layer up is              and parity to quiet after it                          row 11 with two data errors near the south
-     loaded, so a weight-2 error is corrected over 23 qubits                                                                  boundary
+3.1  Growing one layer until quiet lets a lone defect reach   high      One ``GROW`` a layer in the first sweeps and at most  bench run ``measure``, measurement error at
+     the north boundary before its partner one layer up is              four in later ones, each with broadcast and parity    row 11 with two data errors near the south
+     loaded, so a weight-2 error is corrected over 23 qubits            to quiet after it (section 9)                         boundary
 3.2  One stored parity bit double-counts a child that is      high      Separate bits for parity from above, from below and   bench run ``measure``, four defects R, v
      seen from both held pairs                                          from in-layer children                                and v's site above and below
 3.3  The record has no room for boundary growth or a root     high      A two-bit growth count a vertex in place of edge      bench runs ``single`` and ``chain``
@@ -340,3 +342,62 @@ each segment and the tail flop before ``scan_out``, shift against
 functional hold (the SI checks are the same in both modes), moving the
 ordering after the balance in the tree stage, the tile's port budgets,
 the top's output ports, the SRAM request pins and the TT corner.
+
+9 Review of the growth rounds
+=============================
+
+The growth rounds change the window schedule (specification, sections 5.2
+and 6.1) so that every straight chain of up to (d-1)/2 data errors from a
+lateral boundary is corrected within the budget. The change was reviewed
+against the requirements and the specification while it was built, first
+with four growth rounds from the first sweep and then with the five single
+sweeps ahead of them, by working cases through the reference model. The
+faults below stand against the schedule as committed, and none of them has
+a fix yet, so each is open. The tests named in the last column are strict
+expected failures of the model tests, which fail as soon as the schedule
+corrects the case.
+
+====  =======================================================  ========  ====================================================  ==========================================
+no.   failing case                                             severity  fix                                                   cover
+====  =======================================================  ========  ====================================================  ==========================================
+9.1   An interior chain of 12 data errors in round 0 on        high      None yet. Three rounds after sweep 5 correct it but   ``test_review_misses_are_corrected``,
+      qubits (10, 5) to (10, 16), at d = 25, converges in                flag the lone chain of 12, and growing only where     interior chain of 12
+      10 sweeps with its events paired to opposite                       the parent is held corrects two of three such
+      boundaries, a logical error without a flag. Layer 2                cases and loses streams at 0.5%. A fix must stop a
+      is visited before layer 0 in a downward sweep, and                 cluster from reaching a boundary through a
+      two edges a visit carry its cluster to the south                   neighbouring layer before the layer of its partner
+      boundary first. One growth round a step flags it                   is visited
+9.2   Eight data errors in round 20 on qubits (10, 5) to       high      None yet. Windows that overlap, or a carry of every   ``test_review_misses_are_corrected``,
+      (10, 12) and a measurement error at site (12, 5) in                defect of a cluster that touches the top layers,      chain of 8 near the window top
+      round 20 end in a logical error without a flag. The                would remove the cause, which is the window edge
+      window commits the north event's path and carries
+      the other through the top, where the next window
+      pairs it with the south boundary. One growth round a
+      step corrects this case, but the same cause reaches
+      weight 10 under it
+9.3   A data error in round 5 on qubit (10, 13) and            medium    None yet. Growth in time at half the pace of growth   ``test_review_misses_are_corrected``,
+      measurement errors at site (13, 5) in rounds 5 to 15,              in the layer makes 11 time edges weigh about 22       data error and 11 measurement errors
+      weight 12, leave the window flagged, as one growth                 layer edges
+      round a step does
+9.4   The plan argued that wrong pairings rise only where      medium    The specification, section 6.1, states what the       model study r047; the strict expected
+      many clusters meet and rested on boundary chains and               schedule guarantees (straight chains from either      failures above
+      20 drawn paths a distance. Two events joined by a                  boundary) and names these faults
+      straight chain on column 5 of weight up to 12, at
+      every pair of ends and layers, fail 552 cases, 546
+      of them logical errors without a flag, of which one
+      growth round a step corrects 83
+====  =======================================================  ========  ====================================================  ==========================================
+
+The review found the latency bound of section 6.3 intact: a later growth
+round at the caps with the sweep end takes 160 cycles against the 207 of a
+step and a sweep end, and 840 decodes at 1% to 10% with drawn budgets
+passed the budget by 72 cycles at most. Every straight chain from either
+boundary on every column at d = 5, 9, 13 and 25, in layers 0, 1, 12, 21, 22
+and 23, was corrected without a flag, and no converged window left a
+syndrome. The joined mark is clear in the first step of every sweep, and
+setting it is a change of ``ROOT``, so it cannot end growth for good. Near
+both ends of the window a cluster can still climb two layers in a sweep,
+because a layer that joined as O in the first step grows after the second
+step's ``SWAP``, which feeds case 9.1. With four growth rounds from the
+first sweep, a chain of 7 in round 0 on qubits (10, 9) to (10, 15) reached
+both boundaries through stale odd bits; the single sweeps correct it.

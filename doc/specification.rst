@@ -519,9 +519,13 @@ within 17,400 cycles (run r047).
 The pace of the later sweeps is not that of union-find. Growth in time at
 half the pace of growth in the layer counts a time edge as two layer edges,
 and growth rounds on one visit let a cluster spread before the clusters of
-the layers after it. Both raise the share of wrong pairings where many
-clusters meet, so the first ``SINGLE_SWEEPS`` sweeps, in which most windows
-converge, keep one growth round a step. Run r047 decodes 100 streams of ten
+the layers after it, so that even two events can be paired wrongly. The
+first ``SINGLE_SWEEPS`` sweeps, in which most windows converge, therefore
+keep one growth round a step. The schedule corrects every straight chain
+of up to (d-1)/2 data errors from either lateral boundary at every
+distance within the budget, but not every error of that weight: an
+interior chain of 12 at d = 25, a chain near the top of the window and an
+error of 11 time edges are missed (design review, section 9). Run r047 decodes 100 streams of ten
 windows at each error rate. Four growth rounds from the first sweep failed 42
 streams at 1%, where one round a step failed none, and ``SINGLE_SWEEPS`` = 5
 failed 2, each left with a syndrome by a flagged window. At 2% the three

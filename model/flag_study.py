@@ -403,7 +403,7 @@ def main():
         if args.windows:
             print(f"d = {DISTANCE}, {args.windows} fresh windows a rate, seed {args.seed}, "
                   f"budget {args.budget} cycles, {args.workers} workers")
-            print(f"{'rule':<12}{'variant':<24}{'rate':>6}{'windows':>9}{'flagged':>9}{'share':>8}{'mean sw':>9}"
+            print(f"{'rule':<14}{'variant':<24}{'rate':>6}{'windows':>9}{'flagged':>9}{'share':>8}{'mean sw':>9}"
                   f"{'most sw':>9}{'most cycles':>13}{'limit':>8}{'flagged clear':>15}{'flagged even':>14}"
                   f"{'conv unclear':>14}")
             for rule, variant in combinations:
@@ -412,7 +412,7 @@ def main():
                     tasks = [(rule, variant, args.seed, rate, index, args.budget) for index in range(args.windows)]
                     summary = summarize(pool.map(decode, tasks, chunksize=4))
                     share = 100 * summary["flagged"] / summary["windows"]
-                    print(f"{rule:<12}{variant:<24}{100 * rate:>5g}%{summary['windows']:>9}{summary['flagged']:>9}"
+                    print(f"{rule:<14}{variant:<24}{100 * rate:>5g}%{summary['windows']:>9}{summary['flagged']:>9}"
                           f"{share:>7.1f}%{summary['mean_sweeps']:>9.2f}{summary['most_sweeps']:>9}"
                           f"{summary['most_cycles']:>13}{limit:>8}"
                           f"{summary['flagged_clear']:>10} of {summary['flagged']:<3}"
@@ -430,7 +430,7 @@ def main():
             print(f"d = {DISTANCE}, {args.streams} streams of {args.stream_length} windows a rate, "
                   f"up to {CLOSING_MAX} closing windows, seed {args.seed}, budget {args.budget} cycles, "
                   f"{args.workers} workers")
-            print(f"{'rule':<12}{'variant':<24}{'rate':>6}{'streams':>9}{'windows':>9}{'flagged':>9}{'closing':>9}"
+            print(f"{'rule':<14}{'variant':<24}{'rate':>6}{'streams':>9}{'windows':>9}{'flagged':>9}{'closing':>9}"
                   f"{'unclosed':>10}{'logical':>9}{'failed':>8}{'most cycles':>13}{'limit':>8}{'conv unclear':>14}")
             for rule, variant in combinations:
                 limit = args.budget + step_overrun(VARIANTS[variant], RULES[rule])
@@ -438,7 +438,7 @@ def main():
                     tasks = [(rule, variant, args.seed, rate, stream, args.stream_length, args.budget)
                              for stream in range(args.streams)]
                     summary = summarize_streams(pool.map(decode_stream, tasks, chunksize=1))
-                    print(f"{rule:<12}{variant:<24}{100 * rate:>5g}%{summary['streams']:>9}{summary['windows']:>9}"
+                    print(f"{rule:<14}{variant:<24}{100 * rate:>5g}%{summary['streams']:>9}{summary['windows']:>9}"
                           f"{summary['flagged']:>9}{summary['closing']:>9}{summary['unclosed']:>10}"
                           f"{summary['logical']:>9}{summary['failed']:>8}{summary['most_cycles']:>13}{limit:>8}"
                           f"{summary['converged_unclear']:>14}", flush=True)

@@ -252,3 +252,31 @@ def test_chain_windows_decode_as_if_alone():
             alone = {kind: alone[kind] ^ result.corrections[kind] for kind in "SDB"}
         together = gen_cases.decode([gen_cases.Plan(distance=d, fresh=True, data=data)])[0].result
         assert all((together.corrections[kind] == alone[kind]).all() for kind in "SDB")
+
+
+# ----------------------------------------------------------------------------
+# Known misses
+# ----------------------------------------------------------------------------
+
+# Errors of weight up to (d-1)/2 that the schedule does not correct, found
+# by the review of the growth rounds (design review, section 9). Each is
+# kept as a strict expected failure, so that a schedule which corrects it
+# makes the test fail until the mark is removed.
+REVIEW_MISSES = {
+    "interior chain of 12 in round 0": (
+        [(0, 10, y) for y in range(5, 17)], []),
+    "chain of 8 and a measurement error near the window top": (
+        [(20, 10, y) for y in range(5, 13)], [(20, 12, 5)]),
+    "data error and 11 measurement errors in time": (
+        [(5, 10, 13)], [(layer, 13, 5) for layer in range(5, 16)]),
+}
+
+
+@pytest.mark.parametrize("name", sorted(REVIEW_MISSES))
+@pytest.mark.xfail(strict=True, reason="design review, section 9")
+def test_review_misses_are_corrected(name):
+    data, measure = REVIEW_MISSES[name]
+    plans = [gen_cases.Plan(distance=D_MAX, fresh=True, data=data, measure=measure),
+             gen_cases.Plan(distance=D_MAX)]
+    outcome, flagged = run_stream(plans)
+    assert not flagged and outcome == "closed"

@@ -12,7 +12,7 @@ it ran and the figures it reported. A record of each stands beside this
 table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027, r029, r032, r033, r040 to r042 and r044 to r046, and r023 for the checks
+r017 to r020, r025 to r027, r029, r032, r033, r040 to r042 and r044 to r047, and r023 for the checks
 that it ran), where they are the sign-off command's. DRC counts the router's
 markers. Areas are standard-cell areas of one level, without taps. The
 sign-off command's figures of each whole run stand in runs/signoff.csv. Run
@@ -87,4 +87,7 @@ r045   fb4c5f6   tile    sign-off           +39.0      0         +7.0    0      
 r045   fb4c5f6   mesh    sign-off           +116.6     0         +8.5    3         0      2,109.8     r045_layouts_1_3.rst
 r046   e223f38   tile    release 1.3        +39.0      0         +7.0    0         0      4,645.5     r046_release_1_3.rst
 r046   e223f38   mesh    release 1.3        +116.6     0         +8.5    3         0      2,109.8     r046_release_1_3.rst
+r047   6fb3bc6   model   growth rounds                                                                r047_growth_rounds.rst
+r047   6fb3bc6   tile    make signoff       +42.9      0         +8.2    0         0      4,695.6     r047_growth_rounds.rst
+r047   6fb3bc6   mesh    make signoff       +93.2      0         +8.8              0      2,070.8     r047_growth_rounds.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

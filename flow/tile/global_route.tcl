@@ -16,8 +16,14 @@ foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
 # report. Congestion is allowed, so that a crowded die is reported here
 # rather than lost in an error.
 proc route_globally {} {
-  tee -variable text [list global_route -verbose -allow_congestion \
-    -congestion_report_file [file join $::reports_dir groute_congestion.rpt]]
+  return [route_report [list global_route -verbose -allow_congestion \
+    -congestion_report_file [file join $::reports_dir groute_congestion.rpt]]]
+}
+
+# Runs a router command and returns the total overflow of its final
+# congestion report
+proc route_report {command} {
+  tee -variable text $command
   puts $text
   if {![regexp {Final congestion report.*?\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
     error "no overflow figure in the global router's report"
@@ -47,9 +53,11 @@ report_worst_slack -min
 # hopeful, because each change reroutes its nets.
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-# The tile routes globally in about a second, so the routes are made
-# anew after the repair rather than updated.
+# The routes are updated only for the nets that the repair touched: made
+# anew, the whole die ended with one track of overflow where the first
+# route had none.
 if {$setup_slack < $GROUTE_SETUP_MARGIN || $hold_slack < 0} {
+  global_route -start_incremental
   unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
   repair_design
   repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN -repair_tns $TNS_END_PERCENT
@@ -57,7 +65,7 @@ if {$setup_slack < $GROUTE_SETUP_MARGIN || $hold_slack < 0} {
   set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
   detailed_placement
   global_connect
-  set overflow [route_globally]
+  set overflow [route_report {global_route -end_incremental -verbose}]
   estimate_parasitics -global_routing
 }
 check_placement -verbose

@@ -64,15 +64,33 @@ if {$count < $SCAN_CHAINS} {
   error "$count scan flops for $SCAN_CHAINS chains"
 }
 
+#
+# Each chain closes on the reset flop of its band nearest its output port:
+# the lockup latch after it drives the scan output, which must be known once
+# reset ends (the four-state run).
 set chains {}
 for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
   set first [expr {$c * $count / $SCAN_CHAINS}]
   set last  [expr {($c + 1) * $count / $SCAN_CHAINS - 1}]
   set band  [lrange $flops $first $last]
+  set box [[lindex [[$block findBTerm "$SCAN_OUT_PORT\[$c\]"] getBPins] 0] getBBox]
+  set port_x [$box xMin]
+  set port_y [$box yMin]
+  set candidates [lsearch -all -inline -glob -index 0 [lmap flop $band {
+    list [[lindex $flop 0] getName] $flop
+  }] $SCAN_TAIL_PATTERN]
+  if {[llength $candidates] == 0} {
+    error "band $c holds no flop that matches $SCAN_TAIL_PATTERN"
+  }
+  set nearest [lindex [lsort -integer -index 0 [lmap candidate $candidates {
+    lassign [lindex $candidate 1] - x y
+    list [expr {abs($x - $port_x) + abs($y - $port_y)}] [lindex $candidate 1]
+  }]] 0 1]
+  set band  [lsearch -all -inline -not -exact $band $nearest]
   set half  [expr {[llength $band] / 2}]
   set out   [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set back  [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  lappend chains [lmap flop [concat $out $back] {lindex $flop 0}]
+  lappend chains [lmap flop [concat $out $back [list $nearest]] {lindex $flop 0}]
 }
 
 # ----------------------------------------------------------------------------

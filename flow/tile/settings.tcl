@@ -116,6 +116,10 @@ set SCAN_ENABLE_PORT                   scan_en
 set SCAN_IN_PORT                       scan_in
 set SCAN_OUT_PORT                      scan_out
 set LOCKUP_CELL                        DLLx1_ASAP7_75t_R
+
+# The flop that closes a chain is taken among the flops that synthesis
+# names as reset ones, so that the scan output is known once reset ends.
+set SCAN_TAIL_PATTERN                  {*$_SDFF*}
 set SCAN_FLOP_MAP {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2

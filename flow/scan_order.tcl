@@ -111,7 +111,8 @@ proc restitch {head flops lockup repeaters} {
 }
 
 # Regroups the flops ahead of each named lockup latch and returns the
-# number of links between leaves before and after.
+# number of links between leaves before and after. The flop that closes a
+# chain, which the stitch took among the reset flops, stays last.
 proc regroup_chains {lockups} {
   set block [ord::get_db_block]
   set before 0
@@ -124,6 +125,8 @@ proc regroup_chains {lockups} {
     set repeaters {}
 
     lassign [chain_flops $lockup repeaters] flops net
+    set tail  [lindex $flops end]
+    set flops [lrange $flops 0 end-1]
 
     # Leaves in the order of first arrival
     set groups [dict create]
@@ -136,9 +139,23 @@ proc regroup_chains {lockups} {
       }
       set previous_leaf $leaf
     }
+    if {$previous_leaf ne "" && [[$tail findITerm CLK] getNet] ne $previous_leaf} {
+      incr before
+    }
+    # The tail's own leaf comes last, so that the tail stays on it
+    set tail_leaf [[[$tail findITerm CLK] getNet] getName]
+    if {[dict exists $groups $tail_leaf]} {
+      set members [dict get $groups $tail_leaf]
+      dict unset groups $tail_leaf
+      dict set groups $tail_leaf $members
+    }
+    set ordered [concat {*}[dict values $groups]]
+    if {[llength $ordered] > 0 && [[[lindex $ordered end] findITerm CLK] getNet] ne [[$tail findITerm CLK] getNet]} {
+      incr after
+    }
     incr after [expr {[dict size $groups] - 1}]
 
-    restitch $net [concat {*}[dict values $groups]] $lockup $repeaters
+    restitch $net [concat $ordered [list $tail]] $lockup $repeaters
   }
   return [list $before $after]
 }

@@ -105,6 +105,10 @@ flag-study:
 	python3 model/flag_study.py --windows 1000 --seed 21 --workers 6 --list --rule 1.1 \
 	  --variant settle --rates 0.01 0.02
 
+# Sweeps and cycles of the review's missed cases at each growth rule (r048)
+pace-study:
+	python3 model/pace_study.py
+
 # Schedule variants under the release 1.0 rule (r021)
 flag-study-r021:
 	python3 model/flag_study.py --windows 500 --seed 21 --workers 4 --list --rule 1.0 \
@@ -280,4 +284,4 @@ ci:
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state reach-check latency-check test-latency-check
 
-.PHONY: FORCE cases model-test growth-study flag-study flag-study-r021 handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-map-files drop-maps ir-reports ci
+.PHONY: FORCE cases model-test growth-study flag-study pace-study flag-study-r021 handoff synth-tile synth-mesh eq-tile bench early-tile early-mesh signoff doc-images drop-map-files drop-maps ir-reports ci

@@ -401,3 +401,18 @@ because a layer that joined as O in the first step grows after the second
 step's ``SWAP``, which feeds case 9.1. With four growth rounds from the
 first sweep, a chain of 7 in round 0 on qubits (10, 9) to (10, 15) reached
 both boundaries through stale odd bits; the single sweeps correct it.
+
+Run r048 (pace study of the missed cases) decoded cases 9.1 to 9.3 and the
+chain of 12 from the north boundary at d = 25 under both schedules, at the
+reset budget and at a budget that never ends a decode. At union-find's
+pace, one growth round a step, every case is corrected once the budget
+allows, but only after 16 to 26 sweeps and 21,505 to 34,981 cycles, against
+the budget of 18,400. The growth rounds bring the chain within 16,864
+cycles and case 9.3 within 18,474, but pair cases 9.1 and 9.2 wrongly at
+any budget, since their fault lies in the order of the growth and not in
+its amount. Neither schedule therefore corrects every error of weight up to
+(d-1)/2 within the latency limit. Keeping union-find's pace within it would
+need sweeps of at most about half their present length (18,400 of 34,981
+cycles for the chain), while a quiet step spends 42 of its 59 cycles
+at d = 25 on the ``MOVE`` of a layer; that is a change of the
+architecture, which was not made.

@@ -406,8 +406,8 @@ Run r048 (pace study of the missed cases) decoded cases 9.1 to 9.3 and the
 chain of 12 from the north boundary at d = 25 under both schedules, at the
 reset budget and at a budget that never ends a decode. At union-find's
 pace, one growth round a step, every case is corrected once the budget
-allows, but only after 16 to 26 sweeps and 21,505 to 34,981 cycles, against
-the budget of 18,400. The growth rounds bring the chain within 16,864
+allows, case 9.2 within 13,426 cycles but the other three only after 16 to
+26 sweeps and 21,505 to 34,981 cycles, against the budget of 18,400. The growth rounds bring the chain within 16,864
 cycles and case 9.3 within 18,474, but pair cases 9.1 and 9.2 wrongly at
 any budget, since their fault lies in the order of the growth and not in
 its amount. Neither schedule therefore corrects every error of weight up to

@@ -744,9 +744,12 @@ chains and one chain in the ring domain, listed below. The scan flops have an
 inverting output only, so every stage inverts and a chain's polarity follows
 its length. Chains are stitched by location after global placement and
 reordered at both levels once the clock tree stands. Each chain keeps its
-flops, ports and latch. A tile's chain takes its flops leaf by leaf in the
-order in which it first reaches each leaf of the tree, so that most links
-join flops of one leaf and need no hold buffer (r023). The top's segments
+flops, ports and latch. A tile's chain closes on the flop with a reset of
+its band nearest its ``scan_out`` port, ahead of its lockup latch, so that
+the tile's scan outputs are known once reset ends (r048). The chain takes
+its other flops leaf by leaf in the order in which it first reaches each
+leaf of the tree, with the last flop's leaf last, so that most links join
+flops of one leaf and need no hold buffer (r023). The top's segments
 of the core chains are ordered together once the strip's branches are
 balanced. Their flops are taken by branch and by leaf, latest first on
 the estimated late arrival at SS, and each segment takes its own number

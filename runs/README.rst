@@ -12,10 +12,12 @@ it ran and the figures it reported. A record of each stands beside this
 table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027, r029, r032, r033, r040 to r042 and r044 to r047, and r023 for the checks
+r017 to r020, r025 to r027, r029, r032, r033, r040 to r042 and r044 to r048, and r023 for the checks
 that it ran), where they are the sign-off command's. DRC counts the router's
 markers. Areas are standard-cell areas of one level, without taps. The
-sign-off command's figures of each whole run stand in runs/signoff.csv. Run
+sign-off command's figures of the latest whole runs stand in
+runs/signoff.csv, which scripts/record_figures.py writes from their
+reports. Run
 r031 ran on the working tree that was then committed as 36a005b (bench and
 cases) on top of the RTL of 9721746. The tile of r032 was built from 9721746,
 and its tops from the same RTL with the ECOs of f378c50 and b5a7f78. The
@@ -90,4 +92,7 @@ r046   e223f38   mesh    release 1.3        +116.6     0         +8.5    3      
 r047   6fb3bc6   model   growth rounds                                                                r047_growth_rounds.rst
 r047   6fb3bc6   tile    make signoff       +42.9      0         +8.2    0         0      4,695.6     r047_growth_rounds.rst
 r047   6fb3bc6   mesh    make signoff       +93.2      0         +8.8              0      2,070.8     r047_growth_rounds.rst
+r048   53259d0   tile    sign-off           +36.1      0         +6.7    0         0      4,676.9     r048_tile_chains.rst
+r048   53259d0   mesh    sign-off           +114.9     0         +7.6              0      2,070.3     r048_tile_chains.rst
+r048   e701e3d   model   pace study                                                                   r048_tile_chains.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -95,4 +95,6 @@ r047   6fb3bc6   mesh    make signoff       +93.2      0         +8.8           
 r048   53259d0   tile    sign-off           +36.1      0         +6.7    0         0      4,676.9     r048_tile_chains.rst
 r048   53259d0   mesh    sign-off           +114.9     0         +7.6              0      2,070.3     r048_tile_chains.rst
 r048   e701e3d   model   pace study                                                                   r048_tile_chains.rst
+r048   76dbe60   tile    make signoff       +36.1      0         +6.7    0         0      4,676.9     r048_tile_chains.rst
+r048   76dbe60   mesh    make signoff       +114.9     0         +7.6              0      2,070.3     r048_tile_chains.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -141,11 +141,27 @@ Clean rebuild and CI
 --------------------
 
 ``make signoff`` ran on a clean clone of commit 76dbe60 with a build folder
-that started empty. Its tile run ended SIGNOFF PASS with 28 checks passed
-and the same figures as the working build (setup +36.1 ps, hold +6.7 ps,
-2.333 mW, wire length 207,405 um), and its record check passed against
-runs/signoff.csv. ``.ci/run`` ran beside it on another clean clone of the
-same commit, with an empty home folder and a path of /usr/local/bin,
-/usr/bin and /bin, and exited 0 in 2,768 s: the model tests passed 99
-with the 3 strict expected failures, and the bench's mutant draw stayed
-open at 22 of 30.
+that started empty, and exited 0 in 7,961 s, part of it beside the CI run
+below. Both levels came out with the figures of the working build.
+
+========================================  ================================================
+run                                       result
+========================================  ================================================
+tile, sign-off command                    SIGNOFF PASS, 28 checks passed, record among
+                                          them; setup +36.1 ps, hold +6.7 ps, 2.333 mW,
+                                          wire length 207,405 um
+tile, east column's feed points           the IR check passed, 1,810 s
+top, sign-off command                     SIGNOFF OPEN, 29 checks passed, record among
+                                          them, open: mutants (22 of 30); setup
+                                          +114.9 ps, hold +7.6 ps, 69.10 mW, wire length
+                                          456,211 um, RTL simulation of the bench 110.0 s
+feed points, flat timing, clock           PASS
+insertion (459.2 ps at SS), combined
+drop, scan shift of both levels,
+four-state run, latency check
+========================================  ================================================
+
+``.ci/run`` ran on another clean clone of the same commit, with an empty
+home folder and a path of /usr/local/bin, /usr/bin and /bin, and exited 0
+in 2,768 s: the model tests passed 99 with the 3 strict expected failures,
+and the bench's mutant draw stayed open at 22 of 30.

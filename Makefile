@@ -98,14 +98,14 @@ model-test:
 growth-study:
 	python3 model/parity_oracle.py --windows 48 --seed 11
 
-# Flagged windows and stream failures of the growth rules at d = 25 (r030, r047)
+# Flagged windows and stream failures of the element rules at d = 25 (r030, r049)
 flag-study:
 	python3 model/flag_study.py --windows 1000 --seed 21 --workers 6 --list --rule 1.0 1.1-element 1.1 \
-	  rounds-early rounds --streams 100 --stream-length 10
+	  deferral --streams 100 --stream-length 10
 	python3 model/flag_study.py --windows 1000 --seed 21 --workers 6 --list --rule 1.1 \
 	  --variant settle --rates 0.01 0.02
 
-# Sweeps and cycles of the review's missed cases at each growth rule (r048)
+# Sweeps and cycles of the review's missed cases with and without deferral (r049)
 pace-study:
 	python3 model/pace_study.py
 

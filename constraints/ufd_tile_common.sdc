@@ -109,7 +109,7 @@ set_input_delay {*}$clk_ref -min 0 $strap_inputs
 # change no earlier than 32 ps after the mean (-22 ps with the
 # uncertainty).
 set memory_inputs  [get_ports {mem_rdata_even* mem_rdata_odd*}]
-set memory_outputs [get_ports {mem_addr* mem_ce_even mem_ce_odd mem_we mem_wdata*}]
+set memory_outputs [get_ports {mem_addr_* mem_ce_* mem_we_* mem_wdata*}]
 
 set_input_delay  {*}$clk_ref -max 500 $memory_inputs
 set_input_delay  {*}$clk_ref -min 90  $memory_inputs

@@ -54,7 +54,7 @@ every tile. The flow swaps the flops for scan flops and stitches the chains
 (specification, section 9), so every netlist from placement on carries
 them, and a scan output then shows the last stage of its chain, which has
 no defined reset value. The flow adds no port: the top has 194 signal ports
-and the tile 1,158.
+and the tile 1,167.
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
 at which ``tvalid`` and ``tready`` are both high. ``m_axis_cor_tvalid`` never
@@ -253,16 +253,18 @@ port                      dir  width        reset  function
 ``inner_in``              in   108                 link words of the other column's inner column
 ``corner_north_in``       in   18                  inner word of the diagonal tile's last row, above
 ``corner_south_in``       in   18                  inner word of the diagonal tile's first row, below
-``mem_addr``              out  8            0      SRAM address, both SRAMs
+``mem_addr_even``         out  8            0      even-layer SRAM address
+``mem_addr_odd``          out  8            0      odd-layer SRAM address
 ``mem_ce_even``           out  1            0      even-layer SRAM enable
 ``mem_ce_odd``            out  1            0      odd-layer SRAM enable
-``mem_we``                out  1            0      write enable, both SRAMs
+``mem_we_even``           out  1            0      even-layer SRAM write enable
+``mem_we_odd``            out  1            0      odd-layer SRAM write enable
 ``mem_wdata``             out  64           \-     write data, both SRAMs
 ``mem_rdata_even``        in   64                  even-layer SRAM read data
 ``mem_rdata_odd``         in   64                  odd-layer SRAM read data
 ========================  ===  ===========  =====  ======================================================
 
-The link words carry the records of the held layers, which the two
+The link words carry the records of the held layers, which the three
 ``LOAD`` commands of a decode set before any command reads a link, and no
 SRAM is enabled while ``rst_n`` is low, so nothing reads the outputs without
 a reset value before they are set. The
@@ -273,7 +275,7 @@ stitches 16 chains after global placement, each ending on its lockup latch
 
 The widths of ``syn_bits`` (``8*ROWS``), ``inner_out`` and ``inner_in``
 (``ROWS*18`` each) follow ``ROWS``, and the link words are ``8*18`` wide on
-the north and south edges. The 1,158 signal pins of the six-row tile stand on
+the north and south edges. The 1,167 signal pins of the six-row tile stand on
 its edges as listed below (r025).
 
 =======================================================  =====  ======
@@ -282,11 +284,11 @@ pins                                                     edge   count
 ``north_out``, ``north_in``                              north  288
 ``south_out``, ``south_in``                              south  288
 ``inner_out``, ``inner_in``, corner inputs, ``clk``      inner  253
-SRAM port                                                outer  203
+SRAM port                                                outer  212
 commands, syndromes, corrections, status, distance       outer  89
 ``tile_col``, ``tile_row``                               outer  3
 ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``        outer  34
-total                                                           1,158
+total                                                           1,167
 =======================================================  =====  ======
 
 The tile is timed against the port budgets below, in ps from the mean clock
@@ -307,7 +309,7 @@ ports                                                  direction    min         
 ``tile_col``, ``tile_row``                             input        0           50
 ``cor_valid``, ``cor_data``, ``sts_change``            output       0           750
 ``mem_rdata_even``, ``mem_rdata_odd``                  input        90          500
-``mem_addr``, ``mem_ce_*``, ``mem_we``, ``mem_wdata``  output       -22         750
+SRAM requests, ``mem_addr_*`` to ``mem_wdata``         output       -22         750
 ``scan_in``                                            input        40%         40%
 ``scan_en``                                            input        0           40%
 ``scan_out``                                           output       -40%        40%
@@ -322,7 +324,8 @@ request figures rest on its typical view, so they are estimates.
 A command on ``cmd_op`` in cycle n is taken by the tile's input register and
 executed by the elements in cycle n+1. Its change flag is on ``sts_change`` in
 cycle n+3. A command that lasts several cycles must be followed by ``NOP``
-for the rest of its length. The commands are listed below with their lengths
+for the rest of its length, except that ``LOAD`` and ``MOVE`` may be followed
+by ``GROW``, ``ROOT``, ``PARITY`` and ``SAMPLE``, which leave P alone. The commands are listed below with their lengths
 at ROWS = 6, which are ``EXPAND_CYCLES``, ``MOVE_CYCLES`` and
 ``DRAIN_CYCLES`` of the specification, section 1.3.
 
@@ -332,8 +335,8 @@ code  name        length             action
 0     ``NOP``     1                  none
 1     ``CLEAR``   1                  clears the tentative and committed corrections
 2     ``EXPAND``  20                 writes layer ``cmd_layer``'s initial records (spec 5.1)
-3     ``LOAD``    42                 loads layer ``cmd_layer`` into O, then swaps W and O
-4     ``MOVE``    42                 stores O, loads ``cmd_layer`` into O, swaps W and O
+3     ``LOAD``    21                 rotates, then reads layer ``cmd_layer`` into P
+4     ``MOVE``    21                 rotates, then stores P and reads layer ``cmd_layer`` into P
 5     ``SWAP``    1                  swaps W and O
 6     ``GROW``    1                  spec 5.2
 7     ``ROOT``    1                  spec 5.3
@@ -342,6 +345,7 @@ code  name        length             action
 10    ``COMMIT``  1                  spec 5.5
 11    ``DRAIN``   8                  sends the committed S, D and B rows on ``cor_data``, local
                                      row 0 first, in cycles n+2 to n+1+``ROWS``; copies C to carry
+12    ``ROTATE``  1                  W takes P, O takes W and P takes O (spec 5.1)
 ====  ==========  =================  =========================================================
 
 Layer t lies in the SRAM of its parity at word ``(t div 2)*3*ROWS + 3*lr + w``

@@ -90,12 +90,11 @@ name                   value at ROWS = 6   meaning
 ``LINK_W``             18                  link word bits
 ``ROOT_W``             14                  root identifier bits
 ``QUIET_LAG``          5                   cycles from a command to the one its flag decides
-``GROW_ROUNDS``        4                   growth rounds at most in a step
-``SINGLE_SWEEPS``      5                   sweeps of one growth round a step
 ``EXPAND_CYCLES``      20                  ``3*ROWS+2``, one layer of expansion
-``MOVE_CYCLES``        42                  ``6*ROWS+6``, one layer transfer
+``MOVE_CYCLES``        21                  ``3*ROWS+3``, one layer transfer
 ``DRAIN_CYCLES``       8                   ``ROWS+2``, the drain of the element rows
 ``BUDGET_MAX``         18,400              largest sweep budget in cycles
+``DEFER_LAYERS``       12                  upper layers of a window, ``(D_MAX-1)/2``
 =====================  ==================  =====================================
 
 2 Decoding graph
@@ -159,18 +158,29 @@ frame: it becomes the carry described in section 5.6.
 --------------------
 
 A root identifier is 14 bits: ``{layer+1 [13:9], row [8:4], column [3:0]}``,
-with row and column of the mesh. Two values are no site. The value 0 stands
-for the boundary, both the lateral boundary and the time boundary, and is the
-least identifier. The value all ones (16383) marks an unclaimed vertex, which
-holds no defect and has not joined a cluster. It ranks above every
-identifier, so an unclaimed vertex never offers itself as a root. No site
-reaches it, because ``layer+1`` is at most 24.
+with row and column of the mesh. Four values are no site, as listed below.
+The edge values rank below every identifier, because ``layer+1`` is at least
+1, and all ones ranks above them, because ``layer+1`` is at most 24.
 
-Identifiers rise with the layer, yet a cluster that grows into a lower layer
-keeps its root. Only a vertex that holds a defect starts with its own
-identifier (section 5.1), so the only identifiers that can win a root
-compare are those of defects and the boundary's 0, and the unclaimed
-vertices that growth adds offer none.
+==========  ===============================================================
+value       stands for
+==========  ===============================================================
+0           the top edge of layer 23
+1           the lateral boundary in the window's upper ``DEFER_LAYERS``
+            layers, 12 to 23
+2           the lateral boundary in layers 0 to 11
+16383       an unclaimed vertex (all ones)
+==========  ===============================================================
+
+An unclaimed vertex holds no defect and has not joined a cluster, so it
+never offers itself as a root. Only a vertex that holds a defect starts with
+its own identifier (section 5.1), so the only values that can win a root
+compare are those of defects and of the edges.
+
+The root that a cluster settles to tells how its window treats it. A root
+of 0 or 1 means that the cluster has reached the top edge, or the lateral
+boundary in an upper layer, and the cluster is deferred to the next window
+(section 5.6). Every other cluster is corrected in its window.
 
 3 Vertex record and link word
 =============================
@@ -251,10 +261,11 @@ bits       carried in       field
 4 Element state
 ===============
 
-Each element holds two vertex records of its site: the layer in work (W) and
-the other held layer (O), which is the layer just below or just above W. The
-tile keeps the layer numbers of W and O. The element also holds the items
-below.
+Each element holds three vertex records of its site: the layer in work (W),
+the other held layer (O), which is the layer just below or just above W, and
+P. P holds the layer that enters the pair at the next step, or the one that
+has just left it, and takes no part in the rounds. The tile keeps the layer
+numbers of all three. The element also holds the items below.
 
 =================  ====  ======================================================
 item               bits  use
@@ -264,7 +275,6 @@ last syndrome      1     raw syndrome of the previous window's last round
 carry              1     correction through the top, for the next window
 tentative S D B C  4     corrections gathered in the current sweep
 committed S D B C  4     corrections of the last complete sweep
-joined             1     W joined its cluster over its time edge in this step
 =================  ====  ======================================================
 
 5 Decoding algorithm
@@ -289,39 +299,44 @@ where ``defect`` is 1, and all ones (unclaimed) where ``defect`` is 0.
 Inactive elements write a zero defect. Expansion runs for t = 0 to 23 and
 empties the history.
 
-The tile keeps the layer numbers of W and O and moves records between the
-elements and the SRAMs with the commands below. ``LOAD`` and ``MOVE`` take
-``MOVE_CYCLES`` each. They read the entering layer into O row by row, and W
-is unchanged until the swap in their last cycle.
+The tile moves records between the elements and the SRAMs with the commands
+below. A rotation gives W the record of P, O that of W and P that of O, with
+their layer numbers, in one cycle.
 
 ==============  ==============================================================
 command         action
 ==============  ==============================================================
 ``SWAP``        exchanges the records of W and O and their layer numbers
-``LOAD`` of t   reads layer t into O, then swaps W and O. The record that O
-                held is dropped, and nothing is written to the SRAMs.
-``MOVE`` of t   writes the record of O to the words of its own layer, reads
-                layer t into O, then swaps W and O
+``ROTATE``      rotates the records, with no SRAM access
+``LOAD`` of t   rotates, then reads layer t into P. Nothing is written to the
+                SRAMs.
+``MOVE`` of t   rotates, then writes P, the record that O held, to the words
+                of its own layer and reads layer t into P. The two layers
+                differ in parity, so the write and the read use different
+                SRAMs.
 ==============  ==============================================================
 
-After ``LOAD`` or ``MOVE`` of layer t, W holds layer t and O the layer that W
-held before. Only ``MOVE`` writes a record back, so the two ``LOAD``
-commands that start every decode (section 6.2) replace both held records
-with layers that ``EXPAND`` has just written, whatever the elements held
-before.
+P is a chain through the element rows toward row 0. After its rotation a
+``LOAD`` or ``MOVE`` runs in the background for ``MOVE_CYCLES``, while the
+rounds of its step work on W and O. Counted from the cycle of the rotation,
+it reads word w of the entering layer's row i in cycle 3i+w, writes word w
+of P's row 0 in cycle 3i+w+3, and shifts P by one row in cycle 3i+5, taking
+the three words read in at the last row. A read word reaches its slot two
+cycles after its address, so every shift finds its row complete, and the
+last shift falls in cycle 20. The next rotation can therefore follow in
+cycle 21.
+
+After ``ROTATE``, P holds the layer that has just left the pair, and that
+layer's words are stale until a later ``MOVE`` writes P back. No command
+reads them in between (section 6.1). The three ``LOAD`` commands that start
+every decode (section 6.2) replace all three records with layers that
+``EXPAND`` has just written, whatever the elements held before.
 
 5.2 Growth
 ----------
 
 ``GROW``: every W vertex with ``odd`` = 1 increments ``grow``, which saturates
-at 2, unless its element is marked joined.
-
-A ``ROOT`` round marks the element joined where the W vertex is unclaimed and
-takes its first root from O over the time edge. Every transfer and ``COMMIT``
-clear the mark, so it lasts until the end of the step. A step can grow W
-several times (section 6.1), and without the mark a vertex that joins in one
-growth round could reach 2 in the next and hand its cluster on to the layer
-after it, so that a cluster would climb every layer of an upward sweep.
+at 2.
 
 5.3 Root broadcast
 ------------------
@@ -334,7 +349,7 @@ candidate's code.
 ===========  ===============================================================
 code         candidate
 ===========  ===============================================================
-``BND``      0, on rows 0 and d-2
+``BND``      1 in layers 12 to 23, else 2, on rows 0 and d-2
 ``UP``       0 in layer 23 (the top edge), else the root of O where O is above
 ``DN``       the root of O where O is below
 ``SN``       root of the straight-north neighbor (link)
@@ -352,8 +367,8 @@ from all ones), and a parent changes only when its root decreases, so the
 parent links always form a forest.
 
 Only a vertex that holds a defect starts with an identifier, so the root
-that a cluster settles to is the least identifier among its defects, or 0
-once the cluster reaches the lateral boundary or the top edge. An unclaimed
+that a cluster settles to is the least of the identifiers of its defects and
+the values of the edges that it has reached (section 2.4). An unclaimed
 vertex takes the root of the first cluster that reaches it over a fully
 grown edge, and it offers nothing lower, so growth never moves a root.
 Parent links are re-pointed only where two clusters merge or a cluster
@@ -384,14 +399,15 @@ reaches the boundary.
 5.5 Fused peeling
 -----------------
 
-``SAMPLE`` gathers the corrections of the W layer into the tentative bits. An
-edge is corrected when the end whose parent lies across it has ``sub`` = 1.
+``SAMPLE`` gathers the corrections of the W layer into the tentative bits. A
+W vertex whose root is 0 or 1 belongs to a deferred cluster (section 2.4). It toggles none of S, D and B, and its C toggles where it
+holds a defect. Every other vertex corrects an edge when the end whose
+parent lies across it has ``sub`` = 1.
 
 - S toggles when the vertex's parent is ``SS`` and its ``sub`` is 1, or the
   straight-south neighbor's parent is ``SN`` and that neighbor's ``sub`` is 1.
 - D toggles likewise with ``DGS`` and the diagonal-south neighbor's ``DGN``.
 - B toggles when the parent is ``BND`` and ``sub`` is 1.
-- C toggles in layer 23 when the parent is ``UP`` and ``sub`` is 1.
 
 ``COMMIT``, at the end of every sweep, copies the tentative bits to the
 committed bits and clears the tentative ones. Every layer is W exactly once in
@@ -407,9 +423,26 @@ committed bits of every element to 0. It leaves the carry, which
 --------------------------
 
 ``DRAIN`` copies committed C into the carry register, which flips the layer-0
-defect of the next window at the same site. A core reset clears the carry and
-the last syndrome register, so the first window after a reset has no carry and
+defect of the next window at the same site. C holds, at each site, the parity
+of the defects that deferred clusters hold there over all layers, so the next
+window sees every event of a deferred cluster again in its layer 0. Each such
+event is taken as reaching the window's top through the time edges of its
+site, which the frame does not carry. A core reset clears the carry and the
+last syndrome register, so the first window after a reset has no carry and
 compares its round 0 with zero.
+
+The window's top is open, so a cluster that reaches the top edge stops
+growing there, although beyond the top it could still meet a cluster that
+the window has already closed on the lateral boundary. Two events in layer
+20, joined by a chain of ten data errors on column 5, the first three edges
+from the north boundary, are an example. The first closes on the boundary
+and the second on the top, four time edges up, before either reaches the
+other. Corrected in its window, the first would go to the north boundary,
+and the next window would pair the second with the south boundary, a
+logical error (design review, section 10). Both clusters are deferred
+instead, and the next window decodes the two events with 24 layers above
+them. A cluster that closes on the lateral boundary in layers 0 to 11 is at
+least 13 time edges below the top, and is corrected in its window.
 
 5.7 Changes in release 1.1
 --------------------------
@@ -477,18 +510,25 @@ A sweep visits every layer once as W, upward (layers 0 to 23) or downward
 (23 to 0). Sweeps alternate direction, starting upward. Each visit is a step.
 While going up O is W-1, and while going down O is W+1. At the end layers the
 pair left by the previous step is kept, so the first step of a sweep holds the
-same pair as the last step of the previous one, the second step only swaps W
-and O, and the other 22 steps move one layer. A step issues, in this order:
+same pair as the last step of the previous one and the second step only swaps
+W and O. Each of the other steps rotates into W the layer that P holds, and
+each step from the third to the 23rd reads the layer of the step after it
+into P. A step issues, in this order:
 
-#. the transfer: nothing in the first step, ``SWAP`` in the second, ``MOVE``
-   of the entering layer in the others (section 5.1);
+#. the transfer: nothing in the first step, ``SWAP`` in the second,
+   ``ROTATE`` in the last, and ``MOVE`` of the next step's layer in the
+   others (section 5.1);
 #. a burst of exactly ``QUIET_LAG`` ``PARITY`` rounds;
-#. one growth round in the first ``SINGLE_SWEEPS`` sweeps of a decode, and
-   one to ``GROW_ROUNDS`` in later sweeps. A growth round is one ``GROW``,
-   ``ROOT`` rounds until quiet or the cap and ``PARITY`` rounds until quiet
-   or the cap, and it follows the one before only where that round's
-   ``GROW`` reported a change;
+#. one growth round: one ``GROW``, ``ROOT`` rounds until quiet or the cap
+   and ``PARITY`` rounds until quiet or the cap;
 #. one ``SAMPLE``.
+
+A step that issues ``MOVE`` lasts ``MOVE_CYCLES`` at least. Where its
+``SAMPLE`` comes earlier, the sequencer issues ``NOP`` until ``MOVE_CYCLES``
+cycles have passed since the ``MOVE``, so the next rotation finds P complete.
+Upward, the last step's ``ROTATE`` leaves layer 21 in P, which the third step
+of the downward sweep rotates back into W, and downward it leaves layer 2 in
+P for the next upward sweep.
 
 The sequencer issues one command a cycle. The change flag of a command
 issued in cycle n decides the command issued in cycle ``n+QUIET_LAG``. A phase
@@ -504,53 +544,35 @@ cycles of ``NOP``, after which the flag of the last ``PARITY`` round is known
 and the next sweep can start. A sweep changes something when any of its
 ``GROW``, ``ROOT`` or ``PARITY`` commands reported a change.
 
-A growth round adds half an edge to every odd cluster in W, and its phases
-claim the sites reached and settle their parity. With one growth round a
-step a cluster spreads one site every two sweeps, in its layer and in time
-alike, which is the pace of union-find. The budget of 18,400 cycles holds 13
-sweeps at d = 25, while an event 12 edges from the lateral boundary, the most
-that an error of weight (d-1)/2 leaves, needs 26. From sweep
-``SINGLE_SWEEPS+1`` on, a cluster spreads up to ``GROW_ROUNDS/2`` = 2 sites in
-its layer on each visit and about one layer a sweep in time, because a vertex
-that joins over a time edge waits for its next visit (section 5.2). That
-event then reaches the boundary in the tenth sweep, and the window converges
-within 17,400 cycles (run r047).
-
-The pace of the later sweeps is not that of union-find. Growth in time at
-half the pace of growth in the layer counts a time edge as two layer edges,
-and growth rounds on one visit let a cluster spread before the clusters of
-the layers after it, so that even two events can be paired wrongly. The
-first ``SINGLE_SWEEPS`` sweeps, in which most windows converge, therefore
-keep one growth round a step. The schedule corrects every straight chain
-of up to (d-1)/2 data errors from either lateral boundary at every
-distance within the budget, but not every error of that weight: an
-interior chain of 12 at d = 25, a chain near the top of the window and an
-error of 11 time edges are missed (design review, section 9). Run r047 decodes 100 streams of ten
-windows at each error rate. Four growth rounds from the first sweep failed 42
-streams at 1%, where one round a step failed none, and ``SINGLE_SWEEPS`` = 5
-failed 2, each left with a syndrome by a flagged window. At 2% the three
-failed 50, 62 and 53 streams.
+The growth round adds half an edge to every odd cluster in W, and its phases
+claim the sites reached and settle their parity. Every layer is W once a
+sweep, so an odd cluster grows by half an edge in every direction, in its
+layer and in time alike, once a sweep, which is the pace of union-find. An
+event k edges from the nearest boundary therefore needs 2k+2 sweeps, 26 at
+k = 12. A quiet step takes 21 cycles and a quiet sweep 498 at d = 25, so the
+budget of 18,400 cycles holds 36 quiet sweeps. The chain of 12 data errors
+from the north boundary converges in 26 sweeps and 13,018 cycles (r049).
 
 6.2 Decode of a window
 ----------------------
 
 The decode of a window issues ``CLEAR``, then ``EXPAND`` of layers 0 to 23,
-each ``EXPAND_CYCLES`` after the previous, then ``LOAD`` of layer 1 and
-``LOAD`` of layer 0 (each ``MOVE_CYCLES``), which leaves W = 0 and O = 1.
+each ``EXPAND_CYCLES`` after the previous, then ``LOAD`` of layers 1, 0 and 2
+(each ``MOVE_CYCLES``), which leaves W = 0, O = 1 and P = 2.
 Sweeps then run until one changes nothing (the window has converged) or the
 sweep budget is used up.
 
 The budget counts cycles from the first command of the first sweep, and it is
-used up when the count is equal to or above the budget. Before each step, and
-before each growth round after the first of a step, the sequencer compares
-the count with the budget, and if the budget is used up it abandons the sweep,
-without ``COMMIT``. After the end of a
+used up when the count is equal to or above the budget. Before each step the
+sequencer compares the count with the budget, and if the budget is used up
+it abandons the sweep, without ``COMMIT``. After the end of a
 sweep it ends the decode if the sweep changed nothing (the window has
 converged) or the budget is used up. A window that ends without converging is
 flagged. The count advances by the cycles of each step, which are its
-transfer (0, 1 or ``MOVE_CYCLES``), ``QUIET_LAG`` for the burst, 1 for each
-``GROW``, the rounds of every phase and 1 for ``SAMPLE``, and by
-``QUIET_LAG-1`` at each end of a sweep. A window
+transfer (0 or 1), ``QUIET_LAG`` for the burst, 1 for ``GROW``, the rounds
+of both phases, 1 for ``SAMPLE`` and, in a step that issues ``MOVE``, the
+``NOP`` cycles up to ``MOVE_CYCLES``, and by ``QUIET_LAG-1`` at each end of
+a sweep. A window
 that converges in the sweep during which the count passes the budget is not
 flagged.
 
@@ -562,9 +584,9 @@ is used up before the last step of its first sweep drains an all-zero frame,
 is flagged and leaves the carry at 0. The ring sets no lower limit on the
 budget and stores every value from 0 to ``BUDGET_MAX`` as written
 (interface, section 4.2). A budget
-of 0 ends the decode before its first step, and a budget of 1,000 cycles at
+of 0 ends the decode before its first step, and a budget of 400 cycles at
 d = 25 ends it before the last step of the first sweep even in a window
-without defects, whose steps before the last take 1,274 cycles.
+without defects, whose steps before the last take 476 cycles.
 
 6.3 Latency
 -----------
@@ -572,33 +594,30 @@ without defects, whose steps before the last take 1,274 cycles.
 The worst case at the largest budget is derived below for ROWS = 6 and
 d = 25, counted from the edge that transfers a window's last syndrome beat to
 the edge that transfers its last correction beat, with the correction sink
-ready. The budget is checked only before a step, before a later growth round
-of a step and at the end of a sweep, and the last check that passes leaves at
-least 1 cycle of it, so at most ``BUDGET_MAX - 1`` cycles of sweeps precede
-the last step or growth round. A step can then run one growth round at the
-caps of d = 25, ``MOVE_CYCLES + QUIET_LAG + 1 + cap_root + cap_parity + 1`` =
-42 + 5 + 1 + 53 + 101 + 1 = 203 cycles with its burst of ``PARITY`` rounds,
-and where it is the last step of a sweep the sweep end follows. A later
-growth round at the caps with ``SAMPLE`` takes 1 + 53 + 101 + 1 = 156 cycles,
-which is less.
+ready. The budget is checked only before a step and at the end of a sweep,
+and the last check that passes leaves at least 1 cycle of it, so at most
+``BUDGET_MAX - 1`` cycles of sweeps precede the last step. That step can
+then run its growth round at the caps of d = 25, ``1 + QUIET_LAG + 1 +
+cap_root + cap_parity + 1`` = 1 + 5 + 1 + 53 + 101 + 1 = 162 cycles with its
+transfer and its burst of ``PARITY`` rounds, and where it is the last step
+of a sweep the sweep end follows.
 
 =======================================================  =========
 phase                                                    cycles
 =======================================================  =========
 round buffer, delivery and window start                  3
 ``CLEAR`` and expansion, 1 + 24 x 20                     481
-two ``LOAD`` commands, 2 x 42                            84
+three ``LOAD`` commands, 3 x 21                          63
 sweeps while the budget holds, ``BUDGET_MAX - 1``        18,399
-last step at the caps, 42 + 5 + 1 + 53 + 101 + 1         203
+last step at the caps, 1 + 5 + 1 + 53 + 101 + 1          162
 sweep end, ``COMMIT`` and 3 ``NOP``                      4
 drain of 6 element rows and a frame of 14 beats          25
-total                                                    19,199
+total                                                    19,137
 =======================================================  =========
 
-The 1 cycle left to the 19,200 of the requirements is the margin. The reset
-default of the budget is ``BUDGET_MAX``, which is also the largest value that
-the ring accepts. The workload run of the bench, whose windows all converge
-within the budget, measured 15,515 cycles at the longest (r031).
+The 63 cycles left to the 19,200 of the requirements are the margin. The
+reset default of the budget is ``BUDGET_MAX``, which is also the largest
+value that the ring accepts.
 
 The ``budget_end`` run of the bench (``make latency-check``) decodes a window
 built so that a step at both caps starts after exactly ``BUDGET_MAX - 1``
@@ -709,14 +728,14 @@ frame not yet sent                     discarded
 window number, status counters         0
 first-window bit of the frame header   set for the next frame
 configuration                          forgotten (section 8.1)
-records of W and O                     not cleared
-layer numbers of W and O               not cleared
+records of W, O and P                  not cleared
+layer numbers of W, O and P            not cleared
 SRAM contents                          not cleared
 =====================================  =================================================
 
 What the reset does not clear is set again before it is read. The next
-decode writes all 24 layers with ``EXPAND``, and its two ``LOAD`` commands
-replace both held records and set both layer numbers (section 5.1).
+decode writes all 24 layers with ``EXPAND``, and its three ``LOAD`` commands
+replace the three records and set their layer numbers (section 5.1).
 ``tready`` stays low until the ring domain's next configuration set arrives.
 
 A ring reset alone returns the register file to its reset values, drops any

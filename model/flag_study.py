@@ -36,10 +36,9 @@ VARIANTS = {
 
 RULES = {
     "1.0": model.RELEASE_1_0_RULE,
-    "1.1-element": model.Rule(parity_burst=0, grow_rounds=1, single_sweeps=0),
+    "1.1-element": model.Rule(parity_burst=0, defer_top=False),
     "1.1": model.RELEASE_1_1_RULE,
-    "rounds": model.DEFAULT_RULE,
-    "rounds-early": model.Rule(single_sweeps=0),
+    "deferral": model.DEFAULT_RULE,
 }
 
 PARAMS = model.Params.load()
@@ -148,7 +147,7 @@ def stream_outcome(residual):
 def step_overrun(schedule, rule=model.RELEASE_1_0_RULE):
     """Longest step plus a sweep end, the most that a decode can pass its budget by."""
     geo = model.geometry(PARAMS, DISTANCE)
-    step = PARAMS.move_cycles + rule.parity_burst + 1 + geo.cap_root + geo.cap_parity + 1
+    step = max(1 + rule.parity_burst + 1 + geo.cap_root + geo.cap_parity + 1, PARAMS.move_cycles)
     if schedule.parity_first:
         step += geo.cap_parity
     return step + PARAMS.quiet_lag - 1
@@ -378,7 +377,7 @@ def main():
     parser.add_argument("--rates", type=float, nargs="+", default=[0.001, 0.003, 0.005, 0.01, 0.02],
                         help="data and measurement error rates, each independent")
     parser.add_argument("--workers", type=int, default=4)
-    parser.add_argument("--rule", nargs="+", default=["1.1"], choices=list(RULES),
+    parser.add_argument("--rule", nargs="+", default=["deferral"], choices=list(RULES),
                         help="growth rule of the element by release")
     parser.add_argument("--variant", nargs="+", default=["default"], choices=list(VARIANTS))
     parser.add_argument("--budget", type=int, default=PARAMS.budget_max, help="sweep budget in cycles")

@@ -6,9 +6,9 @@
 #
 # Decodes the missed cases of the design review (section 9) and the chain of
 # (d-1)/2 from the north boundary at d = 25, each as a fresh window followed
-# by an empty one, under the growth rounds and under one growth round a step
-# (union-find's pace), at the reset budget and at a budget that never ends a
-# decode. Prints, for each, the first window's sweeps, cycles and flag and the
+# by an empty one, with and without the deferral of the window's upper
+# clusters, at the reset budget and at a budget that never ends a decode.
+# Prints, for each, the first window's sweeps, cycles and flag and the
 # outcome of the stream.
 
 import argparse
@@ -27,7 +27,7 @@ D = gen_cases.D_MAX
 UNBOUNDED = 200_000
 
 RULES = {
-    "rounds": model.DEFAULT_RULE,
+    "deferral": model.DEFAULT_RULE,
     "1.1": model.RELEASE_1_1_RULE,
 }
 
@@ -67,7 +67,7 @@ def decode(rule, budget, data, measure):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sweeps and cycles of low-weight errors at each growth rule")
+    parser = argparse.ArgumentParser(description="Sweeps and cycles of low-weight errors at each rule")
     parser.parse_args()
     print(f"{'case':56s} {'rule':7s} {'budget':>7s} {'sweeps':>6s} {'cycles':>7s} {'flagged':>7s}  outcome")
     for name, (data, measure) in cases().items():

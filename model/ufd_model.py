@@ -70,13 +70,15 @@ class Params:
     quiet_lag: int
     move_cycles: int
     budget_max: int
+    defer_layers: int
 
     @classmethod
     def load(cls, rows=None):
         names = read_package(rows)
         return cls(rows=names["ROWS"], mesh_rows=names["MESH_ROWS"], mesh_cols=names["MESH_COLS"],
                    layers=names["LAYERS"], d_max=names["D_MAX"], quiet_lag=names["QUIET_LAG"],
-                   move_cycles=names["MOVE_CYCLES"], budget_max=names["BUDGET_MAX"])
+                   move_cycles=names["MOVE_CYCLES"], budget_max=names["BUDGET_MAX"],
+                   defer_layers=names["DEFER_LAYERS"])
 
 
 _PACKAGE_CODES = read_package()
@@ -158,6 +160,15 @@ def edge_qubits(d):
 def root_id(layer, row, col):
     return ((layer + 1) << 9) | (row << 4) | col
 
+
+# Values that the edges offer. A cluster whose root ends below the lower
+# boundary's value reached the top edge or the lateral boundary in one of the
+# window's upper DEFER_LAYERS layers, and it is deferred to the next window.
+LAYERS = _PACKAGE_CODES["LAYERS"]
+FIRST_DEFERRED = LAYERS - _PACKAGE_CODES["DEFER_LAYERS"]
+TOP_ROOT = 0
+UPPER_BOUNDARY_ROOT = 1
+LOWER_BOUNDARY_ROOT = 2
 
 # Root of a vertex that holds no defect and has not yet joined a cluster: it
 # ranks above every vertex identifier, so such a vertex never offers itself.
@@ -264,7 +275,7 @@ DEFAULT_SCHEDULE = Schedule()
 
 @dataclass(frozen=True)
 class Rule:
-    """Growth rule of the element, release 1.1's by default.
+    """Growth rule of the element, the specified one by default.
 
     seed_roots: only a vertex with a defect starts with its own identifier as
     root; every other vertex starts with ROOT_NONE and takes the root of the
@@ -274,25 +285,24 @@ class Rule:
     as it does for layer W, so a link that ROOT re-pointed in O over a time
     edge leaves no stale parity in O. parity_burst: every step issues this
     many PARITY rounds after the transfer and before GROW, so GROW reads odd
-    bits refreshed from the layer just left. grow_rounds: after the first
-    single_sweeps sweeps, a step repeats GROW and both phases up to this
-    many times while GROW reports a change, and a W vertex that took its
-    first root over its time edge in the step does not grow again in it, so
-    a cluster spreads up to two sites a visit in its layer and about one
-    layer a sweep in time. Release 1.0 had the first three off, and releases
-    1.0 to 1.3 grew once a step.
+    bits refreshed from the layer just left. defer_top: the top edge offers
+    TOP_ROOT, the lateral boundary UPPER_BOUNDARY_ROOT in the window's upper
+    layers and LOWER_BOUNDARY_ROOT below them, and a cluster whose root ends
+    below LOWER_BOUNDARY_ROOT emits no correction and carries each of its
+    defects to layer 0 of the next window; without it both edges offer 0 and
+    only corrections through the top are carried. Release 1.0 had all four
+    off, and releases 1.1 to 1.3 the last.
     """
 
     seed_roots: bool = True
     o_lateral: bool = True
     parity_burst: int = _PACKAGE_CODES["QUIET_LAG"]
-    grow_rounds: int = _PACKAGE_CODES["GROW_ROUNDS"]
-    single_sweeps: int = _PACKAGE_CODES["SINGLE_SWEEPS"]
+    defer_top: bool = True
 
 
 DEFAULT_RULE = Rule()
-RELEASE_1_0_RULE = Rule(seed_roots=False, o_lateral=False, parity_burst=0, grow_rounds=1, single_sweeps=0)
-RELEASE_1_1_RULE = Rule(grow_rounds=1, single_sweeps=0)
+RELEASE_1_0_RULE = Rule(seed_roots=False, o_lateral=False, parity_burst=0, defer_top=False)
+RELEASE_1_1_RULE = Rule(defer_top=False)
 
 
 @dataclass
@@ -351,8 +361,6 @@ class Decoder:
         self.committed = {kind: np.zeros(geo.shape, dtype=np.int8) for kind in "SDBC"}
         self.w = 0
         self.o = 1
-        self.joined = np.zeros(geo.shape, dtype=bool)
-        self.completed = 0
 
     def sub(self, layer):
         return self.defect[layer] ^ self.par_up[layer] ^ self.par_dn[layer] ^ self.par_lat[layer]
@@ -361,13 +369,18 @@ class Decoder:
     def grow_command(self):
         w = self.w
         grow = self.grow[w]
-        growing = (self.odd[w] == 1) & self.geo.active & ~self.joined
+        growing = (self.odd[w] == 1) & self.geo.active
         new = np.where(growing, np.minimum(grow + 1, 2), grow).astype(np.int8)
         changed = bool((new != grow).any())
         self.grow[w] = new
         return changed
 
     # ROOT phase
+    def boundary_value(self):
+        if not self.rule.defer_top:
+            return 0
+        return UPPER_BOUNDARY_ROOT if self.w >= FIRST_DEFERRED else LOWER_BOUNDARY_ROOT
+
     def root_masks(self):
         geo, w, o = self.geo, self.w, self.o
         grow_w = self.grow[w]
@@ -391,8 +404,10 @@ class Decoder:
         for code in (BND, UP, DN, SN, DGN, SS, DGS):
             if code not in masks:
                 continue
-            if code == BND or (code == UP and w == self.params.layers - 1):
-                value = np.zeros(geo.shape, dtype=np.int32)
+            if code == BND:
+                value = np.full(geo.shape, self.boundary_value(), dtype=np.int32)
+            elif code == UP and w == self.params.layers - 1:
+                value = np.full(geo.shape, TOP_ROOT, dtype=np.int32)
             elif code in (UP, DN):
                 value = root_o
             else:
@@ -405,8 +420,6 @@ class Decoder:
         if not (take_w.any() or take_o.any()):
             return False
         toward_w = UP if w > o else DN
-        over_time = (best_code == DN) | ((best_code == UP) & (w != self.params.layers - 1))
-        self.joined |= take_w & over_time & (root_w == ROOT_NONE)
         self.root[o] = np.where(take_o, root_w, root_o)
         self.parent[o] = np.where(take_o, toward_w, self.parent[o])
         self.root[w] = np.where(take_w, best, root_w)
@@ -493,13 +506,20 @@ class Decoder:
         geo, w = self.geo, self.w
         parent_w = self.parent[w]
         sub_w = self.sub(w) == 1
-        own = geo.active & sub_w
-        south = geo.exists[SS] & (geo.gather(parent_w, SS) == SN) & (geo.gather(sub_w, SS))
-        diagonal = geo.exists[DGS] & (geo.gather(parent_w, DGS) == DGN) & (geo.gather(sub_w, DGS))
+        if self.rule.defer_top:
+            deferred = self.root[w] < LOWER_BOUNDARY_ROOT
+        else:
+            deferred = np.zeros(geo.shape, dtype=bool)
+        live = geo.active & ~deferred
+        own = live & sub_w
+        south = live & geo.exists[SS] & (geo.gather(parent_w, SS) == SN) & (geo.gather(sub_w, SS))
+        diagonal = live & geo.exists[DGS] & (geo.gather(parent_w, DGS) == DGN) & (geo.gather(sub_w, DGS))
         self.tentative["S"] ^= ((own & (parent_w == SS)) | south).astype(np.int8)
         self.tentative["D"] ^= ((own & (parent_w == DGS)) | diagonal).astype(np.int8)
         self.tentative["B"] ^= (own & (parent_w == BND)).astype(np.int8)
-        if w == self.params.layers - 1:
+        if self.rule.defer_top:
+            self.tentative["C"] ^= (geo.active & deferred & (self.defect[w] == 1)).astype(np.int8)
+        elif w == self.params.layers - 1:
             self.tentative["C"] ^= (own & (parent_w == UP)).astype(np.int8)
 
     def commit(self):
@@ -516,9 +536,8 @@ class Decoder:
                 return min(cap, index + lag), index > 0
         return cap, True
 
-    def step(self, count=0, budget=None):
-        """Cycles and change of one step, and whether the budget cut it before a later GROW."""
-        self.joined[:] = False
+    def step(self):
+        """Cycles and change of one step after its transfer command."""
         cycles = 0
         changed = False
         if self.schedule.parity_first:
@@ -527,26 +546,18 @@ class Decoder:
         for _ in range(self.rule.parity_burst):
             changed |= self.parity_round()
         cycles += self.rule.parity_burst
-        rounds_allowed = self.rule.grow_rounds if self.completed >= self.rule.single_sweeps else 1
-        for index in range(rounds_allowed):
-            if index > 0 and budget is not None and count + cycles >= budget:
-                return cycles, changed, True
-            grew = False
-            if self.growing:
-                grew = self.grow_command()
-                changed |= grew
-                cycles += 1
-            masks, time_ok = self.root_masks()
-            rounds, root_changed = self.phase(self.root_round, self.geo.cap_root, masks, time_ok)
-            cycles += rounds
-            rounds, parity_changed = self.phase(self.parity_round, self.geo.cap_parity)
-            cycles += rounds
-            changed |= root_changed or parity_changed
-            if not grew:
-                break
+        if self.growing:
+            changed |= self.grow_command()
+            cycles += 1
+        masks, time_ok = self.root_masks()
+        rounds, root_changed = self.phase(self.root_round, self.geo.cap_root, masks, time_ok)
+        cycles += rounds
+        rounds, parity_changed = self.phase(self.parity_round, self.geo.cap_parity)
+        cycles += rounds
+        changed |= root_changed or parity_changed
         self.sample()
         cycles += 1
-        return cycles, changed, False
+        return cycles, changed
 
     def next_growing(self, sweep_changed):
         growth = self.schedule.growth
@@ -568,27 +579,28 @@ class Decoder:
         while True:
             sweep_changed = False
             abandoned = False
-            self.completed = completed
             for index in range(params.layers):
                 if count >= budget:
                     abandoned = True
                     break
+                # The first step keeps the pair, the second swaps it, and
+                # the others rotate in the layer that the previous step's
+                # MOVE read into P; a MOVE step lasts MOVE_CYCLES at least.
                 if index == 0:
                     transfer = 0
-                elif index == 1:
-                    transfer = 1
-                    self.w, self.o = self.o, self.w
                 else:
-                    transfer = params.move_cycles
-                    self.w = index if upward else top - index
-                    self.o = self.w - 1 if upward else self.w + 1
-                count += transfer
-                step_cycles, step_changed, cut = self.step(count, budget)
-                count += step_cycles
+                    transfer = 1
+                    if index == 1:
+                        self.w, self.o = self.o, self.w
+                    else:
+                        self.w = index if upward else top - index
+                        self.o = self.w - 1 if upward else self.w + 1
+                step_cycles, step_changed = self.step()
+                cycles = transfer + step_cycles
+                if 2 <= index <= top - 1:
+                    cycles = max(cycles, params.move_cycles)
+                count += cycles
                 sweep_changed |= step_changed
-                if cut:
-                    abandoned = True
-                    break
             if abandoned:
                 break
             self.commit()

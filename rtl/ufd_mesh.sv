@@ -215,10 +215,12 @@ module ufd_mesh
   logic [3:0][1:0][TILE_LINKS-1:0]  south_out;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][1:0][INNER_LINKS-1:0] inner_out;
-  logic [3:0][1:0][7:0]             mem_addr;
+  logic [3:0][1:0][7:0]             mem_addr_even;
+  logic [3:0][1:0][7:0]             mem_addr_odd;
   logic [3:0][1:0]                  mem_ce_even;
   logic [3:0][1:0]                  mem_ce_odd;
-  logic [3:0][1:0]                  mem_we;
+  logic [3:0][1:0]                  mem_we_even;
+  logic [3:0][1:0]                  mem_we_odd;
   logic [3:0][1:0][63:0]            mem_wdata;
   logic [3:0][1:0][63:0]            mem_rdata_even;
   logic [3:0][1:0][63:0]            mem_rdata_odd;
@@ -255,10 +257,12 @@ module ufd_mesh
     .inner_in        (inner_out[0][1]),
     .corner_north_in ('0),
     .corner_south_in (inner_out[1][1][0 +: LINK_W]),
-    .mem_addr        (mem_addr[0][0]),
+    .mem_addr_even   (mem_addr_even[0][0]),
+    .mem_addr_odd    (mem_addr_odd[0][0]),
     .mem_ce_even     (mem_ce_even[0][0]),
     .mem_ce_odd      (mem_ce_odd[0][0]),
-    .mem_we          (mem_we[0][0]),
+    .mem_we_even     (mem_we_even[0][0]),
+    .mem_we_odd      (mem_we_odd[0][0]),
     .mem_wdata       (mem_wdata[0][0]),
     .mem_rdata_even  (mem_rdata_even[0][0]),
     .mem_rdata_odd   (mem_rdata_odd[0][0])
@@ -288,10 +292,12 @@ module ufd_mesh
     .inner_in        (inner_out[0][0]),
     .corner_north_in ('0),
     .corner_south_in (inner_out[1][0][0 +: LINK_W]),
-    .mem_addr        (mem_addr[0][1]),
+    .mem_addr_even   (mem_addr_even[0][1]),
+    .mem_addr_odd    (mem_addr_odd[0][1]),
     .mem_ce_even     (mem_ce_even[0][1]),
     .mem_ce_odd      (mem_ce_odd[0][1]),
-    .mem_we          (mem_we[0][1]),
+    .mem_we_even     (mem_we_even[0][1]),
+    .mem_we_odd      (mem_we_odd[0][1]),
     .mem_wdata       (mem_wdata[0][1]),
     .mem_rdata_even  (mem_rdata_even[0][1]),
     .mem_rdata_odd   (mem_rdata_odd[0][1])
@@ -321,10 +327,12 @@ module ufd_mesh
     .inner_in        (inner_out[1][1]),
     .corner_north_in (inner_out[0][1][(ROWS-1)*LINK_W +: LINK_W]),
     .corner_south_in (inner_out[2][1][0 +: LINK_W]),
-    .mem_addr        (mem_addr[1][0]),
+    .mem_addr_even   (mem_addr_even[1][0]),
+    .mem_addr_odd    (mem_addr_odd[1][0]),
     .mem_ce_even     (mem_ce_even[1][0]),
     .mem_ce_odd      (mem_ce_odd[1][0]),
-    .mem_we          (mem_we[1][0]),
+    .mem_we_even     (mem_we_even[1][0]),
+    .mem_we_odd      (mem_we_odd[1][0]),
     .mem_wdata       (mem_wdata[1][0]),
     .mem_rdata_even  (mem_rdata_even[1][0]),
     .mem_rdata_odd   (mem_rdata_odd[1][0])
@@ -354,10 +362,12 @@ module ufd_mesh
     .inner_in        (inner_out[1][0]),
     .corner_north_in (inner_out[0][0][(ROWS-1)*LINK_W +: LINK_W]),
     .corner_south_in (inner_out[2][0][0 +: LINK_W]),
-    .mem_addr        (mem_addr[1][1]),
+    .mem_addr_even   (mem_addr_even[1][1]),
+    .mem_addr_odd    (mem_addr_odd[1][1]),
     .mem_ce_even     (mem_ce_even[1][1]),
     .mem_ce_odd      (mem_ce_odd[1][1]),
-    .mem_we          (mem_we[1][1]),
+    .mem_we_even     (mem_we_even[1][1]),
+    .mem_we_odd      (mem_we_odd[1][1]),
     .mem_wdata       (mem_wdata[1][1]),
     .mem_rdata_even  (mem_rdata_even[1][1]),
     .mem_rdata_odd   (mem_rdata_odd[1][1])
@@ -387,10 +397,12 @@ module ufd_mesh
     .inner_in        (inner_out[2][1]),
     .corner_north_in (inner_out[1][1][(ROWS-1)*LINK_W +: LINK_W]),
     .corner_south_in (inner_out[3][1][0 +: LINK_W]),
-    .mem_addr        (mem_addr[2][0]),
+    .mem_addr_even   (mem_addr_even[2][0]),
+    .mem_addr_odd    (mem_addr_odd[2][0]),
     .mem_ce_even     (mem_ce_even[2][0]),
     .mem_ce_odd      (mem_ce_odd[2][0]),
-    .mem_we          (mem_we[2][0]),
+    .mem_we_even     (mem_we_even[2][0]),
+    .mem_we_odd      (mem_we_odd[2][0]),
     .mem_wdata       (mem_wdata[2][0]),
     .mem_rdata_even  (mem_rdata_even[2][0]),
     .mem_rdata_odd   (mem_rdata_odd[2][0])
@@ -420,10 +432,12 @@ module ufd_mesh
     .inner_in        (inner_out[2][0]),
     .corner_north_in (inner_out[1][0][(ROWS-1)*LINK_W +: LINK_W]),
     .corner_south_in (inner_out[3][0][0 +: LINK_W]),
-    .mem_addr        (mem_addr[2][1]),
+    .mem_addr_even   (mem_addr_even[2][1]),
+    .mem_addr_odd    (mem_addr_odd[2][1]),
     .mem_ce_even     (mem_ce_even[2][1]),
     .mem_ce_odd      (mem_ce_odd[2][1]),
-    .mem_we          (mem_we[2][1]),
+    .mem_we_even     (mem_we_even[2][1]),
+    .mem_we_odd      (mem_we_odd[2][1]),
     .mem_wdata       (mem_wdata[2][1]),
     .mem_rdata_even  (mem_rdata_even[2][1]),
     .mem_rdata_odd   (mem_rdata_odd[2][1])
@@ -453,10 +467,12 @@ module ufd_mesh
     .inner_in        (inner_out[3][1]),
     .corner_north_in (inner_out[2][1][(ROWS-1)*LINK_W +: LINK_W]),
     .corner_south_in ('0),
-    .mem_addr        (mem_addr[3][0]),
+    .mem_addr_even   (mem_addr_even[3][0]),
+    .mem_addr_odd    (mem_addr_odd[3][0]),
     .mem_ce_even     (mem_ce_even[3][0]),
     .mem_ce_odd      (mem_ce_odd[3][0]),
-    .mem_we          (mem_we[3][0]),
+    .mem_we_even     (mem_we_even[3][0]),
+    .mem_we_odd      (mem_we_odd[3][0]),
     .mem_wdata       (mem_wdata[3][0]),
     .mem_rdata_even  (mem_rdata_even[3][0]),
     .mem_rdata_odd   (mem_rdata_odd[3][0])
@@ -486,10 +502,12 @@ module ufd_mesh
     .inner_in        (inner_out[3][0]),
     .corner_north_in (inner_out[2][0][(ROWS-1)*LINK_W +: LINK_W]),
     .corner_south_in ('0),
-    .mem_addr        (mem_addr[3][1]),
+    .mem_addr_even   (mem_addr_even[3][1]),
+    .mem_addr_odd    (mem_addr_odd[3][1]),
     .mem_ce_even     (mem_ce_even[3][1]),
     .mem_ce_odd      (mem_ce_odd[3][1]),
-    .mem_we          (mem_we[3][1]),
+    .mem_we_even     (mem_we_even[3][1]),
+    .mem_we_odd      (mem_we_odd[3][1]),
     .mem_wdata       (mem_wdata[3][1]),
     .mem_rdata_even  (mem_rdata_even[3][1]),
     .mem_rdata_odd   (mem_rdata_odd[3][1])
@@ -502,8 +520,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r0_c0_even (
     .clk   (clk),
     .ce    (mem_ce_even[0][0]),
-    .we    (mem_we[0][0]),
-    .addr  (mem_addr[0][0]),
+    .we    (mem_we_even[0][0]),
+    .addr  (mem_addr_even[0][0]),
     .wdata (mem_wdata[0][0]),
     .rdata (mem_rdata_even[0][0])
   );
@@ -511,8 +529,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r0_c0_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[0][0]),
-    .we    (mem_we[0][0]),
-    .addr  (mem_addr[0][0]),
+    .we    (mem_we_odd[0][0]),
+    .addr  (mem_addr_odd[0][0]),
     .wdata (mem_wdata[0][0]),
     .rdata (mem_rdata_odd[0][0])
   );
@@ -520,8 +538,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r0_c1_even (
     .clk   (clk),
     .ce    (mem_ce_even[0][1]),
-    .we    (mem_we[0][1]),
-    .addr  (mem_addr[0][1]),
+    .we    (mem_we_even[0][1]),
+    .addr  (mem_addr_even[0][1]),
     .wdata (mem_wdata[0][1]),
     .rdata (mem_rdata_even[0][1])
   );
@@ -529,8 +547,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r0_c1_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[0][1]),
-    .we    (mem_we[0][1]),
-    .addr  (mem_addr[0][1]),
+    .we    (mem_we_odd[0][1]),
+    .addr  (mem_addr_odd[0][1]),
     .wdata (mem_wdata[0][1]),
     .rdata (mem_rdata_odd[0][1])
   );
@@ -538,8 +556,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r1_c0_even (
     .clk   (clk),
     .ce    (mem_ce_even[1][0]),
-    .we    (mem_we[1][0]),
-    .addr  (mem_addr[1][0]),
+    .we    (mem_we_even[1][0]),
+    .addr  (mem_addr_even[1][0]),
     .wdata (mem_wdata[1][0]),
     .rdata (mem_rdata_even[1][0])
   );
@@ -547,8 +565,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r1_c0_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[1][0]),
-    .we    (mem_we[1][0]),
-    .addr  (mem_addr[1][0]),
+    .we    (mem_we_odd[1][0]),
+    .addr  (mem_addr_odd[1][0]),
     .wdata (mem_wdata[1][0]),
     .rdata (mem_rdata_odd[1][0])
   );
@@ -556,8 +574,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r1_c1_even (
     .clk   (clk),
     .ce    (mem_ce_even[1][1]),
-    .we    (mem_we[1][1]),
-    .addr  (mem_addr[1][1]),
+    .we    (mem_we_even[1][1]),
+    .addr  (mem_addr_even[1][1]),
     .wdata (mem_wdata[1][1]),
     .rdata (mem_rdata_even[1][1])
   );
@@ -565,8 +583,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r1_c1_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[1][1]),
-    .we    (mem_we[1][1]),
-    .addr  (mem_addr[1][1]),
+    .we    (mem_we_odd[1][1]),
+    .addr  (mem_addr_odd[1][1]),
     .wdata (mem_wdata[1][1]),
     .rdata (mem_rdata_odd[1][1])
   );
@@ -574,8 +592,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r2_c0_even (
     .clk   (clk),
     .ce    (mem_ce_even[2][0]),
-    .we    (mem_we[2][0]),
-    .addr  (mem_addr[2][0]),
+    .we    (mem_we_even[2][0]),
+    .addr  (mem_addr_even[2][0]),
     .wdata (mem_wdata[2][0]),
     .rdata (mem_rdata_even[2][0])
   );
@@ -583,8 +601,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r2_c0_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[2][0]),
-    .we    (mem_we[2][0]),
-    .addr  (mem_addr[2][0]),
+    .we    (mem_we_odd[2][0]),
+    .addr  (mem_addr_odd[2][0]),
     .wdata (mem_wdata[2][0]),
     .rdata (mem_rdata_odd[2][0])
   );
@@ -592,8 +610,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r2_c1_even (
     .clk   (clk),
     .ce    (mem_ce_even[2][1]),
-    .we    (mem_we[2][1]),
-    .addr  (mem_addr[2][1]),
+    .we    (mem_we_even[2][1]),
+    .addr  (mem_addr_even[2][1]),
     .wdata (mem_wdata[2][1]),
     .rdata (mem_rdata_even[2][1])
   );
@@ -601,8 +619,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r2_c1_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[2][1]),
-    .we    (mem_we[2][1]),
-    .addr  (mem_addr[2][1]),
+    .we    (mem_we_odd[2][1]),
+    .addr  (mem_addr_odd[2][1]),
     .wdata (mem_wdata[2][1]),
     .rdata (mem_rdata_odd[2][1])
   );
@@ -610,8 +628,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r3_c0_even (
     .clk   (clk),
     .ce    (mem_ce_even[3][0]),
-    .we    (mem_we[3][0]),
-    .addr  (mem_addr[3][0]),
+    .we    (mem_we_even[3][0]),
+    .addr  (mem_addr_even[3][0]),
     .wdata (mem_wdata[3][0]),
     .rdata (mem_rdata_even[3][0])
   );
@@ -619,8 +637,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r3_c0_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[3][0]),
-    .we    (mem_we[3][0]),
-    .addr  (mem_addr[3][0]),
+    .we    (mem_we_odd[3][0]),
+    .addr  (mem_addr_odd[3][0]),
     .wdata (mem_wdata[3][0]),
     .rdata (mem_rdata_odd[3][0])
   );
@@ -628,8 +646,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r3_c1_even (
     .clk   (clk),
     .ce    (mem_ce_even[3][1]),
-    .we    (mem_we[3][1]),
-    .addr  (mem_addr[3][1]),
+    .we    (mem_we_even[3][1]),
+    .addr  (mem_addr_even[3][1]),
     .wdata (mem_wdata[3][1]),
     .rdata (mem_rdata_even[3][1])
   );
@@ -637,8 +655,8 @@ module ufd_mesh
   ufd_sram_256x64 u_sram_r3_c1_odd (
     .clk   (clk),
     .ce    (mem_ce_odd[3][1]),
-    .we    (mem_we[3][1]),
-    .addr  (mem_addr[3][1]),
+    .we    (mem_we_odd[3][1]),
+    .addr  (mem_addr_odd[3][1]),
     .wdata (mem_wdata[3][1]),
     .rdata (mem_rdata_odd[3][1])
   );

@@ -16,6 +16,7 @@ module ufd_pe
   input  logic              clk_o_root,
   input  logic              clk_o_grow,
   input  logic              clk_o_parity,
+  input  logic              clk_p,
   input  logic              clk_history,
   input  logic              clk_correction,
 
@@ -30,6 +31,7 @@ module ufd_pe
   // Layer pair
   input  logic              o_above,
   input  logic              w_top,
+  input  logic              w_upper,
   input  logic              o_top,
   input  logic              expand_first,
 
@@ -43,7 +45,7 @@ module ufd_pe
   input  logic              do_clear,
   input  logic              do_drain,
   input  logic              do_swap,
-  input  logic              do_shift,
+  input  logic              do_rotate,
   input  logic              do_expand_shift,
 
   // Links
@@ -55,7 +57,7 @@ module ufd_pe
 
   // Transfer chain
   input  logic [REC_W-1:0]  chain_in,
-  output logic [REC_W-1:0]  o_record,
+  output logic [REC_W-1:0]  p_record,
 
   // Syndromes and corrections
   input  logic              syn_bit,
@@ -86,6 +88,15 @@ module ufd_pe
   logic              o_par_lat;
   logic              o_odd;
 
+  logic [ROOT_W-1:0] p_root;
+  logic [2:0]        p_parent;
+  logic [1:0]        p_grow;
+  logic              p_defect;
+  logic              p_par_up;
+  logic              p_par_dn;
+  logic              p_par_lat;
+  logic              p_odd;
+
   logic [LAYERS-1:0] history;
   logic              last_syndrome;
   logic              carry;
@@ -109,16 +120,28 @@ module ufd_pe
   localparam int LINK_O_SUB    = 6;
   localparam int LINK_O_PARENT = 3;
 
+  // Roots offered by the lateral boundary in the window's upper and lower
+  // layers. The top edge offers 0, and every root below the lower
+  // boundary's belongs to a cluster deferred to the next window.
+  localparam logic [ROOT_W-1:0] UPPER_BOUNDARY_ROOT = 14'd1;
+  localparam logic [ROOT_W-1:0] LOWER_BOUNDARY_ROOT = 14'd2;
+
   function automatic logic fully_grown(logic [1:0] grow_a, logic [1:0] grow_b);
     return grow_a[1] | grow_b[1] | (grow_a[0] & grow_b[0]);
   endfunction
 
   // --------------------------------------------------------------------------
-  // Subtree parity and link word
+  // Records, subtree parity and link word
   // --------------------------------------------------------------------------
 
-  logic w_sub;
-  logic o_sub;
+  logic [REC_W-1:0] o_record;
+  logic             w_sub;
+  logic             o_sub;
+
+  assign o_record = {o_root, o_parent, o_grow, o_defect,
+                     o_par_up, o_par_dn, o_par_lat, o_odd};
+  assign p_record = {p_root, p_parent, p_grow, p_defect,
+                     p_par_up, p_par_dn, p_par_lat, p_odd};
 
   assign w_sub = w_defect ^ w_par_up ^ w_par_dn ^ w_par_lat;
   assign o_sub = o_defect ^ o_par_up ^ o_par_dn ^ o_par_lat;
@@ -134,47 +157,66 @@ module ufd_pe
                      link_root ? w_root
                                : {{(ROOT_W-8){1'b0}}, o_odd, o_sub, o_parent, w_parent}};
 
-  assign o_record = {o_root, o_parent, o_grow, o_defect,
-                     o_par_up, o_par_dn, o_par_lat, o_odd};
-
   // --------------------------------------------------------------------------
   // Growth
   // --------------------------------------------------------------------------
 
   logic       grow_step;
   logic [1:0] w_grow_next;
-  logic       w_joined;
 
-  // A vertex that joined its cluster over the time edge in this step waits
-  // for its next visit, so growth in time keeps pace with the sweeps.
-  assign grow_step   = w_odd & ~w_grow[1] & ~w_joined;
+  assign grow_step   = w_odd & ~w_grow[1];
   assign w_grow_next = grow_step ? w_grow + 2'd1 : w_grow;
 
   // --------------------------------------------------------------------------
   // Root broadcast
   // --------------------------------------------------------------------------
 
-  // Own root, the zero of the boundary or the top edge, and O
+  // Own root against the boundary, the top edge and O. The top offers 0,
+  // so it wins wherever it is offered, and an edge wins a tie with O.
+  logic              bnd_offer;
+  logic              top_offer;
   logic              time_grown;
   logic              o_below_w;
   logic              w_below_o;
-  logic              zero_take;
+  logic              o_below_bnd;
+  logic [ROOT_W-1:0] boundary_root;
+  logic              bnd_take;
+  logic              top_take;
   logic              time_take;
   logic              local_take;
   logic [ROOT_W-1:0] local_root;
   logic [2:0]        local_code;
   logic              o_take;
 
-  assign time_grown = fully_grown(w_grow, o_grow);
-  assign o_below_w  = o_root < w_root;
-  assign w_below_o  = w_root < o_root;
-  assign zero_take  = (boundary | w_top) & w_grow[1] & (w_root != '0);
-  assign time_take  = time_grown & o_below_w;
-  assign local_take = zero_take | time_take;
-  assign local_root = zero_take ? '0 : (time_take ? o_root : w_root);
-  assign local_code = zero_take ? (boundary ? PAR_BND : PAR_UP)
-                                : (o_above ? PAR_UP : PAR_DN);
-  assign o_take     = time_grown & w_below_o;
+  assign bnd_offer   = boundary & w_grow[1];
+  assign top_offer   = w_top & w_grow[1];
+  assign time_grown  = fully_grown(w_grow, o_grow);
+  assign o_below_w   = o_root < w_root;
+  assign w_below_o   = w_root < o_root;
+  assign boundary_root = w_upper ? UPPER_BOUNDARY_ROOT : LOWER_BOUNDARY_ROOT;
+  assign o_below_bnd   = o_root < boundary_root;
+
+  assign top_take   = top_offer & (w_root != '0);
+  assign bnd_take   = bnd_offer & ~top_offer & (boundary_root < w_root)
+                    & ~(time_grown & o_below_bnd);
+  assign time_take  = time_grown & ~top_offer & o_below_w
+                    & ~(bnd_offer & ~o_below_bnd);
+  assign local_take = top_take | bnd_take | time_take;
+
+  assign local_root = ({ROOT_W{bnd_take}}   & boundary_root)
+                    | ({ROOT_W{time_take}}  & o_root)
+                    | ({ROOT_W{~local_take}} & w_root);
+
+  always_comb begin
+    if (top_take)
+      local_code = PAR_UP;
+    else if (bnd_take)
+      local_code = PAR_BND;
+    else
+      local_code = o_above ? PAR_UP : PAR_DN;
+  end
+
+  assign o_take = time_grown & w_below_o;
 
   // Neighbor keys, an edge not offered ranks above every root
   logic [ROOT_W:0] key_sn;
@@ -221,10 +263,6 @@ module ufd_pe
                      | ({ROOT_W{pick_south}} & key_south[ROOT_W-1:0]);
 
   assign w_take = ~pick_local | local_take;
-
-  logic join_over_time;
-
-  assign join_over_time = pick_local & time_take & ~zero_take & (&w_root);
 
   always_comb begin
     if (!w_take)
@@ -318,44 +356,49 @@ module ufd_pe
   // Fused peeling
   // --------------------------------------------------------------------------
 
+  // A deferred cluster emits no lateral correction and carries its defects
+  // to layer 0 of the next window instead.
+  logic       deferred;
   logic [3:0] toggle;
 
-  assign toggle[S] = ((w_parent == PAR_SS) & w_sub)
-                   | (edge_ss & (link_ss[2:0] == PAR_SN) & link_ss[LINK_SUB]);
-  assign toggle[D] = ((w_parent == PAR_DGS) & w_sub)
-                   | (edge_dgs & (link_dgs[2:0] == PAR_DGN) & link_dgs[LINK_SUB]);
-  assign toggle[B] = (w_parent == PAR_BND) & w_sub;
-  assign toggle[C] = w_top & (w_parent == PAR_UP) & w_sub;
+  assign deferred = w_root < LOWER_BOUNDARY_ROOT;
+
+  assign toggle[S] = ~deferred
+                   & (((w_parent == PAR_SS) & w_sub)
+                      | (edge_ss & (link_ss[2:0] == PAR_SN) & link_ss[LINK_SUB]));
+  assign toggle[D] = ~deferred
+                   & (((w_parent == PAR_DGS) & w_sub)
+                      | (edge_dgs & (link_dgs[2:0] == PAR_DGN) & link_dgs[LINK_SUB]));
+  assign toggle[B] = ~deferred & (w_parent == PAR_BND) & w_sub;
+  assign toggle[C] = deferred & w_defect;
 
   // --------------------------------------------------------------------------
   // W record
   // --------------------------------------------------------------------------
 
+  // The transfer record is selected ahead of the root registers, so the
+  // root hop keeps a single multiplexer after w_root_next.
+  logic             transfer;
+  logic [REC_W-1:0] transfer_record;
+
+  assign transfer        = do_swap | do_rotate;
+  assign transfer_record = do_rotate ? p_record : o_record;
+
   always_ff @(posedge clk_w_root) begin
-    w_root   <= do_swap ? o_root   : w_root_next;
-    w_parent <= do_swap ? o_parent : w_parent_next;
+    w_root   <= transfer ? transfer_record[REC_W-1:REC_ROOT_LSB]           : w_root_next;
+    w_parent <= transfer ? transfer_record[REC_ROOT_LSB-1:REC_PARENT_LSB] : w_parent_next;
   end
 
   always_ff @(posedge clk_w_grow) begin
-    w_grow   <= do_swap ? o_grow   : w_grow_next;
-    w_defect <= do_swap ? o_defect : w_defect;
+    w_grow   <= transfer ? transfer_record[REC_GROW_LSB+:2] : w_grow_next;
+    w_defect <= transfer ? transfer_record[REC_DEFECT]      : w_defect;
   end
 
   always_ff @(posedge clk_w_parity) begin
-    w_par_up  <= do_swap ? o_par_up  : w_par_up_next;
-    w_par_dn  <= do_swap ? o_par_dn  : w_par_dn_next;
-    w_par_lat <= do_swap ? o_par_lat : w_par_lat_next;
-    w_odd     <= do_swap ? o_odd     : w_odd_next;
-  end
-
-  // Joined in this step, cleared by every transfer and by COMMIT
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      w_joined <= 1'b0;
-    else if (do_swap || do_commit)
-      w_joined <= 1'b0;
-    else if (do_root && join_over_time)
-      w_joined <= 1'b1;
+    w_par_up  <= transfer ? transfer_record[REC_PAR_UP]  : w_par_up_next;
+    w_par_dn  <= transfer ? transfer_record[REC_PAR_DN]  : w_par_dn_next;
+    w_par_lat <= transfer ? transfer_record[REC_PAR_LAT] : w_par_lat_next;
+    w_odd     <= transfer ? transfer_record[REC_ODD]     : w_odd_next;
   end
 
   // --------------------------------------------------------------------------
@@ -363,27 +406,22 @@ module ufd_pe
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk_o_root) begin
-    if (do_shift) begin
-      o_root   <= chain_in[REC_W-1:REC_ROOT_LSB];
-      o_parent <= chain_in[REC_ROOT_LSB-1:REC_PARENT_LSB];
-    end else if (do_swap || o_take) begin
+    if (transfer) begin
       o_root   <= w_root;
-      o_parent <= do_swap ? w_parent : (o_above ? PAR_DN : PAR_UP);
+      o_parent <= w_parent;
+    end else if (o_take) begin
+      o_root   <= w_root;
+      o_parent <= o_above ? PAR_DN : PAR_UP;
     end
   end
 
   always_ff @(posedge clk_o_grow) begin
-    o_grow   <= do_swap ? w_grow   : chain_in[REC_GROW_LSB+:2];
-    o_defect <= do_swap ? w_defect : chain_in[REC_DEFECT];
+    o_grow   <= w_grow;
+    o_defect <= w_defect;
   end
 
   always_ff @(posedge clk_o_parity) begin
-    if (do_shift) begin
-      o_par_up  <= chain_in[REC_PAR_UP];
-      o_par_dn  <= chain_in[REC_PAR_DN];
-      o_par_lat <= chain_in[REC_PAR_LAT];
-      o_odd     <= chain_in[REC_ODD];
-    end else if (do_swap) begin
+    if (transfer) begin
       o_par_up  <= w_par_up;
       o_par_dn  <= w_par_dn;
       o_par_lat <= w_par_lat;
@@ -393,6 +431,32 @@ module ufd_pe
       o_par_dn  <= o_par_dn_next;
       o_par_lat <= o_par_lat_next;
       o_odd     <= o_odd_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // P record
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk_p) begin
+    if (do_rotate) begin
+      p_root    <= o_root;
+      p_parent  <= o_parent;
+      p_grow    <= o_grow;
+      p_defect  <= o_defect;
+      p_par_up  <= o_par_up;
+      p_par_dn  <= o_par_dn;
+      p_par_lat <= o_par_lat;
+      p_odd     <= o_odd;
+    end else begin
+      p_root    <= chain_in[REC_W-1:REC_ROOT_LSB];
+      p_parent  <= chain_in[REC_ROOT_LSB-1:REC_PARENT_LSB];
+      p_grow    <= chain_in[REC_GROW_LSB+:2];
+      p_defect  <= chain_in[REC_DEFECT];
+      p_par_up  <= chain_in[REC_PAR_UP];
+      p_par_dn  <= chain_in[REC_PAR_DN];
+      p_par_lat <= chain_in[REC_PAR_LAT];
+      p_odd     <= chain_in[REC_ODD];
     end
   end
 

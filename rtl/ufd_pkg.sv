@@ -19,12 +19,11 @@ package ufd_pkg;
 
   // Schedule
   localparam int QUIET_LAG     = 5;
-  localparam int GROW_ROUNDS   = 4;
-  localparam int SINGLE_SWEEPS = 5;
   localparam int EXPAND_CYCLES = 3 * ROWS + 2;
-  localparam int MOVE_CYCLES   = 6 * ROWS + 6;
+  localparam int MOVE_CYCLES   = 3 * ROWS + 3;
   localparam int DRAIN_CYCLES  = ROWS + 2;
   localparam int BUDGET_MAX    = 18400;
+  localparam int DEFER_LAYERS  = 12;
 
   // Tile commands
   localparam logic [3:0] CMD_NOP    = 4'd0;
@@ -39,6 +38,7 @@ package ufd_pkg;
   localparam logic [3:0] CMD_SAMPLE = 4'd9;
   localparam logic [3:0] CMD_COMMIT = 4'd10;
   localparam logic [3:0] CMD_DRAIN  = 4'd11;
+  localparam logic [3:0] CMD_ROTATE = 4'd12;
 
   // Parent codes
   localparam logic [2:0] PAR_NONE = 3'd0;

@@ -37,10 +37,12 @@ module ufd_tile
   input  logic [LINK_W-1:0]           corner_south_in,
 
   // SRAM port
-  output logic [7:0]                  mem_addr,
+  output logic [7:0]                  mem_addr_even,
+  output logic [7:0]                  mem_addr_odd,
   output logic                        mem_ce_even,
   output logic                        mem_ce_odd,
-  output logic                        mem_we,
+  output logic                        mem_we_even,
+  output logic                        mem_we_odd,
   output logic [63:0]                 mem_wdata,
   input  logic [63:0]                 mem_rdata_even,
   input  logic [63:0]                 mem_rdata_odd
@@ -48,7 +50,7 @@ module ufd_tile
 
   localparam int LAST_ROW  = ROWS - 1;
   localparam int LAST_COL  = TILE_COLS - 1;
-  localparam int ROW_GATES = 8;
+  localparam int ROW_GATES = 9;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;
@@ -62,6 +64,7 @@ module ufd_tile
   logic [TILE_COLS+1:0]      col_active;
   logic                      o_above;
   logic                      w_top;
+  logic                      w_upper;
   logic                      o_top;
   logic                      expand_first;
   logic                      root_ahead;
@@ -73,7 +76,7 @@ module ufd_tile
   logic                      do_clear;
   logic                      do_drain;
   logic                      do_swap;
-  logic                      do_shift;
+  logic                      do_rotate;
   logic                      do_expand_shift;
   logic                      enable_w_root;
   logic                      enable_w_grow;
@@ -81,6 +84,7 @@ module ufd_tile
   logic                      enable_o_root;
   logic                      enable_o_grow;
   logic                      enable_o_parity;
+  logic                      enable_p;
   logic                      enable_history;
   logic                      enable_correction;
   logic [ROW_BITS-1:0]       chain_in;
@@ -102,10 +106,12 @@ module ufd_tile
     .cor_valid         (cor_valid),
     .cor_data          (cor_data),
     .sts_change        (sts_change),
-    .mem_addr          (mem_addr),
+    .mem_addr_even     (mem_addr_even),
+    .mem_addr_odd      (mem_addr_odd),
     .mem_ce_even       (mem_ce_even),
     .mem_ce_odd        (mem_ce_odd),
-    .mem_we            (mem_we),
+    .mem_we_even       (mem_we_even),
+    .mem_we_odd        (mem_we_odd),
     .mem_wdata         (mem_wdata),
     .mem_rdata_even    (mem_rdata_even),
     .mem_rdata_odd     (mem_rdata_odd),
@@ -114,6 +120,7 @@ module ufd_tile
     .col_active        (col_active),
     .o_above           (o_above),
     .w_top             (w_top),
+    .w_upper           (w_upper),
     .o_top             (o_top),
     .expand_first      (expand_first),
     .root_ahead        (root_ahead),
@@ -125,7 +132,7 @@ module ufd_tile
     .do_clear          (do_clear),
     .do_drain          (do_drain),
     .do_swap           (do_swap),
-    .do_shift          (do_shift),
+    .do_rotate         (do_rotate),
     .do_expand_shift   (do_expand_shift),
     .enable_w_root     (enable_w_root),
     .enable_w_grow     (enable_w_grow),
@@ -133,6 +140,7 @@ module ufd_tile
     .enable_o_root     (enable_o_root),
     .enable_o_grow     (enable_o_grow),
     .enable_o_parity   (enable_o_parity),
+    .enable_p          (enable_p),
     .enable_history    (enable_history),
     .enable_correction (enable_correction),
     .chain_in          (chain_in),
@@ -178,7 +186,7 @@ module ufd_tile
     logic [ROW_GATES-1:0] row_enable;
     logic [ROW_GATES-1:0] row_clk;
 
-    assign row_enable = {enable_correction, enable_history,
+    assign row_enable = {enable_p, enable_correction, enable_history,
                          enable_o_parity, enable_o_grow, enable_o_root,
                          enable_w_parity, enable_w_grow, enable_w_root};
 
@@ -228,6 +236,7 @@ module ufd_tile
         .clk_o_root      (row_clk[3]),
         .clk_o_grow      (row_clk[4]),
         .clk_o_parity    (row_clk[5]),
+        .clk_p           (row_clk[8]),
         .clk_history     (row_clk[6]),
         .clk_correction  (row_clk[7]),
         .active          (active),
@@ -238,6 +247,7 @@ module ufd_tile
         .edge_dgs        (active & row_active[lr+2] & diagonal_active),
         .o_above         (o_above),
         .w_top           (w_top),
+        .w_upper         (w_upper),
         .o_top           (o_top),
         .expand_first    (expand_first),
         .root_ahead      (root_ahead),
@@ -249,7 +259,7 @@ module ufd_tile
         .do_clear        (do_clear),
         .do_drain        (do_drain),
         .do_swap         (do_swap),
-        .do_shift        (do_shift),
+        .do_rotate       (do_rotate),
         .do_expand_shift (do_expand_shift),
         .link_out        (link[lr][k]),
         .link_sn         (grid[lr][k+1]),
@@ -257,7 +267,7 @@ module ufd_tile
         .link_ss         (grid[lr+2][k+1]),
         .link_dgs        (diagonal_plus ? grid[lr+2][k+2] : grid[lr+2][k]),
         .chain_in        (element_chain_in),
-        .o_record        (record[lr][k]),
+        .p_record        (record[lr][k]),
         .syn_bit         (syn_bits[TILE_COLS*lr + k]),
         .expand_defect   (expand_defect[TILE_COLS*lr + k]),
         .committed_sdb   (committed_sdb),

@@ -26,10 +26,12 @@ module ufd_tile_ctrl
   output logic                        sts_change,
 
   // SRAM port
-  output logic [7:0]                  mem_addr,
+  output logic [7:0]                  mem_addr_even,
+  output logic [7:0]                  mem_addr_odd,
   output logic                        mem_ce_even,
   output logic                        mem_ce_odd,
-  output logic                        mem_we,
+  output logic                        mem_we_even,
+  output logic                        mem_we_odd,
   output logic [63:0]                 mem_wdata,
   input  logic [63:0]                 mem_rdata_even,
   input  logic [63:0]                 mem_rdata_odd,
@@ -43,6 +45,7 @@ module ufd_tile_ctrl
   output logic                        o_above,
   output logic                        w_top,
   output logic                        o_top,
+  output logic                        w_upper,
   output logic                        expand_first,
 
   // Element commands
@@ -55,7 +58,7 @@ module ufd_tile_ctrl
   output logic                        do_clear,
   output logic                        do_drain,
   output logic                        do_swap,
-  output logic                        do_shift,
+  output logic                        do_rotate,
   output logic                        do_expand_shift,
 
   // Clock enables of the element rows
@@ -65,6 +68,7 @@ module ufd_tile_ctrl
   output logic                        enable_o_root,
   output logic                        enable_o_grow,
   output logic                        enable_o_parity,
+  output logic                        enable_p,
   output logic                        enable_history,
   output logic                        enable_correction,
 
@@ -77,6 +81,7 @@ module ufd_tile_ctrl
 );
 
   localparam int WORDS     = 3;
+  localparam int FIRST_UPPER = LAYERS - DEFER_LAYERS;
   localparam int ROW_WORDS = WORDS * ROWS;
 
   // First word of a layer, from the layer number less its parity bit
@@ -88,7 +93,6 @@ module ufd_tile_ctrl
   // Command input register
   // --------------------------------------------------------------------------
 
-  logic       swap_command;
   logic [4:0] layer_hold;
 
   assign root_ahead = cmd_op == CMD_ROOT;
@@ -101,7 +105,8 @@ module ufd_tile_ctrl
       do_sample    <= 1'b0;
       do_commit    <= 1'b0;
       do_clear     <= 1'b0;
-      swap_command <= 1'b0;
+      do_swap      <= 1'b0;
+      do_rotate    <= 1'b0;
       do_drain     <= 1'b0;
     end else begin
       do_grow      <= cmd_op == CMD_GROW;
@@ -110,7 +115,8 @@ module ufd_tile_ctrl
       do_sample    <= cmd_op == CMD_SAMPLE;
       do_commit    <= cmd_op == CMD_COMMIT;
       do_clear     <= cmd_op == CMD_CLEAR;
-      swap_command <= cmd_op == CMD_SWAP;
+      do_swap      <= cmd_op == CMD_SWAP;
+      do_rotate    <= cmd_op == CMD_ROTATE || cmd_op == CMD_LOAD || cmd_op == CMD_MOVE;
       do_drain     <= cmd_op == CMD_DRAIN;
     end
   end
@@ -150,33 +156,37 @@ module ufd_tile_ctrl
   // Transfer sequencer
   // --------------------------------------------------------------------------
 
-  // EXPAND writes word w of row i in step 3i+w. MOVE and LOAD spend six steps
-  // on row i: three reads of the entering layer, then three writes of the
-  // chain head, which shifts on the last write.
+  // Steps count from the cycle after the command. EXPAND writes word w of
+  // row i in step 3i+w. LOAD and MOVE rotate the records in step 0 and read
+  // word w of row i of the entering layer in step 3i+w. MOVE also writes
+  // word w of the chain head in step 3i+w+3, to the other SRAM. The chain
+  // shifts in step 3i+5, when the last word of row i has landed in its slot
+  // and the first word of the next row has not yet replaced it.
   logic       expanding;
   logic       moving;
   logic       storing;
+  logic       store_odd;
   logic       draining;
   logic [2:0] row_count;
   logic [1:0] word_count;
-  logic       write_half;
   logic [7:0] load_pointer;
   logic [7:0] store_pointer;
-  logic       sequence_live;
-  logic       sequence_done;
+  logic       expand_live;
+  logic       expand_done;
+  logic       move_done;
   logic       issue_read;
   logic       issue_write;
-  logic       move_swap;
+  logic       do_shift;
   logic [4:0] w_layer;
   logic [4:0] o_layer;
+  logic [4:0] p_layer;
 
-  assign sequence_live = (expanding | moving) & (row_count != 3'(ROWS));
-  assign sequence_done = (expanding | moving) & (row_count == 3'(ROWS));
-  assign issue_read    = sequence_live & moving & ~write_half;
-  assign issue_write   = sequence_live & (expanding | (storing & write_half));
-  assign do_shift      = sequence_live & moving & write_half & (word_count == 2'd2);
-  assign move_swap     = sequence_done & moving;
-  assign do_swap       = swap_command | move_swap;
+  assign expand_live = expanding & (row_count != 3'(ROWS));
+  assign expand_done = expanding & (row_count == 3'(ROWS));
+  assign move_done   = moving & (row_count == 3'(ROWS)) & (word_count == 2'd2);
+  assign issue_read  = moving & (row_count != 3'(ROWS));
+  assign issue_write = expand_live | (moving & storing & (row_count != 3'd0));
+  assign do_shift    = moving & (row_count != 3'd0) & (word_count == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,11 +204,12 @@ module ufd_tile_ctrl
         CMD_MOVE:   moving   <= 1'b1;
         CMD_DRAIN:  draining <= 1'b1;
         default: begin
-          if (sequence_done) begin
+          if (expand_done) begin
             expanding    <= 1'b0;
-            moving       <= 1'b0;
             expand_first <= 1'b0;
           end
+          if (move_done)
+            moving <= 1'b0;
           if (draining && row_count == 3'(ROWS - 1))
             draining <= 1'b0;
         end
@@ -210,19 +221,14 @@ module ufd_tile_ctrl
     if (!rst_n) begin
       row_count  <= '0;
       word_count <= '0;
-      write_half <= 1'b0;
     end else if (cmd_op == CMD_EXPAND || cmd_op == CMD_LOAD
                  || cmd_op == CMD_MOVE || cmd_op == CMD_DRAIN) begin
       row_count  <= '0;
       word_count <= '0;
-      write_half <= 1'b0;
-    end else if (sequence_live) begin
+    end else if (expand_live || (moving && !move_done)) begin
       word_count <= (word_count == 2'd2) ? 2'd0 : word_count + 2'd1;
-      if (word_count == 2'd2) begin
-        write_half <= moving & ~write_half;
-        if (expanding || write_half)
-          row_count <= row_count + 3'd1;
-      end
+      if (word_count == 2'd2)
+        row_count <= row_count + 3'd1;
     end else if (draining) begin
       row_count <= row_count + 3'd1;
     end
@@ -235,13 +241,16 @@ module ufd_tile_ctrl
       storing <= 1'b0;
   end
 
-  // Pointers start at the layers' first words
+  // Pointers start at the layers' first words. MOVE stores the layer that
+  // O holds when the command arrives.
   always_ff @(posedge clk) begin
     if (cmd_op == CMD_EXPAND) begin
       store_pointer <= layer_base(cmd_layer[4:1]);
+      store_odd     <= cmd_layer[0];
     end else if (cmd_op == CMD_LOAD || cmd_op == CMD_MOVE) begin
       load_pointer  <= layer_base(cmd_layer[4:1]);
       store_pointer <= layer_base(o_layer[4:1]);
+      store_odd     <= o_layer[0];
     end else begin
       if (issue_read)
         load_pointer <= load_pointer + 8'd1;
@@ -254,19 +263,23 @@ module ufd_tile_ctrl
   // Layer pair
   // --------------------------------------------------------------------------
 
+  // A rotation by LOAD or MOVE leaves the entering layer's number with P.
   always_ff @(posedge clk) begin
-    if (swap_command) begin
+    if (do_swap) begin
       w_layer <= o_layer;
       o_layer <= w_layer;
       o_above <= ~o_above;
       w_top   <= o_top;
       o_top   <= w_top;
-    end else if (move_swap) begin
-      w_layer <= layer_hold;
+      w_upper <= o_layer >= 5'(FIRST_UPPER);
+    end else if (do_rotate) begin
+      w_layer <= p_layer;
       o_layer <= w_layer;
-      o_above <= w_layer > layer_hold;
-      w_top   <= layer_hold == 5'(LAYERS - 1);
+      p_layer <= moving ? layer_hold : o_layer;
+      o_above <= w_layer > p_layer;
+      w_top   <= p_layer == 5'(LAYERS - 1);
       o_top   <= w_top;
+      w_upper <= p_layer >= 5'(FIRST_UPPER);
     end
   end
 
@@ -302,23 +315,37 @@ module ufd_tile_ctrl
   end
 
   logic [ROW_BITS-1:0] write_row;
-  logic                write_parity;
 
-  assign write_row    = expanding ? expand_row : chain_head;
-  assign write_parity = expanding ? layer_hold[0] : o_layer[0];
+  assign write_row = expanding ? expand_row : chain_head;
+
+  // A MOVE reads one SRAM while it writes the other
+  logic read_even;
+  logic read_odd;
+  logic write_even;
+  logic write_odd;
+
+  assign read_even  = issue_read & ~layer_hold[0];
+  assign read_odd   = issue_read & layer_hold[0];
+  assign write_even = issue_write & ~store_odd;
+  assign write_odd  = issue_write & store_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mem_addr    <= '0;
-      mem_ce_even <= 1'b0;
-      mem_ce_odd  <= 1'b0;
-      mem_we      <= 1'b0;
+      mem_addr_even <= '0;
+      mem_addr_odd  <= '0;
+      mem_ce_even   <= 1'b0;
+      mem_ce_odd    <= 1'b0;
+      mem_we_even   <= 1'b0;
+      mem_we_odd    <= 1'b0;
     end else begin
-      if (issue_read || issue_write)
-        mem_addr <= issue_read ? load_pointer : store_pointer;
-      mem_ce_even <= (issue_read & ~layer_hold[0]) | (issue_write & ~write_parity);
-      mem_ce_odd  <= (issue_read & layer_hold[0])  | (issue_write & write_parity);
-      mem_we      <= issue_write;
+      if (read_even || write_even)
+        mem_addr_even <= read_even ? load_pointer : store_pointer;
+      if (read_odd || write_odd)
+        mem_addr_odd <= read_odd ? load_pointer : store_pointer;
+      mem_ce_even <= read_even | write_even;
+      mem_ce_odd  <= read_odd | write_odd;
+      mem_we_even <= write_even;
+      mem_we_odd  <= write_odd;
     end
   end
 
@@ -419,15 +446,16 @@ module ufd_tile_ctrl
       sts_change <= |change;
   end
 
-  assign do_expand_shift = sequence_done & expanding;
+  assign do_expand_shift = expand_done;
 
   // Every gate stays open in reset so that the reset reaches its flops.
-  assign enable_w_root     = do_root | do_swap | ~rst_n;
-  assign enable_w_grow     = do_grow | do_swap | ~rst_n;
-  assign enable_w_parity   = do_parity | do_swap | ~rst_n;
-  assign enable_o_root     = do_root | do_swap | do_shift | ~rst_n;
-  assign enable_o_grow     = do_swap | do_shift | ~rst_n;
-  assign enable_o_parity   = do_parity | do_swap | do_shift | ~rst_n;
+  assign enable_w_root     = do_root | do_swap | do_rotate | ~rst_n;
+  assign enable_w_grow     = do_grow | do_swap | do_rotate | ~rst_n;
+  assign enable_w_parity   = do_parity | do_swap | do_rotate | ~rst_n;
+  assign enable_o_root     = do_root | do_swap | do_rotate | ~rst_n;
+  assign enable_o_grow     = do_swap | do_rotate | ~rst_n;
+  assign enable_o_parity   = do_parity | do_swap | do_rotate | ~rst_n;
+  assign enable_p          = do_rotate | do_shift | ~rst_n;
   assign enable_history    = syn_valid | do_expand_shift | ~rst_n;
   assign enable_correction = do_sample | do_commit | do_clear | do_drain | ~rst_n;
 

@@ -118,53 +118,44 @@ module ufd_window_sequencer
   // before, whose tag comes down the same number of stages.
   logic                 change_q;
   logic [QUIET_LAG-2:0] tag_q;
-  logic [QUIET_LAG-2:0] grow_tag_q;
   logic                 tag_now;
   logic                 tagged_change;
-  logic                 grow_change;
 
   assign tag_now = cmd_op == CMD_GROW || cmd_op == CMD_ROOT || cmd_op == CMD_PARITY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      change_q   <= 1'b0;
-      tag_q      <= '0;
-      grow_tag_q <= '0;
+      change_q <= 1'b0;
+      tag_q    <= '0;
     end else begin
-      change_q   <= |sts_change;
-      tag_q      <= {tag_q[QUIET_LAG-3:0], tag_now};
-      grow_tag_q <= {grow_tag_q[QUIET_LAG-3:0], cmd_op == CMD_GROW};
+      change_q <= |sts_change;
+      tag_q    <= {tag_q[QUIET_LAG-3:0], tag_now};
     end
   end
 
   assign tagged_change = change_q & tag_q[QUIET_LAG-2];
-  assign grow_change   = change_q & grow_tag_q[QUIET_LAG-2];
 
   // ==========================================================================
   // Schedule
   // ==========================================================================
 
   state_t      state_q;
-  logic [5:0]  wait_q;
+  logic [4:0]  wait_q;
   logic [4:0]  layer_q;
   logic [4:0]  step_q;
   logic        upward_q;
   logic [6:0]  round_q;
-  logic [1:0]  grow_round_q;
-  logic [1:0]  grow_last_q;
-  logic        grew_q;
   logic [15:0] left_q;
   logic [7:0]  sweeps_q;
   logic        sweep_changed_q;
   logic        flagged_q;
 
   state_t      state_d;
-  logic [5:0]  wait_d;
+  logic [4:0]  wait_d;
   logic [4:0]  layer_d;
   logic [4:0]  step_d;
   logic        upward_d;
   logic [6:0]  round_d;
-  logic [1:0]  grow_round_d;
   logic [3:0]  op_d;
 
   logic        quiet;
@@ -187,12 +178,11 @@ module ufd_window_sequencer
 
   always_comb begin
     state_d        = state_q;
-    wait_d         = wait_q;
+    wait_d         = (wait_q != 5'd0) ? wait_q - 5'd1 : wait_q;
     layer_d        = layer_q;
     step_d         = step_q;
     upward_d       = upward_q;
     round_d        = round_q;
-    grow_round_d   = grow_round_q;
     op_d           = CMD_NOP;
     decode_start   = 1'b0;
     sweeps_begin   = 1'b0;
@@ -219,57 +209,53 @@ module ufd_window_sequencer
         state_d = ST_EXPAND;
         op_d    = CMD_EXPAND;
         layer_d = 5'd0;
-        wait_d  = 6'(EXPAND_CYCLES - 1);
+        wait_d  = 5'(EXPAND_CYCLES - 1);
       end
 
       ST_EXPAND: begin
-        if (wait_q != 6'd0) begin
-          wait_d = wait_q - 6'd1;
-        end else if (layer_q != LAST_LAYER) begin
-          op_d    = CMD_EXPAND;
-          layer_d = layer_q + 5'd1;
-          wait_d  = 6'(EXPAND_CYCLES - 1);
-        end else begin
-          state_d = ST_LOAD;
-          op_d    = CMD_LOAD;
-          layer_d = 5'd1;
-          wait_d  = 6'(MOVE_CYCLES - 1);
+        if (wait_q == 5'd0) begin
+          if (layer_q != LAST_LAYER) begin
+            op_d    = CMD_EXPAND;
+            layer_d = layer_q + 5'd1;
+            wait_d  = 5'(EXPAND_CYCLES - 1);
+          end else begin
+            state_d = ST_LOAD;
+            op_d    = CMD_LOAD;
+            layer_d = 5'd1;
+            wait_d  = 5'(MOVE_CYCLES - 1);
+          end
         end
       end
 
+      // Layers 1, 0 and 2 in turn leave W = 0, O = 1 and P = 2
       ST_LOAD: begin
-        if (wait_q != 6'd0) begin
-          wait_d = wait_q - 6'd1;
-        end else if (layer_q == 5'd1) begin
-          op_d    = CMD_LOAD;
-          layer_d = 5'd0;
-          wait_d  = 6'(MOVE_CYCLES - 1);
-        end else begin
-          sweeps_begin = 1'b1;
-          step_go      = 1'b1;
-          step_index   = 5'd0;
-          step_upward  = 1'b1;
-          step_abandon = budget_zero_q;
+        if (wait_q == 5'd0) begin
+          if (layer_q != 5'd2) begin
+            op_d    = CMD_LOAD;
+            layer_d = (layer_q == 5'd1) ? 5'd0 : 5'd2;
+            wait_d  = 5'(MOVE_CYCLES - 1);
+          end else begin
+            sweeps_begin = 1'b1;
+            step_go      = 1'b1;
+            step_index   = 5'd0;
+            step_upward  = 1'b1;
+            step_abandon = budget_zero_q;
+          end
         end
       end
 
       ST_TRANSFER: begin
-        if (wait_q != 6'd0) begin
-          wait_d = wait_q - 6'd1;
-        end else begin
-          state_d = ST_BURST;
-          op_d    = CMD_PARITY;
-          round_d = 7'd0;
-        end
+        state_d = ST_BURST;
+        op_d    = CMD_PARITY;
+        round_d = 7'd0;
       end
 
       // A fixed burst of QUIET_LAG parity rounds refreshes the odd bits of W
       // from the layer just left before GROW reads them.
       ST_BURST: begin
         if (round_q == 7'(QUIET_LAG - 1)) begin
-          state_d      = ST_GROW;
-          op_d         = CMD_GROW;
-          grow_round_d = 2'd0;
+          state_d = ST_GROW;
+          op_d    = CMD_GROW;
         end else begin
           op_d    = CMD_PARITY;
           round_d = round_q + 7'd1;
@@ -293,34 +279,23 @@ module ufd_window_sequencer
         end
       end
 
-      // Growth rounds repeat while GROW changed something, once the first
-      // SINGLE_SWEEPS sweeps are over, each after its own budget check.
       ST_PARITY: begin
         if (round_q == parity_last_q || quiet) begin
-          if (grew_q && grow_round_q != grow_last_q) begin
-            if (budget_used) begin
-              decode_end     = 1'b1;
-              decode_flagged = 1'b1;
-            end else begin
-              state_d      = ST_GROW;
-              op_d         = CMD_GROW;
-              grow_round_d = grow_round_q + 2'd1;
-            end
-          end else begin
-            state_d = ST_SAMPLE;
-            op_d    = CMD_SAMPLE;
-          end
+          state_d = ST_SAMPLE;
+          op_d    = CMD_SAMPLE;
         end else begin
           op_d    = CMD_PARITY;
           round_d = round_q + 7'd1;
         end
       end
 
+      // A step that sent MOVE waits here until the tiles' transfer is over,
+      // MOVE_CYCLES after the MOVE.
       ST_SAMPLE: begin
         if (step_q == LAST_LAYER) begin
           state_d = ST_COMMIT;
           op_d    = CMD_COMMIT;
-        end else begin
+        end else if (wait_q == 5'd0) begin
           step_go      = 1'b1;
           step_index   = step_q + 5'd1;
           step_abandon = budget_used;
@@ -329,22 +304,22 @@ module ufd_window_sequencer
 
       ST_COMMIT: begin
         state_d = ST_SWEEP_END;
-        wait_d  = 6'(QUIET_LAG - 3);
+        wait_d  = 5'(QUIET_LAG - 3);
       end
 
       ST_SWEEP_END: begin
-        if (wait_q != 6'd0) begin
-          wait_d = wait_q - 6'd1;
-        end else if (!sweep_changed_q) begin
-          decode_end = 1'b1;
-        end else if (budget_used) begin
-          decode_end     = 1'b1;
-          decode_flagged = 1'b1;
-        end else begin
-          sweep_begin = 1'b1;
-          step_go     = 1'b1;
-          step_index  = 5'd0;
-          step_upward = !upward_q;
+        if (wait_q == 5'd0) begin
+          if (!sweep_changed_q) begin
+            decode_end = 1'b1;
+          end else if (budget_used) begin
+            decode_end     = 1'b1;
+            decode_flagged = 1'b1;
+          end else begin
+            sweep_begin = 1'b1;
+            step_go     = 1'b1;
+            step_index  = 5'd0;
+            step_upward = !upward_q;
+          end
         end
       end
 
@@ -354,31 +329,29 @@ module ufd_window_sequencer
           state_d  = ST_DRAIN;
           op_d     = CMD_DRAIN;
           layer_d  = 5'd0;
-          wait_d   = 6'(DRAIN_CYCLES - 1);
+          wait_d   = 5'(DRAIN_CYCLES - 1);
         end
       end
 
       ST_DRAIN: begin
-        if (wait_q != 6'd0)
-          wait_d = wait_q - 6'd1;
-        else
+        if (wait_q == 5'd0)
           state_d = ST_IDLE;
       end
 
       default: ;
     endcase
 
-    // Step start, after the budget check
+    // Step start, after the budget check. The first step keeps the pair of
+    // the step before it, the second swaps it and the last rotates in the
+    // layer already held in P. Every other step sends MOVE, which rotates
+    // and fetches the layer that the next step takes as W.
     if (step_go) begin
       if (step_abandon) begin
         decode_end     = 1'b1;
         decode_flagged = 1'b1;
       end else begin
-        // The first step keeps the pair of the step before it
         step_d   = step_index;
         upward_d = step_upward;
-        if (step_index != 5'd0)
-          layer_d = step_upward ? layer_q + 5'd1 : layer_q - 5'd1;
         if (step_index == 5'd0) begin
           state_d = ST_BURST;
           op_d    = CMD_PARITY;
@@ -386,11 +359,14 @@ module ufd_window_sequencer
         end else if (step_index == 5'd1) begin
           state_d = ST_TRANSFER;
           op_d    = CMD_SWAP;
-          wait_d  = 6'd0;
+        end else if (step_index == LAST_LAYER) begin
+          state_d = ST_TRANSFER;
+          op_d    = CMD_ROTATE;
         end else begin
           state_d = ST_TRANSFER;
           op_d    = CMD_MOVE;
-          wait_d  = 6'(MOVE_CYCLES - 1);
+          layer_d = step_upward ? step_index + 5'd1 : LAST_LAYER - 5'd1 - step_index;
+          wait_d  = 5'(MOVE_CYCLES - 1);
         end
       end
     end
@@ -406,37 +382,25 @@ module ufd_window_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q   <= ST_IDLE;
-      wait_q    <= 6'd0;
-      layer_q   <= 5'd0;
-      step_q    <= 5'd0;
-      upward_q  <= 1'b1;
-      round_q      <= 7'd0;
-      grow_round_q <= 2'd0;
-      cmd_op       <= CMD_NOP;
-      cmd_layer    <= 5'd0;
+      state_q  <= ST_IDLE;
+      wait_q   <= 5'd0;
+      layer_q  <= 5'd0;
+      step_q   <= 5'd0;
+      upward_q <= 1'b1;
+      round_q  <= 7'd0;
+      cmd_op   <= CMD_NOP;
     end else begin
-      state_q      <= state_d;
-      wait_q       <= wait_d;
-      layer_q      <= layer_d;
-      step_q       <= step_d;
-      upward_q     <= upward_d;
-      round_q      <= round_d;
-      grow_round_q <= grow_round_d;
-      cmd_op       <= op_d;
-      cmd_layer    <= layer_d;
+      state_q  <= state_d;
+      wait_q   <= wait_d;
+      layer_q  <= layer_d;
+      step_q   <= step_d;
+      upward_q <= upward_d;
+      round_q  <= round_d;
+      cmd_op   <= op_d;
     end
   end
 
-  // Change of the growth round's GROW, known before its phases end
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      grew_q <= 1'b0;
-    else if (op_d == CMD_GROW)
-      grew_q <= 1'b0;
-    else if (grow_change)
-      grew_q <= 1'b1;
-  end
+  assign cmd_layer = layer_q;
 
   // Budget, counted down from the first command of the first sweep
   always_ff @(posedge clk) begin
@@ -446,14 +410,6 @@ module ufd_window_sequencer
       left_q <= decode_budget_q;
     else if (in_sweeps && left_q != 16'd0)
       left_q <= left_q - 16'd1;
-  end
-
-  // Last growth round of a step, one round in the first sweeps
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      grow_last_q <= 2'd0;
-    else
-      grow_last_q <= sweeps_q >= 8'(SINGLE_SWEEPS) ? 2'(GROW_ROUNDS - 1) : 2'd0;
   end
 
   // Sweep outcome

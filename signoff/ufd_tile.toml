@@ -99,7 +99,7 @@ driver   = "BUFx4_ASAP7_75t_R"
 # (r023), with 15 ps of the trunk shared, so a request changes no earlier
 # than 32 ps after the mean (-22 ps with the uncertainty).
 [[timing.port]]
-name      = ["mem_addr*", "mem_ce_even", "mem_ce_odd", "mem_we", "mem_wdata*"]
+name      = ["mem_addr_*", "mem_ce_*", "mem_we_*", "mem_wdata*"]
 modes     = ["func", "shift"]
 output_ns = [-0.022, 0.75]
 load_ff   = 5.0

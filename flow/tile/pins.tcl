@@ -215,7 +215,7 @@ for {set c 0} {$c < $SCAN_CHAINS} {incr c} {
 # placed above lands here too.
 set outer_order {
   syn_valid syn_bits* cmd_op* cmd_layer* cfg_distance*
-  mem_addr* mem_ce_even mem_ce_odd mem_we mem_wdata*
+  mem_addr_even* mem_addr_odd* mem_ce_even mem_ce_odd mem_we_even mem_we_odd mem_wdata*
   tile_col tile_row* rst_n scan_en
   mem_rdata_even* mem_rdata_odd*
   cor_valid cor_data* sts_change

@@ -122,11 +122,18 @@ module ufd_four_state_tb;
     dut.u_tile_r0_c1.mem_ce_odd, dut.u_tile_r0_c0.mem_ce_odd
   };
 
-  wire [TILES-1:0] tile_mem_we = {
-    dut.u_tile_r3_c1.mem_we, dut.u_tile_r3_c0.mem_we,
-    dut.u_tile_r2_c1.mem_we, dut.u_tile_r2_c0.mem_we,
-    dut.u_tile_r1_c1.mem_we, dut.u_tile_r1_c0.mem_we,
-    dut.u_tile_r0_c1.mem_we, dut.u_tile_r0_c0.mem_we
+  wire [TILES-1:0] tile_mem_we_even = {
+    dut.u_tile_r3_c1.mem_we_even, dut.u_tile_r3_c0.mem_we_even,
+    dut.u_tile_r2_c1.mem_we_even, dut.u_tile_r2_c0.mem_we_even,
+    dut.u_tile_r1_c1.mem_we_even, dut.u_tile_r1_c0.mem_we_even,
+    dut.u_tile_r0_c1.mem_we_even, dut.u_tile_r0_c0.mem_we_even
+  };
+
+  wire [TILES-1:0] tile_mem_we_odd = {
+    dut.u_tile_r3_c1.mem_we_odd, dut.u_tile_r3_c0.mem_we_odd,
+    dut.u_tile_r2_c1.mem_we_odd, dut.u_tile_r2_c0.mem_we_odd,
+    dut.u_tile_r1_c1.mem_we_odd, dut.u_tile_r1_c0.mem_we_odd,
+    dut.u_tile_r0_c1.mem_we_odd, dut.u_tile_r0_c0.mem_we_odd
   };
 
   wire [TILES-1:0][15:0] tile_scan_out = {
@@ -137,14 +144,14 @@ module ufd_four_state_tb;
   };
 
   // Core scan outputs are taken on clk and the ring chain's on ring_clk
-  localparam int CORE_SIGNALS = 12;
+  localparam int CORE_SIGNALS = 13;
   localparam int RING_SIGNALS = 3;
 
   string core_names [CORE_SIGNALS] = '{
     "s_axis_syn_tready", "m_axis_cor_tvalid", "m_axis_cor_tlast",
     "m_axis_cor_tuser", "scan_out[15:0]", "tile cor_valid",
-    "tile sts_change", "tile mem_ce_even", "tile mem_ce_odd", "tile mem_we",
-    "m_axis_cor_tdata", "tile scan_out"
+    "tile sts_change", "tile mem_ce_even", "tile mem_ce_odd", "tile mem_we_even",
+    "tile mem_we_odd", "m_axis_cor_tdata", "tile scan_out"
   };
 
   string ring_names [RING_SIGNALS] = '{
@@ -155,7 +162,8 @@ module ufd_four_state_tb;
     return {
       $isunknown(tile_scan_out),
       $isunknown(m_axis_cor_tdata),
-      $isunknown(tile_mem_we),
+      $isunknown(tile_mem_we_odd),
+      $isunknown(tile_mem_we_even),
       $isunknown(tile_mem_ce_odd),
       $isunknown(tile_mem_ce_even),
       $isunknown(tile_sts_change),

@@ -582,6 +582,40 @@ dict for {name branch} $strip_branches {
     dict set trimmed $name removed
   }
 }
+
+# A delay cell moves an SRAM pair by more than its lead window. The last
+# delay cell of a pair is sized toward the middle of the window, and where
+# even its smallest size leaves the pair late, it is taken out and the
+# pair's branch cell is sized down instead.
+set sram_aim [expr {$sram_target - ($SRAM_CLOCK_LEAD_MIN + $SRAM_CLOCK_LEAD_MAX) / 2.0}]
+dict for {key input} $branch_inputs {
+  lassign [split $key ,] row column
+  set sinks [dict get $srams $key]
+  set last [[[$input getNet] getFirstOutput] getInst]
+  if {![string match clk_delay_sram_r${row}_c${column}* [$last getName]]} {
+    continue
+  }
+  lassign [trim_delay $input $sinks $sram_aim] master offset
+  dict set trimmed sram_r${row}_c${column} $master
+  if {$sram_target - [arrival $sinks] >= $SRAM_CLOCK_LEAD_MIN} {
+    continue
+  }
+  remove_delay_cell $last
+  estimate_parasitics -placement
+  set branch_cell [$input getInst]
+  set best {}
+  foreach master $SRAM_BRANCH_CELLS {
+    replace_cell [$branch_cell getName] $master
+    estimate_parasitics -placement
+    set offset [expr {[arrival $sinks] - $sram_aim}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      set best [list $master $offset]
+    }
+  }
+  replace_cell [$branch_cell getName] [lindex $best 0]
+  puts [format "%s: delay cell removed, branch cell to %s, %+.1f ps from its aim" [$branch_cell getName] {*}$best]
+  dict set trimmed sram_r${row}_c${column} "branch [lindex $best 0]"
+}
 detailed_placement
 estimate_parasitics -placement
 

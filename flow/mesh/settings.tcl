@@ -274,6 +274,17 @@ set CLOCK_TRIM_CELLS {
 set SRAM_CLOCK_LEAD_MIN                 30
 set SRAM_CLOCK_LEAD_MAX                 64
 
+# Sizes that an SRAM pair's branch cell may take where a delay cell would
+# make the pair late, strongest first.
+set SRAM_BRANCH_CELLS {
+  BUFx12f_ASAP7_75t_R
+  BUFx10_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R
+  BUFx5_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_R
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

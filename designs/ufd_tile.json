@@ -34,7 +34,7 @@
       "+test=workload",
       "+test=single",
       "+test=measure",
-      "+test=chain,chains",
+      "+test=chain,chains,low_weight",
       "+test=carry",
       "+test=budget",
       "+test=core_reset,status_reset",

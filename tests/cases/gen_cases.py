@@ -109,14 +109,23 @@ class Source:
         return syndromes
 
 
-def decode(plans, params=PARAMS, keep_state=False):
+def decode(plans, params=PARAMS, keep_state=False, closing=0):
+    """Decoded windows of the plans, then up to closing empty windows while a carry is left."""
     source = Source(params)
     mesh = model.Mesh(params)
     decoded = []
-    for plan in plans:
+
+    def run(plan):
         syndromes = source.window(plan)
         window = model.Window(plan.distance, plan.budget, syndromes, plan.fresh, plan.cut)
         decoded.append(Decoded(plan, syndromes, mesh.run(window, keep_state)))
+
+    for plan in plans:
+        run(plan)
+    for _ in range(closing):
+        if not decoded[-1].result.carry_out.any():
+            break
+        run(Plan(distance=decoded[-1].plan.distance))
     return decoded
 
 
@@ -297,7 +306,9 @@ def chain_column(d, side, length):
     return length - 1 if side == "north" else (d + 1) // 2 - length
 
 
-CHAIN_ROUNDS = (0, 12)
+# The later round is the last below the window's upper layers, so every
+# chain is corrected in its own window and none is carried.
+CHAIN_ROUNDS = (0, LAYERS - PARAMS.defer_layers - 1)
 CHAIN_MARGIN = 2
 
 
@@ -406,17 +417,18 @@ def case_measure():
     measure = [(5, 12, 6), (6, 12, 6), (4, 4, 5), (5, 4, 5), (3, 11, col)]
     plans.append(Plan(fresh=True, data=data, measure=measure))
 
-    # Cluster over layers 8 to 14 that reaches the boundary at layer 14 only.
-    # Measurement errors in rounds 8, 10 and 12 on sites (10, 6) and (11, 6)
-    # give both sites an event in every layer from 8 to 13, and data errors
-    # in round 14 give events on sites (0, 6) to (10, 6). Every layer but
+    # Cluster over layers 2 to 8 that reaches the boundary at layer 8 only.
+    # Measurement errors in rounds 2, 4 and 6 on sites (10, 6) and (11, 6)
+    # give both sites an event in every layer from 2 to 7, and data errors
+    # in round 8 give events on sites (0, 6) to (10, 6). Every layer but
     # the last holds an even pair, so the cluster is found odd only at its
-    # root in layer 8, in the second sweep. Event (0, 6) of layer 14 then
+    # root in layer 2, in the second sweep. Event (0, 6) of layer 8 then
     # reaches the boundary in the third, and the boundary root must move
-    # down to layer 8.
+    # down to layer 2. The cluster stays below the window's upper layers, so
+    # the window corrects it.
     col = 6
-    data = [(14, 2 * col, y) for y in range(0, 11, 2)]
-    measure = [(layer, row, col) for layer in (8, 10, 12) for row in (10, 11)]
+    data = [(8, 2 * col, y) for y in range(0, 11, 2)]
+    measure = [(layer, row, col) for layer in (2, 4, 6) for row in (10, 11)]
     plans.append(Plan(data=data, measure=measure))
 
     # Three groups, apart in columns or layers, each aimed at one element of
@@ -427,10 +439,10 @@ def case_measure():
     data = [edge("S", 2, 3, 0), edge("D", 3, 0, 0), edge("D", 1, 2, 1), edge("D", 2, 2, 1)]
     measure = [(0, 3, 1)]
 
-    # Layers 6 to 12 hold an odd cluster in which O of (1, 1) has the parent
+    # Layers 5 to 11 hold an odd cluster in which O of (1, 1) has the parent
     # DGS, while its diagonal-north neighbor (0, 2) is unclaimed and even.
-    data += [edge("S", 0, 1, 11), edge("D", 2, 1, 11), edge("S", 4, 0, 11)]
-    measure += [(6, 6, 0), (8, 5, 0), (9, 5, 0), (10, 2, 2), (11, 3, 2)]
+    data += [edge("S", 0, 1, 10), edge("D", 2, 1, 10), edge("S", 4, 0, 10)]
+    measure += [(5, 6, 0), (7, 5, 0), (8, 5, 0), (9, 2, 2), (10, 3, 2)]
 
     # Layers 7 to 10 hold a cluster in which O of (4, 7) lies above W with
     # the parent DN, so it must take the parity of W in a downward sweep.
@@ -487,6 +499,27 @@ def case_chains():
             for side, length, layer in window:
                 data += boundary_chain(d, side, length, chain_column(d, side, length), layer)
             plans.append(Plan(distance=d, data=data))
+    return plans
+
+
+# Errors of weight (d-1)/2 or less that the growth rounds of release 1.3 left
+# flagged or wrongly corrected at d = 25 (design review, section 9), as data
+# errors (round, x, y) and measurement errors (round, row, column)
+LOW_WEIGHT_ERRORS = {
+    "interior chain of 12 in round 0": ([(0, 10, y) for y in range(5, 17)], []),
+    "chain of 8 and a measurement error near the window top": (
+        [(20, 10, y) for y in range(5, 13)], [(20, 12, 5)]),
+    "data error and 11 measurement errors in time": (
+        [(5, 10, 13)], [(layer, 13, 5) for layer in range(5, 16)]),
+}
+
+
+def case_low_weight():
+    # Each error starts from a fresh window and is followed by two windows
+    # that repeat its last round and correct what it defers.
+    plans = []
+    for data, measure in LOW_WEIGHT_ERRORS.values():
+        plans += [Plan(fresh=True, data=data, measure=measure), Plan(), Plan()]
     return plans
 
 
@@ -571,45 +604,58 @@ def case_budget():
     return sweep_end_budget(plans)
 
 
+def pillar_chain(count):
+    """Lower sites of the last count pillars, in the order of their chain.
+
+    Pillars stand on every other column of row pairs four apart. The chain
+    runs along each pair and down an edge column to the next, and it ends
+    at the south-east corner.
+    """
+    sites = []
+    for index, row in enumerate(range(0, PARAMS.mesh_rows - 3, 4)):
+        columns = range(12, -1, -2) if index % 2 == 0 else range(0, 13, 2)
+        sites += [(row, col) for col in columns]
+    return sites[-count:]
+
+
 def case_budget_end():
-    # Events on every other site of a serpentine path in layer 2 join into
-    # one even cluster, whose root is its first event, at (5, 1). Events on
-    # two neighboring sites in every layer from 6 to 22 form fourteen
-    # pillars on mesh rows 0 and 1 and rows 20 and 21, joined in turn at
-    # layer 22 and layer 6. The first pillar reaches down to layer 0, where
-    # it holds the least identifier of the window, and the last reaches
-    # down to the serpentine's last event, at (21, 12). The least root
-    # moves on by about one pillar a sweep, because it passes down a pillar
-    # only in a downward sweep and up one only in an upward sweep, and it
-    # enters the serpentine in sweep 12. As it crosses one ROOT cap of the
-    # path, the parity of the part it leaves runs back along the rest, so
-    # that step is at both caps in its first growth round. The three pairs
-    # in layers 11 to 19 lengthen earlier steps so that it starts at count
+    # Events on every other site of a serpentine path in layer 0 join into
+    # one even cluster, whose root is its first event, at (5, 1). Forty
+    # pillars, each of two neighboring sites with an event in every layer
+    # from 4 to 11, are joined in turn at layers 11 and 4. The first reaches
+    # down to layer 0, where it holds the least identifier of the window,
+    # and the last reaches down to layer 1 over the path's last event, at
+    # (21, 12). The least root moves on by one pillar a sweep, because it
+    # passes down a pillar only in a downward sweep and up one only in an
+    # upward sweep, and it enters the path in the last step of sweep 34,
+    # which holds layers 0 and 1. As it crosses one ROOT cap of the path,
+    # the parity of the part that it leaves runs back along the rest, so
+    # that step is at both caps and ends the sweep. Three paths in layers 15,
+    # 18 and 22 lengthen earlier steps so that it starts at count
     # BUDGET_MAX - 1.
     geo = model.geometry(PARAMS, D_MAX)
     events = np.zeros((LAYERS,) + geo.shape, dtype=bool)
-    for row, col in serpentine(5, 5)[3::2]:
-        events[2, row, col] = True
+    for row, col in serpentine(4, 5)[3::2]:
+        events[0, row, col] = True
 
     # Pillars and their joints
-    bottom, top = 6, 22
-    columns = range(12, -1, -2)
-    pillars = [(0, col) for col in columns] + [(20, col) for col in reversed(columns)]
+    bottom, top = 4, 11
+    pillars = pillar_chain(40)
     for index, (row, col) in enumerate(pillars):
-        first = {0: 0, len(pillars) - 1: 3}.get(index, bottom)
+        first = {0: 0, len(pillars) - 1: 1}.get(index, bottom)
         events[first:top + 1, row:row + 2, col] = True
     for index in range(len(pillars) - 1):
         layer = top if index % 2 == 0 else bottom
-        (row, col), (_, following) = pillars[index], pillars[index + 1]
-        if col == following:
-            events[layer, 2:20, col] = True
+        (row, col), (following_row, following_col) = pillars[index], pillars[index + 1]
+        if row == following_row:
+            events[layer, row:row + 2, min(col, following_col) + 1] = True
         else:
-            events[layer, row:row + 2, min(col, following) + 1] = True
+            events[layer, row + 2:row + 4, col] = True
 
-    # Lengthening pairs
-    events[11, 10, [3, 10]] = True
-    events[15, 12, [3, 7]] = True
-    events[19, 9, [0, 4]] = True
+    # Lengthening paths
+    for layer, path in ((15, zigzag(8, True)[:16]), (18, serpentine(13, 2)), (22, serpentine(1, 3))):
+        for row, col in path[1::2]:
+            events[layer, row, col] = True
     return [Plan(fresh=True, events=events)]
 
 
@@ -676,7 +722,8 @@ def study_window(seed, rate, index):
 
 def case_traced():
     # The two windows whose traces showed roots moving down with growth.
-    # Release 1.0's rule ran both out of the budget.
+    # Release 1.0's rule needs 18 sweeps for each, against 4 for the present
+    # rule.
     return [study_window(21, 0.001, 58), study_window(21, 0.01, 0)]
 
 
@@ -686,6 +733,7 @@ CASES = {
     "measure": case_measure,
     "chain": case_chain,
     "chains": case_chains,
+    "low_weight": case_low_weight,
     "carry": case_carry,
     "budget": case_budget,
     "budget_end": case_budget_end,

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import sys
+from multiprocessing import Pool
 from pathlib import Path
 
 import numpy as np
@@ -19,8 +20,17 @@ import gen_cases  # noqa: E402
 
 PARAMS = gen_cases.PARAMS
 D_MAX = gen_cases.D_MAX
+LAYERS = gen_cases.LAYERS
+FIRST_UPPER = LAYERS - PARAMS.defer_layers
 DISTANCES = range(3, D_MAX + 1, 2)
 CLOSING_MAX = 3
+WORKERS = 12
+
+
+def map_tasks(function, tasks):
+    """Results of a module function over tasks, in task order, from a pool of processes."""
+    with Pool(WORKERS) as pool:
+        return pool.map(function, tasks, chunksize=4)
 
 
 def run_stream(plans, rule=model.DEFAULT_RULE):
@@ -66,22 +76,34 @@ def chain_plans(d, side, length, layer):
             gen_cases.Plan(distance=d)]
 
 
+# Rounds of the chains case and the first and last of the upper layers
+BOUNDARY_CHAIN_ROUNDS = sorted(set(gen_cases.CHAIN_ROUNDS) | {FIRST_UPPER, LAYERS - 1})
+
+
+def boundary_chain_outcome(task):
+    d, side, length, layer = task
+    return run_stream(chain_plans(d, side, length, layer))
+
+
 @pytest.mark.parametrize("d", DISTANCES)
 def test_every_boundary_chain_is_corrected(d):
-    failures = []
-    for length in range(1, (d - 1) // 2 + 1):
-        for side in ("north", "south"):
-            for layer in gen_cases.CHAIN_ROUNDS:
-                outcome, flagged = run_stream(chain_plans(d, side, length, layer))
-                if flagged or outcome != "closed":
-                    failures.append((side, length, layer, outcome, flagged))
+    tasks = [(d, side, length, layer) for length in range(1, (d - 1) // 2 + 1) for side in ("north", "south")
+             for layer in BOUNDARY_CHAIN_ROUNDS]
+    results = map_tasks(boundary_chain_outcome, tasks)
+    failures = [task + result for task, result in zip(tasks, results) if result != ("closed", False)]
     assert failures == []
 
 
-def test_release_1_1_schedule_flags_a_chain_of_7():
-    plans = chain_plans(D_MAX, "north", 7, 0)
+def test_release_1_1_rule_leaves_a_logical_error_near_the_top():
+    # Without deferral the window pairs the chain's north event with the
+    # north boundary and carries the south event through the top, and the
+    # next window pairs that event with the south boundary. With deferral
+    # the window carries both, and the next window joins them.
+    data = [(20, 10, y) for y in range(3, 13)]
+    plans = [gen_cases.Plan(distance=D_MAX, fresh=True, data=data), gen_cases.Plan(distance=D_MAX),
+             gen_cases.Plan(distance=D_MAX)]
     assert run_stream(plans) == ("closed", False)
-    assert run_stream(plans, model.RELEASE_1_1_RULE)[1]
+    assert run_stream(plans, model.RELEASE_1_1_RULE) == ("logical", False)
 
 
 def test_boundary_chain_flips_one_site():
@@ -255,28 +277,79 @@ def test_chain_windows_decode_as_if_alone():
 
 
 # ----------------------------------------------------------------------------
-# Known misses
+# Missed cases of the growth-round review
 # ----------------------------------------------------------------------------
 
-# Errors of weight up to (d-1)/2 that the schedule does not correct, found
-# by the review of the growth rounds (design review, section 9). Each is
-# kept as a strict expected failure, so that a schedule which corrects it
-# makes the test fail until the mark is removed.
-REVIEW_MISSES = {
-    "interior chain of 12 in round 0": (
-        [(0, 10, y) for y in range(5, 17)], []),
-    "chain of 8 and a measurement error near the window top": (
-        [(20, 10, y) for y in range(5, 13)], [(20, 12, 5)]),
-    "data error and 11 measurement errors in time": (
-        [(5, 10, 13)], [(layer, 13, 5) for layer in range(5, 16)]),
-}
-
-
-@pytest.mark.parametrize("name", sorted(REVIEW_MISSES))
-@pytest.mark.xfail(strict=True, reason="design review, section 9")
+# Errors of weight up to (d-1)/2 that the growth rounds of release 1.3 did not
+# correct (design review, section 9), each followed by two windows that
+# repeat its last round
+@pytest.mark.parametrize("name", sorted(gen_cases.LOW_WEIGHT_ERRORS))
 def test_review_misses_are_corrected(name):
-    data, measure = REVIEW_MISSES[name]
+    data, measure = gen_cases.LOW_WEIGHT_ERRORS[name]
     plans = [gen_cases.Plan(distance=D_MAX, fresh=True, data=data, measure=measure),
-             gen_cases.Plan(distance=D_MAX)]
-    outcome, flagged = run_stream(plans)
-    assert not flagged and outcome == "closed"
+             gen_cases.Plan(distance=D_MAX), gen_cases.Plan(distance=D_MAX)]
+    assert run_stream(plans) == ("closed", False)
+
+
+def beats_of(round_beats):
+    beats = [0] * PARAMS.rows
+    for beat, value in round_beats.items():
+        beats[beat] = value
+    return beats
+
+
+def test_low_weight_case_holds_the_review_misses():
+    # Raw syndrome beats of each window, site (r, c) at bit 16 (r mod 4) + c
+    # of beat r / 4
+    interior = {1: 0x20, 4: 0x20}
+    near_top = {1: 0x20, 3: 0x20}
+    in_time = {3: 0x0020_0020}
+    expected = [
+        [beats_of(interior)] * LAYERS,
+        [beats_of(interior)] * LAYERS,
+        [beats_of(interior)] * LAYERS,
+        [beats_of({})] * 20 + [beats_of({1: 0x20})] + [beats_of(near_top)] * 3,
+        [beats_of(near_top)] * LAYERS,
+        [beats_of(near_top)] * LAYERS,
+        [beats_of({})] * 5 + [beats_of({3: 0x20})] * 11 + [beats_of(in_time)] * 8,
+        [beats_of(in_time)] * LAYERS,
+        [beats_of(in_time)] * LAYERS,
+    ]
+    plans = gen_cases.case_low_weight()
+    assert [plan.fresh for plan in plans] == [True, False, False] * 3
+    assert all(plan.distance == D_MAX and plan.budget == gen_cases.DEFAULT_BUDGET for plan in plans)
+    source = gen_cases.Source(PARAMS)
+    for plan, rounds in zip(plans, expected):
+        syndromes = source.window(plan)
+        assert [model.pack_rows(syndromes[layer]) for layer in range(LAYERS)] == rounds
+
+
+def test_low_weight_case_windows_are_unflagged_and_close():
+    decoded = gen_cases.decode(gen_cases.case_low_weight())
+    assert not any(item.result.flagged for item in decoded)
+    assert all(not decoded[index].result.carry_out.any() for index in (2, 5, 8))
+
+
+# ----------------------------------------------------------------------------
+# Two-event chains
+# ----------------------------------------------------------------------------
+
+def two_event_outcome(task):
+    length, first, layer = task
+    data = [(layer, 10, y) for y in range(first, first + length)]
+    return run_stream([gen_cases.Plan(distance=D_MAX, fresh=True, data=data)])
+
+
+def test_every_two_event_chain_is_corrected():
+    # Data errors on qubits (10, y) from y = first to first + length - 1, in
+    # one round, flip sites (first - 1, 5) and (first + length - 1, 5). Each
+    # length up to (d-1)/2 is placed at every position that keeps both
+    # events inside the patch, in every layer, as in the growth-round review
+    # (design review, section 9.4). The longest chains go first, so that the
+    # pool ends on short decodes.
+    tasks = [(length, first, layer) for length in range((D_MAX - 1) // 2, 0, -1)
+             for first in range(1, D_MAX - length) for layer in range(LAYERS)]
+    assert len(tasks) == 5040
+    results = map_tasks(two_event_outcome, tasks)
+    failures = [task + result for task, result in zip(tasks, results) if result != ("closed", False)]
+    assert failures == []

@@ -23,7 +23,10 @@ gen_cases = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(gen_cases)
 
 RUNS = list(gen_cases.CASES)
-LOGICAL_RUNS = ("single", "measure", "chain")
+LOGICAL_RUNS = ("single", "measure", "chain", "low_weight")
+
+# Empty windows that may follow a case while it leaves a carry
+CLOSING_MAX = 3
 
 # ----------------------------------------------------------------------------
 # Frame decoding, written from the beat layout alone
@@ -209,7 +212,7 @@ def test_status_reset_windows_are_fresh_and_end_at_once():
 
 
 class StepTrace(model.Decoder):
-    """Decoder that keeps the count, held layers and phase rounds of every step."""
+    """Decoder that keeps the held layers, phase rounds and cycles of every step."""
 
     def __init__(self, *arguments):
         super().__init__(*arguments)
@@ -220,33 +223,65 @@ class StepTrace(model.Decoder):
         self.steps[-1]["phases"].append((round_function.__name__, rounds))
         return rounds, changed
 
-    def step(self, count=0, budget=None):
-        self.steps.append({"count": count, "layers": (self.w, self.o), "phases": []})
-        return super().step(count, budget)
+    def step(self):
+        self.steps.append({"layers": (self.w, self.o), "phases": [], "sweep_end": False})
+        cycles, changed = super().step()
+        self.steps[-1]["after_transfer"] = cycles
+        return cycles, changed
+
+    def commit(self):
+        super().commit()
+        self.steps[-1]["sweep_end"] = True
+
+    def timing(self):
+        """Count at the start, cycles and index of every step, and the final count."""
+        params = self.params
+        count = 0
+        index = 0
+        steps = []
+        for step in self.steps:
+            cycles = step["after_transfer"] + (index > 0)
+            if 2 <= index <= params.layers - 2:
+                cycles = max(cycles, params.move_cycles)
+            steps.append((count, cycles, index))
+            count += cycles
+            index += 1
+            if step["sweep_end"]:
+                count += params.quiet_lag - 1
+                index = 0
+        return steps, count
 
 
 def test_budget_end_takes_a_capped_step_at_the_last_count():
-    # The latency check rests on this window: its last step moves to a new
-    # layer after BUDGET_MAX - 1 cycles of sweeps, and the first growth round
-    # of that step runs both phases to their caps.
+    # The latency check rests on this window: the last step of a sweep starts
+    # after BUDGET_MAX - 1 cycles of sweeps, runs both phases of its growth
+    # round to their caps and is followed by the sweep end.
     params = gen_cases.PARAMS
     plans = gen_cases.case_budget_end()
     result = gen_cases.decode(plans)[-1].result
     geo = model.geometry(params, gen_cases.D_MAX)
-    last_step = (params.move_cycles + model.DEFAULT_RULE.parity_burst + 1
-                 + geo.cap_root + geo.cap_parity + 1)
+    last_step = 1 + model.DEFAULT_RULE.parity_burst + 1 + geo.cap_root + geo.cap_parity + 1
+    assert last_step == 162
     assert result.flagged
-    assert result.cycles == gen_cases.DEFAULT_BUDGET - 1 + last_step
+    assert result.cycles == gen_cases.DEFAULT_BUDGET - 1 + last_step + params.quiet_lag - 1
 
     syndromes = gen_cases.Source(params).window(plans[0])
     defects = syndromes ^ np.concatenate([np.zeros_like(syndromes[:1]), syndromes[:-1]])
     decoder = StepTrace(params, geo, defects)
-    converged, _, count = decoder.sweeps(gen_cases.DEFAULT_BUDGET)
-    assert not converged and count == result.cycles
-    last, before = decoder.steps[-1], decoder.steps[-2]
-    assert last["layers"][0] not in before["layers"]
-    assert last["count"] == gen_cases.DEFAULT_BUDGET - 1 + params.move_cycles
+    converged, sweeps, count = decoder.sweeps(gen_cases.DEFAULT_BUDGET)
+    steps, final = decoder.timing()
+    assert not converged and sweeps == result.sweeps and count == final == result.cycles
+    (start, cycles, index), before = steps[-1], decoder.steps[-2]
+    assert start == gen_cases.DEFAULT_BUDGET - 1
+    assert cycles == last_step and index == params.layers - 1
+    last = decoder.steps[-1]
+    assert last["sweep_end"] and last["layers"][0] not in before["layers"]
     assert last["phases"] == [("root_round", geo.cap_root), ("parity_round", geo.cap_parity)]
+
+    # Round buffer 3, CLEAR and expansion, three LOADs, sweeps and drain 25
+    package = model.read_package()
+    start_up = 1 + params.layers * package["EXPAND_CYCLES"] + 3 * params.move_cycles
+    assert 3 + start_up + result.cycles + 25 == 19137
 
 
 # ----------------------------------------------------------------------------
@@ -284,6 +319,8 @@ def residual_failures(decoded):
     for index, item in enumerate(decoded):
         result = item.result
         assert item.plan.distance == d and result.converged
+        if item.plan.fresh:
+            residual[:] = 0
         for _, x, y in item.plan.data:
             residual[y, x] ^= 1
         for (kind, row, col), (x, y) in edges.items():
@@ -307,7 +344,8 @@ def residual_failures(decoded):
 
 @pytest.mark.parametrize("name", LOGICAL_RUNS)
 def test_no_logical_error(name):
-    assert residual_failures(gen_cases.build(name)) == []
+    decoded = gen_cases.decode(gen_cases.CASES[name](), closing=CLOSING_MAX)
+    assert residual_failures(decoded) == []
 
 
 def test_residual_check_sees_a_logical_error():
@@ -317,13 +355,32 @@ def test_residual_check_sees_a_logical_error():
     assert residual_failures(decoded) == [(0, "logical")]
 
 
-def test_boundary_enters_cluster_at_layer_14():
+def test_boundary_enters_cluster_at_layer_8():
     state = gen_cases.decode(gen_cases.case_measure(), keep_state=True)[1].result.state
     defects = np.argwhere(state["defect"] == 1)
-    assert sorted(set(defects[:, 0])) == list(range(8, 15))
+    assert sorted(set(defects[:, 0])) == list(range(2, 9))
     attached = np.argwhere(state["parent"] == model.BND)
+    assert [tuple(vertex) for vertex in attached] == [(8, 0, 6)]
+    assert all(state["root"][tuple(vertex)] == model.LOWER_BOUNDARY_ROOT for vertex in defects)
+
+
+def test_raised_boundary_cluster_is_deferred():
+    # Six rounds later the same cluster reaches the boundary at layer 14, in
+    # the window's upper layers, so its window leaves every correction and
+    # carries its events to the next window, which corrects them.
+    cluster = gen_cases.case_measure()[1]
+    raised = gen_cases.Plan(fresh=True, data=[(layer + 6, x, y) for layer, x, y in cluster.data],
+                            measure=[(layer + 6, row, col) for layer, row, col in cluster.measure])
+    decoded = gen_cases.decode([raised, gen_cases.Plan()], keep_state=True)
+    first, second = (item.result for item in decoded)
+    defects = np.argwhere(first.state["defect"] == 1)
+    attached = np.argwhere(first.state["parent"] == model.BND)
     assert [tuple(vertex) for vertex in attached] == [(14, 0, 6)]
-    assert all(state["root"][tuple(vertex)] == 0 for vertex in defects)
+    assert all(first.state["root"][tuple(vertex)] == model.UPPER_BOUNDARY_ROOT for vertex in defects)
+    assert not any(bits.any() for bits in first.corrections.values())
+    assert first.carry_out.any() and not second.carry_out.any()
+    assert any(bits.any() for bits in second.corrections.values())
+    assert residual_failures(decoded) == []
 
 
 def test_corner_cluster_takes_the_far_boundary():
@@ -331,4 +388,4 @@ def test_corner_cluster_takes_the_far_boundary():
     d = gen_cases.D_MAX
     attached = np.argwhere(state["parent"] == model.BND)
     assert [tuple(vertex) for vertex in attached] == [(10, d - 2, (d - 1) // 2)]
-    assert state["root"][10, 0, 0] == 0
+    assert state["root"][10, 0, 0] == model.LOWER_BOUNDARY_ROOT

@@ -24,9 +24,9 @@ SEED = 21
 TRACED = [(0.001, 58), (0.01, 0)]
 
 
-def run(rule, syndromes, keep_state=False):
+def run(rule, syndromes, keep_state=False, budget=PARAMS.budget_max):
     mesh = model.Mesh(PARAMS, rule=rule)
-    return mesh.run(model.Window(DISTANCE, PARAMS.budget_max, syndromes, fresh=True), keep_state)
+    return mesh.run(model.Window(DISTANCE, budget, syndromes, fresh=True), keep_state)
 
 
 def gf2_rank(matrix):
@@ -64,10 +64,19 @@ def column_chain(d, x):
 # ----------------------------------------------------------------------------
 
 
+# At one growth round a step, release 1.0 converges both traced windows
+# within the reset budget but needs over four times the sweeps of the
+# present rule, so a quarter of the budget flags them.
+SHORT_BUDGET = PARAMS.budget_max // 4
+
+
 @pytest.mark.parametrize("rate, index", TRACED)
 def test_release_1_0_flags_the_traced_window(rate, index):
     _, syndromes = flag_study.draw_window(SEED, rate, index)
-    assert run(model.RELEASE_1_0_RULE, syndromes).flagged
+    assert run(model.RELEASE_1_0_RULE, syndromes, budget=SHORT_BUDGET).flagged
+    present = run(model.DEFAULT_RULE, syndromes, budget=SHORT_BUDGET)
+    assert present.converged
+    assert run(model.RELEASE_1_0_RULE, syndromes).sweeps > 4 * present.sweeps
 
 
 @pytest.mark.parametrize("rate, index", TRACED)
@@ -83,20 +92,20 @@ def test_release_1_1_converges_and_clears_the_traced_window(rate, index):
 # ----------------------------------------------------------------------------
 
 
+# Values that the top edge and the lateral boundary offer
+EDGE_ROOTS = (model.TOP_ROOT, model.UPPER_BOUNDARY_ROOT, model.LOWER_BOUNDARY_ROOT)
+
+
 def misplaced_roots(state):
     """Vertices that head a tree or hold a root value without holding a defect."""
-    layers, rows, cols = state["root"].shape
-    layer, row, col = np.indices(state["root"].shape)
-    own = model.root_id(layer, row, col)
     root = state["root"]
+    layer, row, col = np.indices(root.shape)
+    own = model.root_id(layer, row, col)
     heads = (state["parent"] == model.NONE) & (root != model.ROOT_NONE)
     bad = heads & ((state["defect"] == 0) | (root != own))
-    held = np.unique(root[(root != model.ROOT_NONE) & (root != 0)])
-    held_layer, held_row, held_col = (held >> 9) - 1, (held >> 4) & 0x1F, held & 0xF
-    inside = (held_layer >= 0) & (held_layer < layers) & (held_row < rows) & (held_col < cols)
-    owners = np.zeros(held.size, dtype=bool)
-    owners[inside] = state["defect"][held_layer[inside], held_row[inside], held_col[inside]] == 1
-    return int(bad.sum()) + int((~owners).sum())
+    owner = dict(zip(own.ravel().tolist(), state["defect"].ravel().tolist()))
+    held = set(np.unique(root).tolist()) - {model.ROOT_NONE, *EDGE_ROOTS}
+    return int(bad.sum()) + sum(1 for value in held if owner.get(value) != 1)
 
 
 def test_only_defects_start_as_roots():

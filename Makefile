@@ -280,6 +280,7 @@ ci:
 	$(MAKE) early-tile
 	$(MAKE) early-mesh
 	$(FLOORPLAN_CHECK)
+	$(MAKE) test-floorplan-pending
 	$(MAKE) test-check-scan-order
 	$(MAKE) test-sim-checks test-sta-checks
 	$(MAKE) scan-shift-tile four-state reach-check latency-check test-latency-check

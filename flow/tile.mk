@@ -279,7 +279,8 @@ tile-ci-checks-bad:
 
 TILE_CHECK_ARGS = --settings $(TILE_FLOW)/settings.tcl \
                   --netlist $(TILE_NETLIST) \
-                  $(addprefix --lef ,$(TILE_LEF_FILES))
+                  $(addprefix --lef ,$(TILE_LEF_FILES)) \
+                  --pending signoff/pending
 
 # The floorplan check must refuse the small bad tile kept with its
 # generator in tests/cases/floorplan.
@@ -322,6 +323,16 @@ TILE_PLACED_DEF     := $(TILE_DIR)/scan_stitch.def
 TILE_PLACED_NETLIST := $(TILE_DIR)/scan_stitch.v
 FLOORPLAN_CHECK      = python3 scripts/check_floorplan.py --def $(TILE_PLACED_DEF) --stitched $(TILE_CHECK_ARGS)
 
-.PHONY: floorplan-tile place-tile place-tile-ci picture-tile test-check-floorplan tile-ci-checks-bad \
+# A pending row for a floorplan item that passes must fail the check.
+test-floorplan-pending: $(TILE_PLACED_DEF)
+	@if python3 scripts/check_floorplan.py --def $(TILE_PLACED_DEF) --stitched $(TILE_CHECK_ARGS) \
+	     --pending $(TILE_BAD_CASE)/stale_pending > $(TILE_DIR)/reports/stale_pending.txt 2>&1; then \
+	  echo "test-floorplan-pending FAIL: a pending row for a passing item was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL aspect: listed as pending but passed' $(TILE_DIR)/reports/stale_pending.txt \
+	  || { echo "test-floorplan-pending FAIL: refused for another reason"; cat $(TILE_DIR)/reports/stale_pending.txt; exit 1; }
+	@echo "test-floorplan-pending: the stale pending row was refused"
+
+.PHONY: floorplan-tile place-tile place-tile-ci picture-tile test-check-floorplan test-floorplan-pending tile-ci-checks-bad \
         cts-tile route-tile eco-tile gds-tile views-tile abstract-tile \
         feed-points-tile check-feed-points-tile test-check-feed-points-tile test-feed-points-tile tile-feed-points-bad test-route-gate-tile tile-route-gate-bad

@@ -616,6 +616,7 @@ def main():
     parser.add_argument("--scan-chains", help="the top's chains as stitched")
     parser.add_argument("--chains", type=int, default=SCAN_CHAINS, help="core chains of the top")
     parser.add_argument("--expect-fail", help="file of checks that must fail")
+    parser.add_argument("--pending", help="pending list whose floorplan_ITEM rows name misses that may stand")
     args = parser.parse_args()
 
     report = Report()
@@ -651,6 +652,24 @@ def main():
             return 1
         print(f"the bad case was refused by {', '.join(sorted(expected))}, as it must be")
         return 0
+
+    # A listed miss still prints as FAIL, and a row under which nothing
+    # fails is itself a failure, so the list cannot outlive its miss.
+    if args.pending:
+        listed = set()
+        with open(args.pending) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0].startswith("floorplan_"):
+                    listed.add(fields[0][len("floorplan_"):])
+        checked = {name for name, _, _ in report.results}
+        stale = sorted(listed & checked - report.failed())
+        unlisted = sorted(report.failed() - listed)
+        for name in sorted(listed & report.failed()):
+            print(f"PENDING {name}: listed as floorplan_{name} in {args.pending}")
+        for name in stale:
+            print(f"FAIL {name}: listed as pending but passed, so the row must be removed")
+        return 1 if stale or unlisted else 0
     return 1 if report.failed() else 0
 
 

@@ -22,7 +22,7 @@ r025, and the layout covers are from the runs named in the table
 (runs/README.rst). The bench cases named in section 5 were added for
 release 1.1 and are not part of those runs. The growth rounds that followed
 release 1.3 were reviewed in the same way (section 9), and the faults of
-that review stand open.
+that review are fixed by the change reviewed in section 10.
 
 2 First review
 ==============
@@ -346,47 +346,45 @@ the top's output ports, the SRAM request pins and the TT corner.
 9 Review of the growth rounds
 =============================
 
-The growth rounds change the window schedule (specification, sections 5.2
-and 6.1) so that every straight chain of up to (d-1)/2 data errors from a
-lateral boundary is corrected within the budget. The change was reviewed
-against the requirements and the specification while it was built, first
-with four growth rounds from the first sweep and then with the five single
-sweeps ahead of them, by working cases through the reference model. The
-faults below stand against the schedule as committed, and none of them has
-a fix yet, so each is open. The tests named in the last column are strict
-expected failures of the model tests, which fail as soon as the schedule
-corrects the case.
+The growth rounds changed the window schedule so that every straight chain
+of up to (d-1)/2 data errors from a lateral boundary was corrected within
+the budget. The change was reviewed against the requirements and the
+specification while it was built, first with four growth rounds from the
+first sweep and then with the five single sweeps ahead of them, by working
+cases through the reference model. The faults below stood against that
+schedule, which the change reviewed in section 10 replaces, and the fix
+column gives what now covers each.
 
-====  =======================================================  ========  ====================================================  ==========================================
+====  =======================================================  ========  ====================================================  ==============================================
 no.   failing case                                             severity  fix                                                   cover
-====  =======================================================  ========  ====================================================  ==========================================
-9.1   An interior chain of 12 data errors in round 0 on        high      None yet. Three rounds after sweep 5 correct it but   ``test_review_misses_are_corrected``,
-      qubits (10, 5) to (10, 16), at d = 25, converges in                flag the lone chain of 12, and growing only where     interior chain of 12
-      10 sweeps with its events paired to opposite                       the parent is held corrects two of three such
-      boundaries, a logical error without a flag. Layer 2                cases and loses streams at 0.5%. A fix must stop a
-      is visited before layer 0 in a downward sweep, and                 cluster from reaching a boundary through a
-      two edges a visit carry its cluster to the south                   neighbouring layer before the layer of its partner
-      boundary first. One growth round a step flags it                   is visited
-9.2   Eight data errors in round 20 on qubits (10, 5) to       high      None yet. Windows that overlap, or a carry of every   ``test_review_misses_are_corrected``,
-      (10, 12) and a measurement error at site (12, 5) in                defect of a cluster that touches the top layers,      chain of 8 near the window top
-      round 20 end in a logical error without a flag. The                would remove the cause, which is the window edge
-      window commits the north event's path and carries
-      the other through the top, where the next window
-      pairs it with the south boundary. One growth round a
-      step corrects this case, but the same cause reaches
-      weight 10 under it
-9.3   A data error in round 5 on qubit (10, 13) and            medium    None yet. Growth in time at half the pace of growth   ``test_review_misses_are_corrected``,
-      measurement errors at site (13, 5) in rounds 5 to 15,              in the layer makes 11 time edges weigh about 22       data error and 11 measurement errors
-      weight 12, leave the window flagged, as one growth                 layer edges
+====  =======================================================  ========  ====================================================  ==============================================
+9.1   An interior chain of 12 data errors in round 0 on        high      One growth round in every step, in sweeps short       ``test_review_misses_are_corrected``; bench
+      qubits (10, 5) to (10, 16), at d = 25, converges in 10             enough for 26 of them to fit the budget: a third      run ``chain,chains,low_weight``
+      sweeps with its events paired to opposite boundaries, a            record per element overlaps each layer's transfer
+      logical error without a flag. Layer 2 is visited before            with the step's rounds (section 10). The case
+      layer 0 in a downward sweep, and two edges a visit                 converges in 16 sweeps and 8,028 cycles, corrected
+      carry its cluster to the south boundary first. One                 in its window
+      growth round a step flags it
+9.2   Eight data errors in round 20 on qubits (10, 5) to (10,  high      The same schedule, and a cluster that reaches the     ``test_review_misses_are_corrected``; bench
+      12) and a measurement error at site (12, 5) in round 20            top edge or the lateral boundary in the window's      run ``chain,chains,low_weight``
+      end in a logical error without a flag. The window                  upper 12 layers is deferred to the next window whole
+      commits the north event's path and carries the other               (specification, section 5.6). The case is corrected
+      through the top, where the next window pairs it with               without a flag
+      the south boundary. One growth round a step corrects
+      this case, but the same cause reaches weight 10 under
+      it
+9.3   A data error in round 5 on qubit (10, 13) and            medium    The same schedule, in which growth in time keeps the  ``test_review_misses_are_corrected``; bench
+      measurement errors at site (13, 5) in rounds 5 to 15,              pace of growth in the layer. The case converges in    run ``chain,chains,low_weight``
+      weight 12, leave the window flagged, as one growth                 16 sweeps and 7,977 cycles, corrected in its window
       round a step does
-9.4   The plan argued that wrong pairings rise only where      medium    The specification, section 6.1, states what the       model study r047; the strict expected
-      many clusters meet and rested on boundary chains and               schedule guarantees (straight chains from either      failures above
-      20 drawn paths a distance. Two events joined by a                  boundary) and names these faults
-      straight chain on column 5 of weight up to 12, at
-      every pair of ends and layers, fail 552 cases, 546
-      of them logical errors without a flag, of which one
-      growth round a step corrects 83
-====  =======================================================  ========  ====================================================  ==========================================
+9.4   The plan argued that wrong pairings rise only where      medium    The schedule and the deferral of section 10. Every    ``test_every_two_event_chain_is_corrected``
+      many clusters meet and rested on boundary chains and 20            one of the 5,040 streams is corrected without a flag
+      drawn paths a distance. Two events joined by a straight            (r049)
+      chain on column 5 of weight up to 12, at every pair of
+      ends and layers, fail 552 cases, 546 of them logical
+      errors without a flag, of which one growth round a step
+      corrects 83
+====  =======================================================  ========  ====================================================  ==============================================
 
 The review found the latency bound of section 6.3 intact: a later growth
 round at the caps with the sweep end takes 160 cycles against the 207 of a
@@ -403,16 +401,81 @@ first sweep, a chain of 7 in round 0 on qubits (10, 9) to (10, 15) reached
 both boundaries through stale odd bits; the single sweeps correct it.
 
 Run r048 (pace study of the missed cases) decoded cases 9.1 to 9.3 and the
-chain of 12 from the north boundary at d = 25 under both schedules, at the
-reset budget and at a budget that never ends a decode. At union-find's
-pace, one growth round a step, every case is corrected once the budget
-allows, case 9.2 within 13,426 cycles but the other three only after 16 to
-26 sweeps and 21,505 to 34,981 cycles, against the budget of 18,400. The growth rounds bring the chain within 16,864
-cycles and case 9.3 within 18,474, but pair cases 9.1 and 9.2 wrongly at
-any budget, since their fault lies in the order of the growth and not in
-its amount. Neither schedule therefore corrects every error of weight up to
-(d-1)/2 within the latency limit. Keeping union-find's pace within it would
-need sweeps of at most about half their present length (18,400 of 34,981
-cycles for the chain), while a quiet step spends 42 of its 59 cycles
-at d = 25 on the ``MOVE`` of a layer; that is a change of the
-architecture, which was not made.
+chain of 12 from the north boundary at d = 25 under both schedules. At
+union-find's pace every case was corrected once the budget allowed, but the
+chain needed 34,981 cycles, because a quiet step then spent 42 of its 59
+cycles on the ``MOVE`` of a layer. That led to the change of section 10.
+
+10 Review of union-find's pace, the third record and the deferral
+=================================================================
+
+The change gives every step one growth round, overlaps each layer's
+transfer with the step's rounds through a third record per element, and
+defers the clusters that meet the window's top. It was reviewed against the
+requirements, the specification and the interface, by working cases through
+the reference model and by hand calculation, while the RTL was written. The
+deferral changed during the review: the first form is described in rows
+10.1 and 10.2, which it failed, and the review then worked the rule that
+the specification now states. The faults below were found.
+
+====  =======================================================  ========  ====================================================  ==============================================
+no.   failing case                                             severity  fix                                                   cover
+====  =======================================================  ========  ====================================================  ==============================================
+10.1  The first form of the deferral deferred every cluster    high      Only clusters that reach the top edge, or the         ``make flag-study`` streams (r049); the model
+      with an event in layers 12 to 23 and ranked those                  lateral boundary in an upper layer, are deferred,     tests' boundary chains and two-event chains
+      layers' identifiers first. The carry is one bit a site,            carried in the edge values 0 and 1 of the root;
+      so half of every window fell into layer 0 of the next,             identifiers rise with the layer again
+      about 63 events a window at 0.5%, and streams of ten               (specification, sections 2.4 and 5.6). No stream
+      windows ended in logical errors without a flag: 14 of              fails at 0.1% to 1% (100 each, r049), and the
+      100 at 0.5% and 20 of 40 at 1%, where one growth round             staircase closes
+      a step without deferral failed none. Thirteen data
+      errors on qubits (12, y), y = 0 to 12, each alone in
+      round 12 + (y mod 12), leave one event carried at site
+      (12, 6), which the next window pairs with the south
+      boundary
+10.2  In the first form an upper identifier ranked below the   high      The lateral boundary ranks below every identifier in  the model tests' boundary chains in rounds 11,
+      boundary's value, so a cluster that took one could no              every layer, with 1 in the upper layers and 2 below   12 and 23; review script of the 360 cases,
+      longer close on the lateral boundary and grew to the               them (specification, section 2.4). The case           outside the tree
+      top. Six data errors on qubits (12, 0) to (12, 5) in               converges in 15 sweeps and 7,494 cycles, and 360
+      round 6 and one on (12, 6) in round 12, weight 7, flag             such chain-and-pair cases flag none, the longest
+      the window after 36 sweeps and 18,412 cycles, and one              12,519 cycles
+      boundary error in round 12 takes 26 sweeps at every
+      distance
+10.3  The third record does not fit the frozen tile outline    high      None keeps both the frozen outlines and the stated    the floorplan check in CI (its utilization
+      at the stated utilization. It adds 1,120 flops, and the            starts. The outlines that the die goals hold are      item listed as pending); both die-area goals
+      tile synthesizes to 4,432.2 um2 (r049), 65.5% of the               kept: the tile routes at 78.9% with no router DRC     in sign-off
+      frozen core against the 58% start of the requirements;             violation and the top with none either (r049). Both
+      holding 58% needs a die of about 8,060 um2, over the               starts stand in the pending list
+      7,132 um2 goal, and a tile array taller than the SRAM
+      flank. The top's flat start rises to 56.9% against 52%
+10.4  Deferral moves a cluster's corrections into a later      medium    The specification (sections 5.6 and 7.2) states       documents; the bench's carry run and the
+      window's frame, and nothing flushes them. One data                 which frame carries a deferred cluster's              deferred boundary cluster of the model tests
+      error on boundary qubit (12, 0) in round 12 leaves its             corrections, and the integration notes (section 1)
+      frame empty, and its correction comes one frame later.             ask the source to send rounds for at least one
+      Where the syndrome stream stops, the last window's                 window after the last round of interest. No flush
+      deferred events are never corrected, and neither the               command is added
+      specification nor the integration notes said so
+10.5  The cycle offsets of section 5.1 held under one reading  low       Section 5.1 names each cycle by the register that it  specification text; every bench run compares
+      of 'in cycle c' only. Read as the SRAM's capture cycle,            loads, with the SRAM one cycle and the slot two       the frames with the model
+      the shift in cycle 3i+5 would take word 0 of the next              cycles after the address register
+      row and the write of word 0 would sample the row before
+10.6  The documents and the model tests were out of step with  low       Restated with the figures of r049; the expected       ``make model-test`` in CI
+      the change: the tile's pin count, the chain lengths,               failures are plain tests and the old tests test the
+      the strict expected failures of section 9, the release             present schedule
+      1.1 chain-of-7 test and the pace study's rule names
+====  =======================================================  ========  ====================================================  ==============================================
+
+The review worked the cases below without a fault, on the rule now
+specified: streams of ten windows at 0.1% to 1%, 1,000 drawn paths of
+weight 8 to 12 at d = 25 and 400 at d = 9, 2,660 event pairs near layer 12
+and the window joins, every single error at d = 3 and 1,500 pairs at d = 5,
+and cases 9.1 to 9.3. The latency bound of section 6.3 sums to 19,137
+cycles, 63 under the limit, and an empty window's first sweep takes 498
+cycles. A schedule model of the transfers found, in 1,500 schedules with
+random step lengths and budgets, no SRAM port conflict and no read of a
+held or stale layer, and the stale layer left in P at each turn is written
+back before it is read. A core reset during a ``MOVE`` clears the SRAM
+enables, and the next decode rewrites every layer and record. The root hop
+gains a select on its local side only. Scan chains grow to about 350 flops
+a tile and 2,925 a core chain, and the outer edge's 338 pins fit its
+tracks.

@@ -19,6 +19,14 @@ A mesh supports odd distances from 3 to 25. The distance and the sweep
 budget are set through the ring (interface, section 4.2) and take effect from
 the next window.
 
+A cluster that reaches the top of its window, or the lateral boundary in
+the window's upper 12 rounds, is corrected in a later window's frame
+(specification, section 5.6). The Pauli-frame unit therefore applies every
+frame as it comes, and the syndrome source keeps sending rounds for at
+least one full window after the last round of interest, for example before
+a logical measurement, since a deferred cluster can be deferred again. The
+mesh has no command that decodes the carry alone.
+
 2 Clocks and resets
 ===================
 

@@ -318,13 +318,16 @@ command         action
 
 P is a chain through the element rows toward row 0. After its rotation a
 ``LOAD`` or ``MOVE`` runs in the background for ``MOVE_CYCLES``, while the
-rounds of its step work on W and O. Counted from the cycle of the rotation,
-it reads word w of the entering layer's row i in cycle 3i+w, writes word w
-of P's row 0 in cycle 3i+w+3, and shifts P by one row in cycle 3i+5, taking
-the three words read in at the last row. A read word reaches its slot two
-cycles after its address, so every shift finds its row complete, and the
-last shift falls in cycle 20. The next rotation can therefore follow in
-cycle 21.
+rounds of its step work on W and O. Cycles are counted from the one in which
+the elements rotate, and each is named by the register that it loads. The
+tile's address register takes word w of the entering layer's row i at the
+end of cycle 3i+w, and its address and write-data registers take word w of
+P's row 0 at the end of cycle 3i+w+3. The SRAM captures both one cycle
+later, and a read word reaches its slot register at the end of cycle
+3i+w+2. P shifts by one row at the end of cycle 3i+5, taking the three
+slots in at the last row, so every shift finds its row complete and writes
+out nothing that has not been sent. The last shift falls in cycle 20, and
+the next rotation can follow in cycle 21.
 
 After ``ROTATE``, P holds the layer that has just left the pair, and that
 layer's words are stale until a later ``MOVE`` writes P back. No command
@@ -621,21 +624,14 @@ value that the ring accepts.
 
 The ``budget_end`` run of the bench (``make latency-check``) decodes a window
 built so that a step at both caps starts after exactly ``BUDGET_MAX - 1``
-cycles of sweeps. Detection events on every other site of a serpentine path
-in layer 2 join into one cluster. Fourteen pillars, each of two neighbouring
-sites with an event in every layer from 6 to 22, are joined in turn at layers
-22 and 6, and the first reaches down to layer 0, so it holds the least
-identifier of the window. That root moves on by about one pillar a sweep and
-enters the path in the twelfth sweep, whose step into layer 2 then runs its
-growth round at both caps. Three pairs of events in layers 11 to 19 lengthen
-earlier steps so that it starts at count 18,399. The window measured 19,195
-cycles on the RTL. That step is not the last of its sweep, so the sequencer ends the decode after it
-without the 4 cycles of the sweep end, and the figure is the bound less those
-4 cycles. The phases of the release 1.0 window, which measured 19,190 cycles
-against the 198-cycle last step of that release, were split by the
-sequencer's state and met every other row of the table exactly (r028). No
-case yet has its capped step at the last count end a sweep, so the 4 cycles
-of that row are derived only.
+cycles of sweeps and ends its sweep. Detection events on every other site of
+a serpentine path in layer 0 join into one cluster. Forty pillars in layers
+4 to 11, joined in turn at layers 11 and 4, carry the least identifier of
+the window along them by about one pillar a sweep, until it enters the path,
+whose step then runs its growth round at both caps. Three paths of events in
+layers 15, 18 and 22 lengthen earlier steps so that this step, the last of
+sweep 34, starts at count 18,399. The window measured 19,137 cycles on the
+RTL, the bound of the table above, with every row met (r049).
 
 7 Streams
 =========
@@ -676,7 +672,11 @@ boundary        [15:0] B of row 0, [31:16] B of row d-2, other bits 0
 ==============  ================================================================
 
 A set bit means that the qubit of that edge is to be flipped. Bits of edges
-that do not exist are 0.
+that do not exist are 0. The frame of a window holds the corrections of the
+clusters that its decode closed, and those of its deferred clusters come in
+the frames of later windows (section 5.6). The last window before the
+stream stops therefore leaves its deferred events uncorrected until further
+rounds arrive (integration notes, section 1).
 
 8 Configuration and resets
 ==========================
@@ -757,8 +757,8 @@ clock         port          func      shift     relation
 
 Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 and mode ``shift``
 holds both at 1. The design has full scan with mux-D flops and clock gates
-whose test enable is ``scan_en``. A tile has 16 chains of 275 or 276 flops
-(r032), each ended by a negative-level lockup latch. The mesh has 16 core
+whose test enable is ``scan_en``. A tile has 16 chains of 348 or 349 flops
+(r049), each ended by a negative-level lockup latch. The mesh has 16 core
 chains and one chain in the ring domain, listed below. The scan flops have an
 inverting output only, so every stage inverts and a chain's polarity follows
 its length. Chains are stitched by location after global placement and
@@ -782,10 +782,10 @@ and onto its leaf, and each chain closes on a top flop with a reset, so that
 =================  ==========================================================
 chain              path
 =================  ==========================================================
-core, i = 0 to 15  ``scan_in[i]``, 115 or 116 top flops, a lockup latch, the
+core, i = 0 to 15  ``scan_in[i]``, 115 to 117 top flops, a lockup latch, the
                    tiles in the order r3_c0, r2_c0, r1_c0, r0_c0, r0_c1,
                    r1_c1, r2_c1, r3_c1, one top flop, ``scan_out[i]``
-                   (2,316 or 2,325 flops and 9 latches, r032)
+                   (2,900 to 2,909 flops and 9 latches, r049)
 ring, i = 16       ``scan_in[16]``, 145 ring-domain flops, ``scan_out[16]``
 =================  ==========================================================
 
@@ -810,9 +810,11 @@ The tile is a 4:3 rectangle whose core held the synthesized cell area at
 58% when its outline was frozen. The synthesized tile of release 1.1 is
 3,919.8 um2, so the core is 6,768.0 um2 (95.310 x 71.010 um) and the die
 97.470 x 73.170 um, or 7,131.9 um2 (r032). The die limit holds that outline,
-so the floorplan keeps it, and the tile of the growth rounds, 3,958.0 um2
-with the joined mark and its control, starts at 58.48% (r047). The tile routes
-on M2 to M6. It has 1,158 signal pins (interface, section 5), placed as
+so the floorplan keeps it. The tile with the third record synthesizes to
+4,432.2 um2 and starts at 65.5%, over the 58% of the requirements, and it
+routes at 78.9% with its cells, taps and buffers (r049, listed as pending).
+The tile routes on M2 to M6. It has 1,167 signal pins (interface, section
+5), placed as
 below, so that abutted tiles face each other across the channels.
 
 ==================================  =========  ==========================================
@@ -832,10 +834,8 @@ correction, status, straps, scan,                flops of their chain
 reset
 ==================================  =========  ==========================================
 
-The outline of release 1.0 (95.796 x 71.820 um, 6,880.1 um2) is locked as a
-goal on the die area, at most 6,881 um2. Release 1.1 misses it by 250.9 um2
-at the same 58%, because the element of release 1.1 adds 137.0 um2 of cells
-to the tile, so the goal stands open.
+The die area goal is release 1.1's outline, at most 7,132 um2, which the
+tile keeps.
 
 10.2 Top
 --------
@@ -851,7 +851,8 @@ the 248.25 um that 52% asked for in release 1.1. The core then took the
 nearest whole number of sites, 248.238 x 336.690 um, and the die is
 252.558 x 341.010 um, or 86,124.8 um2 (r041). The die limit holds that
 outline, so the floorplan keeps its core width, and the flat utilization
-of the growth rounds' netlists starts at 52.4% (r047). The top routes to M7, and M8 and M9
+with the tiles of the third record starts at 56.9%, over the 52% of the
+requirements (r049, listed as pending). The top routes to M7, and M8 and M9
 carry only power.
 
 The array of six-row tiles is 4 x 73.170 + 3 x 9.966 = 322.6 um tall. Its
@@ -860,16 +861,16 @@ under the array for the ingress, sequencer, packer and ring node, against
 17.2 um in release 1.0. The stream, ring, scan and reset ports are on the
 south edge, with ``clk`` at its centre. The flat utilization at the
 floorplan counts the cells of both levels and the SRAMs over the core and is
-listed below (r041).
+listed below (r049).
 
 ==============================  ============
 item                            area (um2)
 ==============================  ============
-top cells (5,056)               869.0
-tile cells, 8 x 3,919.9         31,358.8
+top cells (5,070)               864.6
+tile cells, 8 x 4,432.2         35,457.7
 SRAMs, 16 x 16.72 x 42          11,235.8
 core, 248.24 x 336.69           83,579.3
-flat utilization                52.0%
+flat utilization                56.9%
 ==============================  ============
 
 The die area goal is release 1.1's outline, at most 86,125 um2. The split

@@ -35,7 +35,7 @@
       "+test=single",
       "+test=measure",
       "+test=chain,chains,low_weight",
-      "+test=carry",
+      "+test=carry,deferred",
       "+test=budget",
       "+test=core_reset,status_reset",
       "+test=ring_reset",

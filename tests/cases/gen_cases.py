@@ -523,6 +523,19 @@ def case_low_weight():
     return plans
 
 
+def case_deferred():
+    # A boundary error in the first upper round is deferred whole and
+    # corrected by the next window. Two wrong measurements of a south
+    # boundary site at d = 23 close a lower cluster on the boundary in
+    # layer 11 and an upper one in layer 13, which then join over layer 12,
+    # so the deferral must reach layer 11 over the time edge.
+    return [
+        Plan(fresh=True, data=[(12, 12, 0)]), Plan(), Plan(),
+        Plan(distance=23, fresh=True, measure=[(11, 21, 6), (12, 21, 6)]),
+        Plan(distance=23), Plan(distance=23),
+    ]
+
+
 def case_status_reset():
     # Fresh windows with a budget of 0 end their decode before the first
     # step, so each sends a flagged frame without corrections at once.
@@ -734,6 +747,7 @@ CASES = {
     "chain": case_chain,
     "chains": case_chains,
     "low_weight": case_low_weight,
+    "deferred": case_deferred,
     "carry": case_carry,
     "budget": case_budget,
     "budget_end": case_budget_end,

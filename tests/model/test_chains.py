@@ -353,3 +353,25 @@ def test_every_two_event_chain_is_corrected():
     results = map_tasks(two_event_outcome, tasks)
     failures = [task + result for task, result in zip(tasks, results) if result != ("closed", False)]
     assert failures == []
+
+
+# ----------------------------------------------------------------------------
+# Deferred clusters
+# ----------------------------------------------------------------------------
+
+def test_deferred_case_defers_and_closes():
+    decoded = gen_cases.decode(gen_cases.case_deferred())
+    assert not any(item.result.flagged for item in decoded)
+
+    # The boundary error in round 12 leaves its own frame empty and is
+    # corrected by the next window.
+    first, second = decoded[0].result, decoded[1].result
+    assert not any(first.corrections[kind].any() for kind in "SDB")
+    assert first.carry_out.any()
+    assert second.corrections["B"].any() and not second.carry_out.any()
+
+    # The two wrong measurements join into one deferred cluster, whose
+    # events cancel in the carry, so nothing is corrected.
+    pair = decoded[3].result
+    assert not any(pair.corrections[kind].any() for kind in "SDB")
+    assert not pair.carry_out.any()

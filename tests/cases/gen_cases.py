@@ -679,12 +679,17 @@ RESET_DISTANCE = D_MAX - 4
 def case_core_reset():
     rng = np.random.default_rng(2007)
 
-    # The empty window after the cut must send a zero frame.
+    # The empty window after the cut must send a zero frame. The last two
+    # windows hold a data error that leaves a raw syndrome at site (22, 6)
+    # in their first window's last round, and an empty window after the
+    # reset, which must not compare its round 0 with that round.
     return [
         sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
         sparse_plan(rng, RESET_DISTANCE, 6, cut=True),
         Plan(fresh=True, distance=RESET_DISTANCE),
         sparse_plan(rng, RESET_DISTANCE, 6, fresh=True),
+        Plan(fresh=True, data=[edge("S", 21, 6, 3)]),
+        Plan(fresh=True),
     ]
 
 

@@ -153,3 +153,21 @@ extend, by reasoning not checked by a run.
 The project's own checks on these layouts: both scan shift runs, the
 four-state run, the feed points of both levels and the latency check
 (19,137 cycles) passed.
+
+The tile's second whole run, on commit f6e9096 with the figures recorded,
+ended ``SIGNOFF PASS ufd_tile: 28 passed``, with the same figures. Its drop
+with the east column's feed points passed (0.213% on VDD, 0.200% on VSS).
+The top's first run gave setup +113.7 ps at SS, hold +7.5 ps at FF,
+80.34 mW at TT in the power window, a drop of 0.661% on VDD and 1.006% on
+VSS, and its mutant draw at 23 of 30 over all modules and 16 of 20 in
+control; it failed the record check on r048's figures and the levels check
+on the tile's first run. The top's second run had not finished when this
+record was written, so the top has no verdict on the recorded figures.
+
+``make checks-sta``, on the tile's second run and the top's first, passed
+flat timing, the clock insertion (463.8 ps against 600 ps at SS), the SLVT
+share (10.54%) and the combined drop at 1.25 times peak (1.081% on VDD,
+1.439% on VSS, against 3%), and failed the utilization check on the two
+starts (65.50% and 56.91%), which stand in the pending list. ``.ci/run`` on
+a clean clone of commit 5bb9473 exited 0 in 55.8 minutes. No clean-clone
+``make signoff`` was run.

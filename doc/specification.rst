@@ -551,8 +551,8 @@ The growth round adds half an edge to every odd cluster in W, and its phases
 claim the sites reached and settle their parity. Every layer is W once a
 sweep, so an odd cluster grows by half an edge in every direction, in its
 layer and in time alike, once a sweep, which is the pace of union-find. An
-event k edges from the nearest boundary therefore needs 2k+2 sweeps, 26 at
-k = 12. A quiet step takes 21 cycles and a quiet sweep 498 at d = 25, so the
+event k edges from the nearest boundary therefore needs 2k+2 sweeps for k of
+2 or more (26 at k = 12), and 3 at k = 1. A quiet step takes 21 cycles and a quiet sweep 498 at d = 25, so the
 budget of 18,400 cycles holds 36 quiet sweeps. The chain of 12 data errors
 from the north boundary converges in 26 sweeps and 13,018 cycles (r049).
 

@@ -618,6 +618,12 @@ drain of 6 element rows and a frame of 14 beats          25
 total                                                    19,137
 =======================================================  =========
 
+A window whose last syndrome beat arrives after the frame of the window
+before has left, with the sink ready, has a latency of exactly the 572
+cycles of the fixed rows above (3 + 481 + 63 + 25) and the cycles that its
+sweep budget counts (section 6.2), and the bench checks this for every such
+window against the reference model's count.
+
 The 63 cycles left to the 19,200 of the requirements are the margin. The
 reset default of the budget is ``BUDGET_MAX``, which is also the largest
 value that the ring accepts.

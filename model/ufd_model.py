@@ -726,11 +726,15 @@ class Mesh:
 
 
 def stats_word(result, planted=0):
+    """Stats word of a case record: bit 0 converged, bit 1 flagged, [15:8]
+    sweeps, bit 16 all grew, bit 17 clusters even, [31:24] planted errors and
+    [47:32] the cycles that the sweep budget counts (specification, 6.2)."""
     word = min(planted, 255) << 24
     if result.cut:
         return word
     word |= int(result.converged) | (int(result.flagged) << 1) | (min(result.sweeps, 255) << 8)
     word |= (int(result.all_grew) << 16) | (int(result.clusters_even) << 17)
+    word |= min(result.cycles, 0xFFFF) << 32
     return word
 
 
@@ -791,7 +795,7 @@ def main(arguments):
                                   for t in range(params.layers)])
             window = Window(record["distance"], record["budget"], syndromes, record["fresh"], record["cut"])
             result = mesh.run(window)
-            stats = stats_word(result, record["stats"] >> 24)
+            stats = stats_word(result, (record["stats"] >> 24) & 0xFF)
             match = (result.frame == record["frame"] and result.carry_beats == record["carry_beats"]
                      and stats == record["stats"])
             state = "cut" if result.cut else ("converged" if result.converged else "flagged")

@@ -205,7 +205,7 @@ def test_status_reset_windows_are_fresh_and_end_at_once():
         assert record["distance"] == gen_cases.D_MAX and record["budget"] == 0
         assert record["number"] == 0
         assert record["stats"] & 0xFFFF == 0b10
-        assert record["stats"] >> 24 == 1
+        assert (record["stats"] >> 24) & 0xFF == 1
         assert record["frame"][0] == (gen_cases.D_MAX << 8) | (1 << 13) | (1 << 14)
         assert not any(record["frame"][1:]) and not any(record["carry_beats"])
         assert any(record["syndrome_beats"])

@@ -12,7 +12,7 @@ it ran and the figures it reported. A record of each stands beside this
 table. Hold, overflow and DRC columns stay empty until a run reaches the
 clock tree, global routing or GDS. WNS and hold are the flow's own figures
 on extracted wires at SS and FF, except in the sign-off runs (r014, r015,
-r017 to r020, r025 to r027, r029, r032, r033, r040 to r042 and r044 to r049, and r023 for the checks
+r017 to r020, r025 to r027, r029, r032, r033, r040 to r042 and r044 to r050, and r023 for the checks
 that it ran), where they are the sign-off command's. DRC counts the router's
 markers. Areas are standard-cell areas of one level, without taps. The
 sign-off command's figures of the latest whole runs stand in
@@ -103,4 +103,8 @@ r049   7edcfbd   mesh    tree (stopped)                                         
 r049   dc4da99   mesh    final              +112.0     0         +7.7              0      2,058.7     r049_union_find_pace.rst
 r049   5bb9473   tile    sign-off           +34.3      0         +7.8    0         0      5,310.5     r049_union_find_pace.rst
 r049   5bb9473   mesh    sign-off           +113.7     0         +7.5              0      2,058.7     r049_union_find_pace.rst
+r050   4f9bc11   mesh    sign-off           +113.7     0         +7.5              0      2,058.7     r050_clean_signoff.rst
+r050   a62fc19   both    bench timing                                                                 r050_clean_signoff.rst
+r050   a62fc19   tile    make signoff       +34.3      0         +7.8    0         0      5,310.5     r050_clean_signoff.rst
+r050   a62fc19   mesh    make signoff       +113.7     0         +7.5              0      2,058.7     r050_clean_signoff.rst
 =====  ========  ======  =================  =========  ========  ======  ========  =====  ==========  ======================================

@@ -153,7 +153,9 @@ CI
 folder and a path of /usr/local/bin, /usr/bin and /bin, and exited 0 in
 65.2 minutes: the model tests passed 115 of 115, and the bench's mutant
 draw at the top stayed open at 23 of 30 over all modules, with 16 of 20 in
-control, the survivors of r049.
+control, the survivors of r049. A second ``.ci/run``, on a clean clone of
+commit c3b646b, which adds this record and the README, exited 0 in 50.0
+minutes with the same results.
 
 ECO scripts
 -----------
